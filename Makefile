@@ -1,0 +1,43 @@
+# Bridge wcb: top-level targets
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+THREADS ?= 8
+
+.PHONY: all test lint bench model-test cases model flow-ci early check-floorplan signoff clean
+
+all: test
+
+# Continuous integration
+test: lint model-test bench flow-ci early check-floorplan
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  tb/fakeregfile_64x64.sv --top-module wcb
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+bench:
+	$(SIGNOFF) run signoff/wcb.toml --only lock,design,bench,mutants --out build/signoff/bench
+
+model:
+	$(MAKE) -C model/murphi
+
+include flow/flow.mk
+
+early: place
+	$(SIGNOFF) run signoff/wcb.toml --early $(PLACED_ODB) --out build/signoff/early
+
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py $(PLACED_ODB)
+
+signoff:
+	$(SIGNOFF) run signoff/wcb.toml --out build/signoff/wcb
+
+clean:
+	rm -rf build/*
