@@ -1,0 +1,238 @@
+=============
+Design review
+=============
+
+Before any design work the plan was reviewed by engineers who had no part in
+it and had only the block's requirements and the plan. They worked concrete
+cases through it (ordinary traffic, limits, errors and mode changes, budgets)
+and reported the faults they could show. A second review of the plan, again
+by reading it, found five more (R2-1 to R2-5). Every fix below is now in the
+plan and in the interface specification.
+
+Bench tests are named as run/test. The Murphi models are ``wcb_messages``
+and ``wcb_order_pipeline``, and flow runs are named by stage. No test or run
+has a result yet, so the last column gives the planned coverage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by (planned)
+   * - DR-1
+     - serious
+     - The order table is read at L1 and written at L3. A grant one or two
+       issue slots behind an older grant of the same stream (S, S or S,
+       gap, S or S, T, S, or a partial line followed by another line of S)
+       reads the old word, so two lines carry one sequence number and fence
+       counts come out short. A marker read at the flit stage also
+       collided with later grants on the macro's single read and write
+       ports.
+     - Every record, line or marker, is one read-modify-write, read at L1
+       and written at L3. The new word is forwarded from the last two words
+       written, empty issue slots counted. No logic relies on a read and a
+       write of one word in the same cycle.
+     - ``wcb_order_pipeline``. ordering/seq_patterns (the four patterns,
+       checking sequence numbers and fence counts)
+   * - DR-2
+     - serious
+     - A pure fence (``fab_be`` zero) that hit no open line allocated an
+       entry and a slot, then stashed an empty partial line with the
+       slot's stale bytes. It cost two credits and a sequence number, and
+       ``fab_fence_lines`` came out one too high.
+     - A write with no byte enables never allocates. A pure fence only
+       starts a new epoch and queues its fence.
+     - fences/pure_fence_no_line, fences/pure_fence_open_lines,
+       fences/pure_fence_table_full (no flit, correct count)
+   * - DR-3
+     - serious
+     - Fence markers shared the one push per ``clk_fab`` cycle with lines.
+       Full-line writes with a fence every 24 lines needed 25 pushes in 24
+       cycles (96% acceptance), and a fence per 256-byte result gave 80%.
+     - The fence rides on the record of its stream's last line from before
+       it. A marker of its own is queued only when no such line is left.
+       Three fences per stream can wait at once (2-bit epoch).
+     - workload (periodic fences in the traffic, ``fab_accept_pct`` 100),
+       fences/fence_rate
+   * - DR-4
+     - serious
+     - Above about 54 open lines, 64 slots cannot hold the open lines and
+       the closed lines still in the slot loop. At 64 entries, 60 partial
+       streams and one full-line stream gave about 40% acceptance until
+       timeouts fired.
+     - The oldest open line is also evicted while fewer than 12 slots are
+       free.
+     - evict/many_streams (at the chosen ``OPEN_LINES``, acceptance and no
+       deadlock)
+   * - DR-5
+     - serious
+     - A reset of one domain alone cleared state that the other side still
+       relied on. ``rst_fab_n`` alone set 16 credits while the adapter held
+       16 flits, could split a mask flit from its data flit and restarted
+       sequence numbers. ``rst_link_n`` alone left fences that never
+       complete.
+     - A reset table per domain. The fabric reset keeps credits, sequence
+       numbers and counts and lets a flit pair finish. The link reset
+       drops unstashed lines and completes each waiting fence with
+       ``fab_fence_error``. The minimum length is 20 ns.
+     - reset_fab, reset_link and reset_both runs, tests mid_traffic,
+       fifo_cycles (each cycle of each FIFO transfer), min_length,
+       random_start and first_access, with the credit count checked against
+       the adapter model
+   * - DR-6
+     - serious
+     - A fully registered AHB slave loads ``hreadyout`` and ``hrdata`` from
+       inputs that still hold the previous cycle. It cannot give an IDLE a
+       zero-wait OKAY and can never return ERROR.
+     - The ``hreadyout`` and ``hresp`` flops take ``hsel``, ``htrans[1]``
+       and ``hready`` through one gate. One wait state per transfer,
+       two-cycle ERROR for unmapped addresses, and ``hreadyout`` low in a
+       data phase during reset.
+     - ahb/idle, ahb/back_to_back, ahb/unmapped_error,
+       reset_fab/ahb_first_cycle
+   * - DR-7
+     - serious
+     - Nine macros in a row with a 10 um channel each are about 165 um
+       wide, wider than the 48% outline when the cells come out small
+       (``OPEN_LINES`` of 32, or plain flops at synthesis, about 163 um).
+     - Macro pairs face a shared channel (R180 and MX), so nine macros and
+       five channels take about 145 um. The floorplan script checks the row
+       against the outline.
+     - Floorplan stage (row check), placement stage at the frozen outline
+   * - DR-8
+     - serious
+     - The grid had no layer between M6 and M8, which both run
+       horizontally, so the lower grid could not reach the M9 pins. M7
+       straps in the middle third would take reserved tracks.
+     - M7 straps in the outer thirds only, counted in the routing budget.
+       The middle third is fed sideways on M6.
+     - Power-grid stage with check_power_grid, sign-off grid and IR items,
+       the M7 reservation check in CI
+   * - DR-9
+     - serious
+     - LVT clock buffers (about 300 ps at this size) plus the clock mux
+       (AO22, 40 to 55 ps) and a gate level (30 to 45 ps) give 375 to
+       395 ps of insertion, over the 350 ps limit.
+     - SLVT or large clock buffers, with the mux and gates in the same
+       kind, and clock wires on M5. Budget 260 + 40 + 30 ps.
+     - Clock-tree stage with the project's insertion and skew script at
+       every corner
+   * - DR-10
+     - serious
+     - A partial line needs 512 data bits, 64 mask bits and 48 routing
+       bits, more than one 576-bit flit. All-partial traffic at one write
+       per cycle needs about 1.6 G flits/s against 1.125 G.
+     - A stated limit of the link format, which carries one full line or
+       half a partial line per ``clk_link`` cycle. The sustained workload merges into full
+       lines.
+     - workload (``fab_accept_pct`` 100), partial (link-bound rate reported
+       as a figure, not a goal)
+   * - DR-11
+     - minor
+     - A partial line's data flit carried the slot's old bytes, possibly
+       another stream's or core's data.
+     - Invalid bytes are sent as zero.
+     - Every run's scoreboard, partial/stale_bytes
+   * - DR-12
+     - minor
+     - A partial flag taken when the line is picked is stale if a write
+       fills the line in that cycle.
+     - The record is formed after the line's last write, at push time.
+     - partial/fill_at_close
+   * - DR-13
+     - minor
+     - The 16-bit outstanding count wraps after 65,536 lines between
+       fences.
+     - The count saturates at 0xFFFF.
+     - Reference model test of the saturation. 65,536 lines do not fit in
+       the bench's time budget, so the bench does not run it
+   * - DR-14
+     - minor
+     - Same-line order was argued from "the older line closes before a newer
+       one opens", which is false after a fence.
+     - Same-line order rests on strict oldest-first selection and the
+       in-order flush queue.
+     - ``wcb_messages`` (same-line order across a fence),
+       ordering/same_line_fence
+   * - DR-15
+     - minor
+     - Sign-off holds port registers within max(5% of the period, 30 ps) of
+       the mean arrival, 44 ps on ``clk_link`` and 62 ps on ``clk_fab``,
+       which is tighter than the 80 ps skew target.
+     - The tree targets include both windows.
+     - Sign-off timing (clocks item), the project's skew script at the
+       clock-tree and routing stages
+   * - DR-16
+     - minor
+     - Mirrored (MX) macros do not put every read pin north. The read
+       address, read enable and read clock are at the middle and south end.
+     - Text corrected. Both domains' registers sit along the whole channel.
+     - Floorplan stage, layout picture checked
+   * - DR-17
+     - minor
+     - With ``scan_en`` held at 1 in the flow, OpenSTA passes no edge
+       through the clock gates, so shift hold on gated registers would not
+       be repaired although sign-off times it.
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free. The
+       sign-off modes set them by case analysis.
+     - Sign-off hold in shift mode at SS, TT and FF
+   * - DR-18
+     - minor
+     - The flop estimate added up to 13.8k, not 13k, with the FIFO storage
+       under-counted.
+     - Restated as about 14k flops.
+     - Synthesis stage, first count
+   * - R2-1
+     - serious
+     - The fence-completion FIFO (8 entries) is written on ``clk_link`` at
+       up to one completion per issue cycle and read on ``clk_fab`` at one
+       per cycle. Pure fences on ten idle streams give ten markers back to
+       back. The grant looked only at the FIFO's free space, which leaves
+       out the fence records still in L1 to L3, so completions were written
+       into a full FIFO and their fences never completed.
+     - A record with the fence flag, line or marker, is granted only when
+       the FIFO has room for it and for every fence record granted but not
+       yet pushed.
+     - ``wcb_messages``, fences/completion_burst
+   * - R2-2
+     - serious
+     - A write taken shortly before a link reset is dropped with its open
+       line. A fence of that stream taken after the reset completed without
+       error, so the fabric took the write as stashed.
+     - A stream with a write taken since its last fence is marked at a link
+       reset. Its next normal completion has ``fab_fence_error`` set.
+     - reset_link/loss_then_fence
+   * - R2-3
+     - serious
+     - The pending-fence count covers only fences not yet pushed into the
+       flush queue. A fence already pushed, or granted with its completion
+       still crossing, was dropped by a link reset and never completed.
+     - A separate count per stream of fences taken and not completed. The
+       link reset gives each one an error completion, streams in ascending
+       order, with ``fab_ready`` low until they are out.
+     - reset_link/pushed_fences
+   * - R2-4
+     - serious
+     - Two writes of one stream to one line with different resolved cores
+       (another ``fab_core``, or a map entry rewritten between them) merged
+       into one open line, so the second write's bytes went to the first
+       core.
+     - A hit with a different core closes the old line at once and opens a
+       new one for the write. Oldest-first selection keeps the two in
+       order.
+     - ordering/core_change, ordering/map_rewrite
+   * - R2-5
+     - serious
+     - Eviction fired only on a miss in a full table. The missing write then
+       waited while the oldest entry was picked, formed and pushed, so
+       traffic that opens a line per write with timeouts off (many streams
+       of partial writes) took about one write in four cycles.
+     - Eviction also runs while fewer than 4 table entries are free, which
+       covers the three cycles from pick to free entry.
+     - evict/table_reserve (acceptance at the link-bound rate, no deadlock)
+
+Every counterexample that the Murphi models find becomes a test case in
+tests/cases and is replayed by the bench's cases run.

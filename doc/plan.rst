@@ -1,0 +1,810 @@
+=================================================
+Write-combining stash bridge: design plan
+=================================================
+
+The bridge ``wcb`` sits between the I/O fabric and one die-to-die link of the
+I/O die. Device writes (NIC, crypto and storage DMA) arrive on ``clk_fab`` as
+pieces of 64-byte lines. We merge them into whole lines per stream and target
+core, and stash each line across the link into that core's cache on
+``clk_link``. The block is one flat hard macro in ASAP7, placed four times
+on the I/O die without change, with about 50,000 placed instances and ten
+SRAM macros.
+
+The ports, registers and every rule that the testbench checks are in the
+interface specification. This plan covers how the bridge is built, and why.
+
+Data flow
+=========
+
+The fabric side owns the open lines and the link side owns the order of what
+leaves. Three asynchronous FIFOs join them.
+
+1. A write enters the ingress register (F0), where its target core is
+   resolved through the stream-to-core map.
+2. The merge stage (F1) compares the write against every open line in the
+   open-line table and either merges its byte enables into the hit entry or
+   allocates a free entry and a free slot. This is the one-cycle merge
+   decision of the requirements.
+3. The write data goes to the combining buffer, eight data macros and one
+   mask macro, each holding one 8-byte lane of the 64 slots (F2, F3).
+4. The flush selector picks one line per cycle to close (P0), forms its
+   record (P1) and pushes it into the flush queue (P2). The table entry is
+   then free, but the slot stays busy.
+5. On the link side the scheduler pops the flush queue when credits allow
+   (the flush grant, L0). The slot is read from all nine macros (L1), the
+   read data is captured and its invalid bytes zeroed (L2), and the flit
+   register drives the north pins (L3, and L4 for the second flit of a
+   partial line).
+6. The slot goes back through the slot-return FIFO. A fence completion goes
+   back through the fence-completion FIFO and leaves on the fabric side.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 71
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``wcb_ingress``
+     - fab
+     - F0 request register with a two-entry skid, so that ``fab_ready``
+       is a flop. Resolves the core
+   * - ``wcb_merge``
+     - fab
+     - F1 open-line table. Match on line, stream and epoch, merge or
+       allocate, detach on a core change
+   * - ``wcb_buffer_write``
+     - fab
+     - F2 slot, byte lanes and bit masks. F2.5 falling-edge launch
+       registers at the nine macros
+   * - ``wcb_flush_select``
+     - fab
+     - P0 to P2. Candidates, age matrix, marker queue, record forming,
+       timeout prescaler
+   * - ``wcb_slots``
+     - fab
+     - 64-slot free list, refilled from the slot-return FIFO
+   * - ``wcb_fence``
+     - fab
+     - Stream epochs, pending and uncompleted fence counts, loss marks,
+       fence-completion outputs
+   * - ``wcb_regs``
+     - fab
+     - AHB-Lite slave, control registers, map and event counters
+   * - ``wcb_egress_sched``
+     - link
+     - Credit counter and flush grant (L0)
+   * - ``wcb_order``
+     - link
+     - Order-table read-modify-write on macro 9 with forwarding, zeroing
+       sweep after a link reset
+   * - ``wcb_buffer_read``
+     - link
+     - Read address and enable (L0.5 falling-edge launch), read-data
+       capture (L2)
+   * - ``wcb_egress``
+     - link
+     - Header, zeroing of invalid bytes, flit register, the two flits of a
+       partial line
+   * - ``wcb_async_fifo`` x 3
+     - both
+     - Flush queue (fab to link, 16 x 55 bits), slot return (link to fab,
+       32 x 6 bits), fence completion (link to fab, 8 x 38 bits)
+   * - wrappers
+     -
+     - ``wcb_sram_64x64``, ``wcb_clock_gate``, ``wcb_clock_mux``,
+       ``wcb_sync``, ``wcb_reset_sync``
+
+The flush record is ``{marker, partial, fence, slot[5:0], line[33:0],
+core[5:0], stream[5:0]}``, 55 bits. A marker record has ``fence`` set,
+``partial`` clear and no slot. A completion word is ``{stream[5:0],
+seq_next[15:0], lines[15:0]}``.
+
+Pipeline
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Stage
+     - Work
+     - Why it is a stage of its own
+   * - F0
+     - Capture the pins, resolve the core
+     - The 560 ps input delay leaves no room for logic in front of a flop,
+       and the 625 ps output budget needs ``fab_ready`` from a flop
+   * - F1
+     - Match, merge or allocate, fence bookkeeping
+     - The requirements fix the merge decision at one ``clk_fab`` cycle.
+       Nothing else shares the cycle
+   * - F2
+     - Register slot, 512 data bits and byte enables, expand to bit masks
+     - Separates the table's outputs from the 576-bit fan-out across the
+       macro row
+   * - F2.5
+     - Falling-edge launch beside each macro
+     - Launching half a cycle early gives the macro's 50 ps hold about
+       500 ps of slack, so the write pins need no hold buffers
+   * - F3
+     - Macro write on the rising edge
+     -
+   * - P0
+     - Pick the oldest candidate, mark it closing
+     - The age-matrix reduction over 48 entries fills the cycle
+   * - P1
+     - Form the record from the entry
+     - The entry now includes any write merged in the pick cycle, so the
+       partial flag and the fence flag are correct
+   * - P2
+     - Push into the flush queue, free the entry
+     - The push shares its edge with F3 of the line's last write, so the
+       link side can never read a slot before its data is in the macro
+   * - L0
+     - Flush grant, credit and room checks
+     -
+   * - L0.5
+     - Falling-edge launch of the slot address and read enables to the ten
+       macros
+     - Half a cycle of hold slack at the macro read pins
+   * - L1
+     - Macros read, order table read
+     - The macro's 218 ps clock-to-data (240 ps with the 10% derate)
+   * - L2
+     - Capture, zero invalid bytes, new order word, slot return push
+     -
+   * - L3
+     - Flit register drives the pins, order table written, completion
+       pushed
+     - The 355 ps output budget needs the pins straight from a flop
+   * - L4
+     - Data flit of a partial line
+     -
+
+Grant to first flit is 3 ``clk_link`` cycles against the limit of 5. Every
+record, line or marker, passes L1 to L3 because its order-table word is a
+read-modify-write. A record granted one or two issue cycles after another
+record of its stream reads a stale word, so L1 takes the word from the L2
+or L3 register instead of the macro when the stream matches. Empty issue
+cycles carry no valid bit and never match. No logic relies on a read and a
+write of one word in the same cycle.
+
+Merge and close
+===============
+
+A table entry holds ``valid``, ``closing``, ``detached``, ``fenced``,
+``line[33:0]``, ``stream[5:0]``, ``epoch[1:0]``, ``core[5:0]``,
+``slot[5:0]``, ``byte_valid[63:0]`` and ``age[7:0]``, 130 bits. A write
+matches an entry that is valid, not closing, not detached, and has the same
+line, stream and epoch as the stream's current one. Every open, unfenced
+entry of a stream is in the current epoch, so the epoch compare and the
+``fenced`` bit say the same thing. At most one entry per line, stream and
+epoch is open.
+
+An allocating write writes the mask macro row with a full bit mask and the
+byte enables as data, which clears the row's old byte-valid bits. A merging
+write writes ones under its byte enables. Data lane k (bytes 8k to 8k + 7)
+goes to data macro k only, and only the slot address, enables and the mask
+go to all nine.
+
+A fence on stream S marks every open entry of S fenced, steps the epoch
+(modulo 4) and counts one more pending fence. If S has no open, non-closing
+entry of the old epoch left after the fence's own merge, the fence needs a
+marker, and stream S goes into the four-entry marker queue. Otherwise the
+fence rides on the last entry of the old epoch to be picked. At P1 an entry
+is last when no other valid, non-closing entry has its stream and epoch,
+and its record carries the fence flag when it is both last and fenced.
+
+Markers have absolute priority over line picks. That keeps a marker ahead
+of every younger line of its stream, because a line of the new epoch can
+only become a candidate after the marker is queued. Same-line order across a
+fence rests on strict oldest-first selection and the in-order flush queue,
+not on the older line closing before the newer one opens, which is false
+after a fence. A pick is made only if the flush queue has room for it and
+for the records in P1 and P2.
+
+Link reset bookkeeping lives in ``wcb_fence``. ``pend[S]`` (0 to 3) counts
+fences not yet pushed and stalls F1 on a fourth. ``uncompleted[S]`` (6 bits)
+counts fences taken and not completed, which is what the link reset must
+answer with error completions. ``written[S]`` is set by a write with byte
+enables and cleared by a fence, and at a link reset it becomes
+``loss[S]``, which flags the stream's next normal completion.
+
+Memories
+========
+
+All ten macros are the kit's ``fakeregfile_64x64`` (8.36 x 28 um, 64 words
+of 64 bits, a write mask per bit, separate write and read clocks, one write
+port and one read port, 218 ps clock to data, 50 ps setup and hold). Only a
+typical view exists, so we derate it by 10%, and every figure that rests on
+it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 24 24
+
+   * - Macro
+     - Contents
+     - Write pins
+     - Read pins
+   * - 0 to 7
+     - Data lane k of the 64 slots
+     - ``clk_fab``
+     - ``clk_link``
+   * - 8
+     - Byte-valid masks of the 64 slots
+     - ``clk_fab``
+     - ``clk_link``
+   * - 9
+     - Order table, one word per stream, with seq in bits 15:0, count in
+       bits 31:16 and the rest zero
+     - ``clk_link``
+     - ``clk_link``
+
+The kit's own model ORs writes and has the wrong ports, so the testbench
+uses the project's model, in which a read and a write of one word at the
+same instant return the old word. A slot's read follows its last write by
+at least two ``clk_link`` synchronizer cycles, and its next write follows
+the read by at least two ``clk_fab`` cycles, both through the FIFOs. The
+read and write enables are held off while ``scan_en`` is high.
+
+Every pin is on one 28 um edge on M4. With the macro mirrored (MX), the
+pins run from north to south as follows: read data (21.9 to 27.9 um), write data (14.5 to 20.6 um),
+write and read address (about 11 to 13.3 um), write mask (3.8 to 9.9 um),
+then both clocks and both enables (about 2.3 to 2.6 um). Read and write
+pins are interleaved along the edge, so the registers of both domains sit
+along the whole channel.
+
+Clocking
+========
+
+There are three clocks: ``clk_link`` (888.9 ps, the main clock),
+``clk_fab`` (1250 ps, asynchronous to it) and ``scan_clk`` (10 ns). Each
+functional clock enters through ``wcb_clock_mux``, which selects
+``scan_clk`` while ``test_mode`` is high, so shift mode has one clock. ASAP7
+has no 2:1 clock mux cell, so the wrapper is an SLVT AO22 with an inverter
+on the select. Clock gates (``wcb_clock_gate``, the kit's ICG with its test
+enable on ``scan_en``) gate each table entry, each wide pipeline register
+and the AHB registers.
+
+Every crossing between the two functional clocks is a Gray-pointer FIFO or
+a two-flop synchronizer behind a wrapper. The constraints bound each one with
+``set_max_delay`` and a hold false path, and declare no clock groups. The
+flow's own constraints leave ``scan_en`` and ``test_mode`` free, so the
+gated registers are timed and shift hold is repaired. The sign-off modes
+set them by case analysis.
+
+Tree plan
+---------
+
+Insertion must stay at or below 350 ps to match the neighbouring links,
+and LVT buffers alone would take about 300 ps at this size. We therefore
+build the tree from SLVT or large LVT clock buffers, use the same kind in
+the mux and the gates, and route clock wires on M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Insertion budget (est.)
+     - ps
+   * - Clock buffers
+     - 260
+   * - Clock mux (AO22)
+     - 40
+   * - One level of clock gate
+     - 30
+   * - Total, against the limit of 350
+     - 330
+
+Skew is at most 80 ps within each domain, at every corner, macro clock pins
+included, measured by the project's own script. Sign-off also holds the port
+registers within max(5% of the period, 30 ps) of their clock's mean arrival,
+which is 44 ps on ``clk_link`` and 62 ps on ``clk_fab``. Clock-pin slew
+should stay at or below 60 ps at TT. The macros' clock pins hang on the
+register trees, each next to the launch or capture registers that it works
+with, rather than on a separate macro tree. That puts both trees and both
+hold corners on every combining macro, which is the main clocking risk the
+requirements name, and the falling-edge launch at F2.5 and L0.5 is our
+answer to it.
+
+Resets
+======
+
+``rst_fab_n`` and ``rst_link_n`` are each synchronized into their own domain
+by ``wcb_reset_sync`` (two flops, active-high output, synchronous assertion
+and release), and each domain also synchronizes the other's pin to reset its
+end of every FIFO. Each FIFO end resets when either its own domain's reset
+or the other domain's reset seen in its domain is active. The flops behind
+the synchronizers use synchronous resets, because ASAP7 has no scan flop
+with an asynchronous reset. Large data registers that are always qualified
+by a valid bit have no reset.
+
+What each reset clears, what it keeps and the minimum length of 20 ns are in
+the interface specification, section Resets. On a fabric reset alone the
+link side's FIFO ends reset, but the scheduler, the order pipeline and the
+flit register keep running, so a granted record finishes and credits,
+sequence numbers and counts are kept. After a link reset ``wcb_order``
+sweeps macro 9 for 64 cycles, writing zero to every word, and the scheduler
+grants nothing and ignores ``link_credit`` until the sweep ends.
+
+Test
+====
+
+Full scan with 16 chains, stitched by location in the flow. Each chain lies
+within one clock domain, so no chain crosses between the two trees and none
+needs a lockup latch. With about 12.4k flops on ``clk_fab`` and 2.3k on
+``clk_link`` (est.), about 13 chains go to the fabric side and 3 to the link
+side, some 900 flops each, and one load takes about 9 us at 100 MHz.
+
+Falling-edge flops (F2.5 and L0.5) come first in their chains. Placed after
+a rising-edge flop, a falling-edge flop would take the value shifted in half
+a cycle earlier and the chain would drop a bit. In the RTL ``scan_in`` is
+unread and ``scan_out`` tied low, and the sign-off configuration lists both
+as inserted. ``scan_en`` opens every clock gate through its test enable and
+holds the macro enables off.
+
+Floorplan
+=========
+
+The outline is 1.5:1, wide along north and south, fixed at RTL freeze for
+48% starting utilization with the macros included, and it never grows. Until
+then we use a trial outline of about 172 x 115 um (est.).
+
+::
+
+      north: link_data lanes 0-3    header, valid, credit, clk_link    link_data lanes 4-7
+    +----------------------------------------------------------------------------------+
+    |  flit register and egress along the north edge                                  |
+    |  scheduler, order pipeline, read capture        [macro 9]                       |
+    |                                                                                  |
+    |  [D0]> ch <[D1][D2]> ch <[D3]   [MASK]> ch    [D4]> ch <[D5][D6]> ch <[D7]       |
+    |                                                                                  |
+    |  launch registers in the channels                                                |
+    |  open-line table, flush selector, slots, fences                                  |
+    |  ingress registers                                               AHB registers   |
+    +----------------------------------------------------------------------------------+
+      south: fab_data lanes 0-3   addr, be, control, completion, clk_fab   lanes 4-7   AHB
+      west: scan_clk, test_mode, scan_en, scan_in, scan_out
+
+The nine combining macros form one row across the die. Each pair faces a
+shared channel of about 14 um. The west macro is turned R180 so that its
+pins face east, and the east macro is mirrored MX so that its pins face
+west, which puts the read data of both at the north end. The mask macro
+stands alone in the middle of the row with its own channel, because its
+enables and mask bits feed every lane. The row sits a little north of
+centre, because the fabric side holds most of the logic. Macro 9 sits in
+the north band next to the header pins, close to the order pipeline.
+
+Pins follow the lanes. Lane k of ``fab_data`` enters the south edge below
+macro k, its write path runs straight north into the channel, and the read
+data leaves the same channel northward to lane k of ``link_data``. The
+address, byte enables and control pins sit at the centre of the south edge
+under the mask macro, and the AHB pins at its east end. North and south
+pins are on M5, west pins on M4. The floorplan script finds the macros and
+pins by query and checks the row against the outline.
+
+Routing uses M1 to M7. A third of the M7 tracks, a band across the middle
+third of the width, is blocked for the top-level link bundle that passes
+overhead. M8 and M9 carry only power, with the supply pins on M9.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - Followpins along the rows
+   * - M5, M6
+     - Straps over the whole die, which also cross the macros' M4 power
+       stripes
+   * - M7
+     - Straps in the outer thirds only. M6 and M8 both run horizontally,
+       so M7 joins them. The middle third is fed sideways on M6
+   * - M8, M9
+     - Mesh, supply pins on M9
+
+Static IR drop must stay within 3% per rail, with 1.5 mW per macro.
+
+Sizes and margins
+=================
+
+Flops
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 54 20
+
+   * - Unit
+     - Count
+     - Flops (est.)
+   * - ``wcb_ingress``
+     - 2 x 623 bits (request and skid)
+     - 1.25k
+   * - ``wcb_merge``
+     - 48 entries x 130 bits
+     - 6.24k
+   * - ``wcb_buffer_write``
+     - F2 584 bits, F2.5 640 bits with per-macro address copies
+     - 1.22k
+   * - ``wcb_flush_select``
+     - age matrix 48 x 47 / 2, P1 and P2 records, marker queue
+     - 1.26k
+   * - ``wcb_slots``
+     - free list
+     - 0.07k
+   * - ``wcb_fence``
+     - epochs, pend, uncompleted, written, loss, outputs
+     - 0.81k
+   * - ``wcb_regs``
+     - map 64 x 7, counters 4 x 32, control, AHB
+     - 0.65k
+   * - link side
+     - scheduler, order pipeline, read capture 576, flit register 577
+     - 1.72k
+   * - FIFOs
+     - 16 x 55, 32 x 6, 8 x 38, pointers and synchronizers
+     - 1.49k
+   * - Total
+     -
+     - 14.7k
+
+This is a little above the earlier figure of about 14k, because the loss
+and completion counts of the fence unit came in after it.
+
+Cells, area and outline
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Count (est.)
+     - Area, um2 (est.)
+   * - Flops, as scan flops (0.36 um2)
+     - 14.7k
+     - 5,360
+   * - Logic, about 0.08 um2 each
+     - 24k
+     - 1,920
+   * - Synthesized cells
+     - 39k
+     - 7,280
+   * - Tap cells
+     - 2.5k
+     - 110
+   * - Clock tree, repair and hold buffers
+     - 6k
+     - 480
+   * - Placed instances
+     - 48k
+     -
+   * - Ten macros, 8.36 x 28 um
+     -
+     - 2,340
+
+At 48% starting utilization, with the synthesized cells, taps and macros,
+the core needs about 20,300 um2, or 174 x 116 um at 1.5:1 (est.), which
+agrees with the trial outline. Each table entry costs about 500 cells (est.)
+with its share of the age matrix, so ``OPEN_LINES`` of 32 gives an outline
+about 160 um wide, still wider than the 145 um macro row.
+
+The row is nine macros of 8.36 um (75.2 um) and five channels of 14 um
+(70 um), 145 um in all. A channel holds the launch and capture registers of
+its two macros, about 300 flops (110 um2, est.), at about half of its
+14 x 28 um area.
+
+Slot loop and the slot reserve
+------------------------------
+
+A slot is busy from allocation until the link side has read it and the
+fabric side has it back in the free list. The time from pick to return
+(est.):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - ns
+   * - P0 to P2 push, 2 ``clk_fab`` cycles
+     - 2.50
+   * - Flush queue crossing, up to 3 ``clk_link`` cycles
+     - 2.67
+   * - Grant, 1 ``clk_link`` cycle
+     - 0.89
+   * - Read and capture, slot pushed at L2, 2 ``clk_link`` cycles
+     - 1.78
+   * - Slot-return crossing, up to 3 ``clk_fab`` cycles
+     - 3.75
+   * - Free list refill, 1 ``clk_fab`` cycle
+     - 1.25
+   * - Round trip
+     - 12.84
+
+That is about 10.3 ``clk_fab`` cycles. At one line closed per cycle, about
+11 slots are always on their way back, and one more covers the registered
+free count, so the slot reserve is 12. With 48 entries, 16 slots are left
+for closed lines, so the reserve seldom acts on full-line traffic. Above 52
+entries the slots would run out before the table, and the reserve is what
+prevents that. When the link is the bottleneck (partial lines) records pile
+up in the flush queue and hold their slots, the reserve then evicts, and the
+ingress slows to the link-bound rate without deadlock, timeouts or not.
+
+Table reserve
+-------------
+
+An entry picked at P0 is freed at P2 and can be allocated by F1 one cycle
+later, three cycles after the pick. To open one new line per cycle without a
+stall, three entries must be on their way out while one is taken, so the
+table reserve is 4.
+
+Queues
+------
+
+The flush queue is 16 deep. At the full-line rate the link pops faster
+than the fabric pushes, and the queue holds what the crossing hides:
+about 7.3 ns from push to the free space being seen again, or 6 records at
+one per ``clk_fab`` cycle, plus the 3 records in P0 to P2. Sixteen leaves
+room to hold a burst of partial lines while credits are short, matches the
+adapter's 16 credits, and is a power of two for the Gray pointers.
+
+The fence-completion FIFO is 8 deep. The link side can push a completion in
+every issue cycle (a run of markers), while the fabric side drains one per
+``clk_fab`` cycle, so the FIFO does fill. A record with the fence flag is
+granted only when the FIFO has room for it and for every fence record
+granted but not yet pushed, up to 4 in L0 to L3. The writer sees the free
+space about 3 ``clk_link`` cycles late, which makes the check conservative.
+Eight covers the 4 in flight and the late view, so a run of markers goes out
+at the fabric's drain rate with nothing lost.
+
+The slot-return FIFO is 32 deep. The grant also waits for room there, so it
+cannot overflow, and 32 holds every slot that the flush queue and the
+pipeline can have in flight.
+
+Credit loop
+-----------
+
+Grant to flit is 3 cycles, and a credit returned on ``link_credit`` is
+sampled and usable for a grant within 2 more, so the bridge's part of the
+loop is 5 ``clk_link`` cycles. With 16 credits the adapter has the other 11
+cycles to return each credit if the link is to carry one flit per cycle.
+The interface specification, section Throughput and latency, states this as
+the rule for the adapter.
+
+Setup budgets
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Path
+     - Budget
+   * - ``clk_link`` register to register
+     - 888.9 - 27 = 862 ps, 821 ps after 5% OCV
+   * - Macro read, L1 to L2
+     - 218 ps x 1.1 = 240 ps clock to data (252 ps with OCV), leaving
+       about 610 ps for the wire across the channel, the zeroing and setup
+   * - Read launch, L0.5 to L1
+     - 444 - 27 - 50 (macro setup) = 367 ps for clock to Q and the wire to
+       ten macros
+   * - ``clk_fab`` register to register
+     - 1250 - 38 = 1212 ps, 1154 ps after 5% OCV, all for the merge
+       decision at F1
+   * - Write launch, F2.5 to F3
+     - 625 - 38 - 50 = 537 ps for clock to Q and the wire in the channel
+
+The merge decision is the one path that the requirements fix to a cycle. It
+is a 42-bit compare against 48 entries, the hit select, a find-first over
+free entries and over 64 slots, and the entry update. We expect it to take
+about 750 ps at SS (est.), which leaves about 400 ps, and the first
+synthesis will show whether the table needs a different structure.
+
+Port budgets
+------------
+
+Budgets are counted from the mean clock arrival at the port registers, so
+the port-register window comes off the internal part as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Ports
+     - Period
+     - External
+     - Uncertainty
+     - Window
+     - Internal
+   * - Fabric inputs
+     - 1250
+     - 560
+     - 38
+     - 62
+     - 590
+   * - Fabric outputs, fence completion
+     - 1250
+     - 625
+     - 38
+     - 62
+     - 525
+   * - AHB inputs and outputs
+     - 1250
+     - 625
+     - 38
+     - 62
+     - 525
+   * - ``link_*`` outputs and ``link_credit``
+     - 888.9
+     - 355
+     - 27
+     - 44
+     - 463
+   * - Every port in shift mode
+     - 10000
+     - 4000
+     - 38
+     -
+     - 5962
+
+All figures are in ps. The internal part holds the buffer, the wire and the
+flop's clock to Q or setup, and the AHB response flops also one gate.
+
+Hold and Vt
+-----------
+
+Hold uses 8 ps of uncertainty at SS, TT and FF in both modes, and hold
+buffers must stay under 8% of the standard-cell area, about 600 um2 (est.),
+over all corners and modes. The falling-edge launch removes the macro write
+and read pins from that budget, and the crossings carry hold false paths,
+so what remains is mostly shift hold between chain neighbours on different
+gate branches. Flops and logic are LVT. SLVT goes to the clock tree and to
+repair where it is needed, at most 32% of cells.
+
+Size
+====
+
+The first synthesis replaces the estimates above. ``OPEN_LINES`` is then set
+within 32 to 64 to come nearest 50,000 placed instances, and the outline is
+fixed for 48% starting utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 22 22
+
+   * - Item
+     - Plan (est.)
+     - First synthesis
+     - Run
+   * - Flops
+     - 14.7k
+     - (to be measured)
+     -
+   * - Synthesized cells
+     - 39k
+     - (to be measured)
+     -
+   * - Standard-cell area, um2
+     - 7,280
+     - (to be measured)
+     -
+   * - Placed instances
+     - 48k
+     - (to be measured)
+     -
+   * - ``OPEN_LINES``
+     - 48
+     - (to be chosen)
+     -
+   * - Outline, um
+     - 172 x 115 (trial)
+     - (set at RTL freeze)
+     -
+
+Verification
+============
+
+The interface specification and a Python reference model came before the
+RTL. The model is transaction-level. It takes the writes, fences and
+register settings and gives each stream's stashes in order, with their
+bytes, sequence numbers and completions. It also carries the tests that the
+testbench cannot afford, such as the count saturating after 65,535 lines.
+
+Murphi models
+-------------
+
+Ordering is the main job of the block, so its protocol is model-checked
+before the RTL that implements it, in two small Murphi models that
+``make model`` runs outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Model
+     - Scope
+   * - ``wcb_messages``
+     - The messages between the table, the flush queue, the link side and
+       the slot and fence returns, with two streams, two entries, three
+       slots, two line addresses and two fences. A message that a state
+       does not expect is an error. Checks slot ownership, data, per-stream
+       and same-line order, fence completion and deadlock
+   * - ``wcb_order_pipeline``
+     - The order-table pipeline cycle by cycle, with its forwarding, partial
+       lines and markers. Checks sequence numbers, counts and completions
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Model
+     - States and time
+     - Findings
+     - Decisions and what it leaves out
+   * - ``wcb_messages``
+     - (from the make model run)
+     - (from the make model run)
+     - (from the make model run)
+   * - ``wcb_order_pipeline``
+     - (from the make model run)
+     - (from the make model run)
+     - (from the make model run)
+
+Every counterexample becomes a test in the bench's cases run.
+
+Testbench
+---------
+
+The self-checking testbench is written from the interface specification by
+someone other than the RTL's author. Its adapter model returns credits and
+its scoreboard checks every flit against the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - workload
+     - Sustained traffic that merges into full lines, with periodic fences.
+       Prints ``FIGURE fab_accept_pct``, which must be 100, and gives the
+       activity for power
+   * - random
+     - Random traffic, one run per seed
+   * - ordering
+     - Sequence-number patterns, same-line order across a fence, core
+       change and map rewrite
+   * - fences
+     - Pure fences with and without open lines and with the table full,
+       fence rate, completion bursts
+   * - partial
+     - Partial-heavy traffic, reporting its link-bound rate, zeroed bytes,
+       a fill in the closing cycle
+   * - evict
+     - Many open streams with one full-rate stream, the table and slot
+       reserves
+   * - ahb
+     - Every register, IDLE, back-to-back transfers, ERROR
+   * - reset_fab
+     - Fabric reset alone in mid-traffic, at the minimum length, in each
+       cycle of a transfer between clocks, and the first access after it
+   * - reset_link
+     - The same for the link reset, with error completions and the loss
+       rule
+   * - reset_both
+     - Both resets together from a random start state
+   * - cases
+     - The directed cases and the model counterexamples in tests/cases
+
+Each finding of the design review has its own test or run, listed in the
+design review.
