@@ -1,6 +1,6 @@
 // Write-combining stash bridge: fabric side on clk_fab, link side on clk_link, three asynchronous FIFOs between
 module wcb #(
-  parameter int OPEN_LINES = 48
+  parameter int OPEN_LINES = 32
 ) (
   // fabric ingress
   input  logic          clk_fab,
