@@ -2,12 +2,14 @@
 Design review
 =============
 
-Before any design work the plan was reviewed by engineers who had no part in
-it and had only the block's requirements and the plan. They worked concrete
-cases through it (ordinary traffic, limits, errors and mode changes, budgets)
-and reported the faults they could show. A second review of the plan, again
-by reading it, found five more (R2-1 to R2-5). Every fix below is now in the
-plan and in the interface specification.
+The plan was reviewed before any design work, from the block's requirements
+and the plan alone, by working concrete cases through it (ordinary traffic,
+limits, errors and mode changes, budgets). A second reading of the plan found
+five more faults (R2-1 to R2-5). After those fixes and the choices made for
+the specification, the changed plan was reviewed again in the same way, from
+the requirements, the plan and the interface specification only, and that
+review found seven (R3-1 to R3-7). Every fix below is in the plan, the
+interface specification and the RTL.
 
 Bench tests are named as run/test. The Murphi models are ``wcb_messages``
 and ``wcb_order_pipeline``, and flow runs are named by stage. No test or run
@@ -233,6 +235,72 @@ has a result yet, so the last column gives the planned coverage.
      - Eviction also runs while fewer than 4 table entries are free, which
        covers the three cycles from pick to free entry.
      - evict/table_reserve (acceptance at the link-bound rate, no deadlock)
+   * - R3-1
+     - serious
+     - Fence markers had absolute priority over lines. Stream S has a partial
+       line A open when fence F1 arrives (F1 rides on A), then fence F2 finds
+       no line of the new epoch and queues a marker. With the flush queue
+       full for a while, the marker leaves before A, so F2 completes before
+       F1 and claims that A has left when it has not.
+     - Each queued marker keeps a mask of the entries of its stream that were
+       open when its fence arrived, and leaves only once all of them have
+       been picked. Those entries are fenced candidates and older than any
+       line of S opened later, so oldest-first selection picks them first and
+       no younger line passes the marker.
+     - ``wcb_messages``, fences/back_to_back, cases run (pure fence right
+       after a riding fence)
+   * - R3-2
+     - serious
+     - Writes and fences taken in the cycles before the fabric side sees a
+       link reset sit in the ingress. Dropping them there would lose a
+       fence's completion, and a write that never reached the table would
+       escape the loss rule.
+     - Requests are held, not dropped. The merge stage stalls through the
+       link reset and the error completions, and what waits in the ingress
+       is processed afterwards like any later request. Fences are counted
+       for the error completions only once they pass the merge stage.
+     - reset_link/first_access, reset_both/fifo_cycles
+   * - R3-3
+     - serious
+     - The count of fences not yet pushed was not cleared by a link reset.
+       With three pending on a stream, the first fence after the reset
+       stalled the merge stage for good.
+     - The link reset clears the pending counts together with the table.
+     - reset_link/pushed_fences (three pending fences, then a fence after
+       the reset)
+   * - R3-4
+     - serious
+     - A pending fence was released only at the push, three cycles after the
+       pick, so a stream that fences every write stalled on its fourth fence
+       and ran at 75%.
+     - A fence is released when P1 forms its record. Every entry of its
+       epoch is closing by then and never matches again, so the epoch value
+       can be reused.
+     - fences/fence_rate (a fence on every write, acceptance 100%)
+   * - R3-5
+     - minor
+     - The plan gave the clock-pin slew limit at the typical corner, while a
+       clock-path slew limit in the SDC is measured at every corner.
+     - The SDC sets no clock-path transition limit. Sign-off's clock-pin slew
+       rule (60 ps at the typical corner) applies, and the tree is built with
+       margin at the slow corner.
+     - sign-off clocks item, clock-tree script
+   * - R3-6
+     - minor
+     - Both reserves counted lines already picked as busy, so each shortfall
+       evicted several partial lines for every one needed, and the slot
+       reserve fired at 41 open lines under full-line traffic.
+     - Picked lines count as free in both reserves. The slot reserve then
+       acts only above 52 open lines, which still keeps open lines from
+       holding every slot.
+     - evict/many_streams, evict/table_reserve
+   * - R3-7
+     - minor
+     - The grant decision feeds the falling-edge launch flops of eleven
+       macros across the row in half a ``clk_link`` cycle.
+     - The grant is registered at L0 and the launch flops load from that
+       register, so only a flop-to-flop half cycle remains.
+     - placed timing at SS
 
 Every counterexample that the Murphi models find becomes a test case in
 tests/cases and is replayed by the bench's cases run.

@@ -325,7 +325,7 @@ entry. Every later write sees the new one.
 What a write does
 -----------------
 
-The bridge keeps up to ``OPEN_LINES`` (48) open lines. An open line belongs
+The bridge keeps up to ``OPEN_LINES`` (32) open lines. An open line belongs
 to one line address, one stream and one core, and holds a byte-valid mask
 and the bytes written so far. Within a stream, a fence starts a new epoch,
 and an open line of an older epoch can no longer be merged into.
@@ -386,9 +386,11 @@ An open line is closed for one of these reasons:
 * **Fence.** A fence of its stream was taken after the line was opened.
 * **Core change.** A write to the same line and stream named a different
   core.
-* **Eviction.** Fewer than 4 table entries are free (the table reserve), or
-  fewer than 12 of the 64 slots are free (the slot reserve). While either
-  holds, every open line is a close candidate.
+* **Eviction.** More than ``OPEN_LINES`` - 4 lines are open (the table
+  reserve), or more than 52 (64 less the slot reserve of 12). A line already
+  picked for closing no longer counts as open. While either holds, every
+  open line is a close candidate. At ``OPEN_LINES`` = 32 only the table
+  reserve can act.
 
 The bridge closes at most one line per ``clk_fab`` cycle, always the oldest
 candidate by the time it was opened. Fence markers (see `Fences`_) go ahead
@@ -504,8 +506,10 @@ bridge queues a fence marker instead. A marker takes no slot, credit, flit
 or sequence number, but it does take one ``clk_link`` issue cycle. Either
 way a fence costs at most one closing, so fences do not slow the ingress.
 
-Up to three fences per stream can wait to be passed to the link side. A
-fourth stalls the merge stage until the oldest has been passed on.
+Up to three fences per stream can wait for their lines to close. A fourth
+stalls the merge stage until the line or marker carrying the oldest has been
+picked and its record formed, which takes two ``clk_fab`` cycles once it is
+the oldest candidate.
 
 Fence completion
 ----------------
@@ -662,8 +666,8 @@ event is not counted.
    * - 0x00C
      - ID
      - RO
-     - 0x5743_0030
-     - 31:16 0x5743. 7:0 ``OPEN_LINES`` (0x30 for 48)
+     - 0x5743_0020
+     - 31:16 0x5743. 7:0 ``OPEN_LINES`` (0x20 for 32)
    * - 0x010
      - WRITES
      - RO, W clears
@@ -697,7 +701,7 @@ unmapped and answers ERROR. A line is counted in LINES when its record is
 passed to the link side, so LINES can be read before the line's flit has
 appeared. IDLE becomes 1 only after the slots of the last lines have come
 back from the link side, which is after their flits have left. STATUS reads
-0x0002_4000 on an idle bridge with ``OPEN_LINES`` of 48.
+0x0002_4000 on an idle bridge with ``OPEN_LINES`` of 32.
 
 Resets
 ======

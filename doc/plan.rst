@@ -198,16 +198,22 @@ fence rides on the last entry of the old epoch to be picked. At P1 an entry
 is last when no other valid, non-closing entry has its stream and epoch,
 and its record carries the fence flag when it is both last and fenced.
 
-Markers have absolute priority over line picks. That keeps a marker ahead
-of every younger line of its stream, because a line of the new epoch can
-only become a candidate after the marker is queued. Same-line order across a
-fence rests on strict oldest-first selection and the in-order flush queue,
-not on the older line closing before the newer one opens, which is false
-after a fence. A pick is made only if the flush queue has room for it and
+Markers go ahead of line picks, with one exception. A queued marker keeps a
+mask of the entries of its stream that were open when its fence arrived and
+waits until all of them have been picked, because its fence must complete
+after the fences riding on those lines. The waiting entries are fenced
+candidates and older than any line of the stream opened later, so
+oldest-first selection picks them first, and no younger line passes the
+marker. Same-line order across a fence rests on strict oldest-first
+selection and the in-order flush queue, not on the older line closing before
+the newer one opens, which is false after a fence. A pick is made only if the flush queue has room for it and
 for the records in P1 and P2.
 
 Link reset bookkeeping lives in ``wcb_fence``. ``pend[S]`` (0 to 3) counts
-fences not yet pushed and stalls F1 on a fourth. ``uncompleted[S]`` (6 bits)
+fences whose record P1 has not formed yet and stalls F1 on a fourth. Every
+entry of the fence's epoch is closing once P1 forms the record, so the epoch
+value can be reused from then on, and a stream that fences every write still
+runs at one write per cycle. The link reset clears ``pend``. ``uncompleted[S]`` (6 bits)
 counts fences taken and not completed, which is what the link reset must
 answer with error completions. ``written[S]`` is set by a write with byte
 enables and cleared by a fence, and at a link reset it becomes
@@ -533,12 +539,13 @@ fabric side has it back in the free list. The time from pick to return
 
 That is about 10.3 ``clk_fab`` cycles. At one line closed per cycle, about
 11 slots are always on their way back, and one more covers the registered
-free count, so the slot reserve is 12. With 48 entries, 16 slots are left
-for closed lines, so the reserve seldom acts on full-line traffic. Above 52
-entries the slots would run out before the table, and the reserve is what
-prevents that. When the link is the bottleneck (partial lines) records pile
-up in the flush queue and hold their slots, the reserve then evicts, and the
-ingress slows to the link-bound rate without deadlock, timeouts or not.
+free count, so the slot reserve is 12. The reserve counts every slot that is
+not held by a line still open, since the others are already on their way
+back. It therefore acts only above 52 open lines, never at the chosen depth
+of 32, and its job is to keep open lines from ever holding every slot. When
+the link is the bottleneck (partial lines) records pile up in the flush queue
+and hold their slots, allocation then waits for returns, and the ingress
+slows to the link-bound rate without deadlock, timeouts or not.
 
 Table reserve
 -------------
@@ -546,7 +553,8 @@ Table reserve
 An entry picked at P0 is freed at P2 and can be allocated by F1 one cycle
 later, three cycles after the pick. To open one new line per cycle without a
 stall, three entries must be on their way out while one is taken, so the
-table reserve is 4.
+table reserve is 4. Entries already picked count as free, so an eviction
+starts only when fewer than 4 entries are free or on their way out.
 
 Queues
 ------

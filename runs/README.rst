@@ -1,0 +1,54 @@
+Runs
+====
+
+One row per run that decided something. Stage is the last stage reached. Timing is at SS with
+5% OCV and the specification's uncertainties, in ps (WNS, and TNS in ns), for clk_link / clk_fab.
+Area is standard-cell area in um2 (macros excluded). A dash means the stage did not report it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - OPEN_LINES
+     - cells
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synth-48-noabc
+     - synthesis
+     - 48
+     - 67,598
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 8,823
+     - `synthesis size <synth-size.rst>`_
+   * - synth-48
+     - synthesis
+     - 48
+     - 63,596
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 8,559
+     - `synthesis size <synth-size.rst>`_
+   * - synth-32
+     - synthesis
+     - 32
+     - 52,578
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7,011
+     - `synthesis size <synth-size.rst>`_
