@@ -807,11 +807,15 @@ side, including writes taken in the up to 3 cycles before the reset takes
 effect. A flit that still leaves after a fabric reset is a complete, correct
 line. The fabric resets with the bridge, so no loss is reported.
 
-A link reset drops every write whose line has not left the bridge before the
-reset is seen on the fabric side, again including writes taken in the few
-cycles before. Lines that were already granted may still be cut off, since
-the adapter resets too. The loss is reported through the fence completions
-by this rule:
+A link reset drops every write that has reached the open-line table and whose
+line has not left the bridge before the reset is seen on the fabric side.
+Lines that were already granted may still be cut off, since the adapter
+resets too. Writes and fences taken in the last cycles before the reset is
+seen, and still waiting in the ingress, are not dropped: the
+merge stage stalls through the reset and its error completions and then
+handles them like any later request, so their lines are stashed with the
+new sequence numbers and such a fence completes normally. The loss is
+reported through the fence completions by this rule:
 
 * Every fence taken and not yet completed gets an error completion
   (``fab_fence_error`` 1, seq 0, lines 0). These are given one per cycle,

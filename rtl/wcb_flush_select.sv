@@ -74,6 +74,7 @@ module wcb_flush_select #(
   logic [OPEN_LINES-1:0]               timed_out;
   logic                                evict_mode;
   logic [6:0]                          open_lines;
+  logic [6:0]                          open_lines_next;
 
   // marker queue, head in position 0
   logic [MARKERS-1:0]                  marker_valid;
@@ -134,11 +135,15 @@ module wcb_flush_select #(
   // slot reserve then acts only above 52 open lines, so slots can never all sit in open lines.
   assign open_lines = open_entries - 7'(p1_valid && !p1_marker) - 7'(p2_line);
 
+  // The flag is a register, so it is computed from next cycle's count, or a burst would end with one
+  // eviction too many.
+  assign open_lines_next = open_lines + 7'(|alloc_entry) - 7'(pick_line);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       evict_mode <= 1'b0;
     end else begin
-      evict_mode <= open_lines > 7'(OPEN_LINES - TABLE_RESERVE) || open_lines > 7'(SLOTS - SLOT_RESERVE);
+      evict_mode <= open_lines_next > 7'(OPEN_LINES - TABLE_RESERVE) || open_lines_next > 7'(SLOTS - SLOT_RESERVE);
     end
   end
 

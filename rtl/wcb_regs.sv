@@ -1,8 +1,8 @@
 // We serve the control registers as an AHB-Lite slave with one wait state on every NONSEQ or SEQ
 // transfer, which lets the decode and the register file work from flops alone. The data phase lives
 // in the hreadyout and hresp flops themselves: a ready cycle takes the next address phase, and the
-// wait cycle ends in OKAY or in the first ERROR cycle. Reset holds hreadyout low, and a data phase
-// caught by the reset completes afterwards as an empty OKAY (read data zero, no write).
+// wait cycle ends in OKAY or in the first ERROR cycle. A data phase caught by the reset is held and
+// completes afterwards as an empty OKAY (read data zero, no write).
 module wcb_regs #(
   parameter int OPEN_LINES = 48
 ) (
@@ -88,26 +88,18 @@ module wcb_regs #(
   assign do_write = complete & access_live & !bad & access_write;
   assign do_read = complete & access_live & !bad & !access_write;
 
-  // In reset we hold hreadyout low whether or not a data phase is open, because a flop that
-  // remembered an open data phase would come up at random after power-up. An ERROR response that
-  // has begun still gets its second cycle. An address phase is taken in any state, because in the
-  // first cycle after reset another slave can let the bus move on while our hreadyout is still low.
+  // In reset an IDLE still gets a zero-wait OKAY, and a data phase, open or newly taken, is held with
+  // hreadyout low. It completes after the reset as an empty OKAY, because access_live is cleared. An
+  // ERROR response that has begun still gets its second cycle.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      if (!ahb_hreadyout && ahb_hresp) begin
-        ahb_hreadyout <= 1'b1;
-      end else begin
-        ahb_hreadyout <= 1'b0;
-        ahb_hresp <= 1'b0;
-      end
-    end else if (address_phase) begin
+    if (address_phase) begin
       ahb_hreadyout <= 1'b0;
       ahb_hresp <= 1'b0;
     end else if (ahb_hreadyout) begin
       ahb_hresp <= 1'b0;
     end else if (ahb_hresp) begin
       ahb_hreadyout <= 1'b1;
-    end else begin
+    end else if (!reset) begin
       ahb_hreadyout <= !(access_live & bad);
       ahb_hresp <= access_live & bad;
     end
