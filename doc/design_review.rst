@@ -80,10 +80,13 @@ has a result yet, so the last column gives the planned coverage.
        numbers and counts and lets a flit pair finish. The link reset
        drops unstashed lines and completes each waiting fence with
        ``fab_fence_error``. The minimum length is 20 ns.
-     - reset_fab, reset_link and reset_both runs, tests mid_traffic,
-       fifo_cycles (each cycle of each FIFO transfer), min_length,
-       random_start and first_access, with the credit count checked against
-       the adapter model
+     - reset_fab/mid_traffic, reset_fab/keeps_credits,
+       reset_fab/flit_pair, reset_fab/first_access, reset_fab/fifo_cycles,
+       reset_link/mid_traffic, reset_link/first_access,
+       reset_link/fifo_cycles, reset_both/min_length,
+       reset_both/random_start, reset_both/fifo_cycles (each cycle of each
+       FIFO transfer), with the credit count checked against the adapter
+       model
    * - DR-6
      - serious
      - A fully registered AHB slave loads ``hreadyout`` and ``hrdata`` from
@@ -259,7 +262,8 @@ has a result yet, so the last column gives the planned coverage.
        link reset and the error completions, and what waits in the ingress
        is processed afterwards like any later request. Fences are counted
        for the error completions only once they pass the merge stage.
-     - reset_link/first_access, reset_both/fifo_cycles
+     - reset_link/first_access, reset_link/mid_traffic,
+       reset_link/fifo_cycles
    * - R3-3
      - serious
      - The count of fences not yet pushed was not cleared by a link reset.
