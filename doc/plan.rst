@@ -751,24 +751,108 @@ before the RTL that implements it, in two small Murphi models that
      - The order-table pipeline cycle by cycle, with its forwarding, partial
        lines and markers. Checks sequence numbers, counts and completions
 
+``make model`` runs twelve checks: five on the protocol as planned and seven
+on a model with a known fault, each of which must fail. The figures are from
+one run on two threads with rumur 2025.02.02 (run murphi-1).
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 30 40 15 15
 
-   * - Model
-     - States and time
-     - Findings
-     - Decisions and what it leaves out
-   * - ``wcb_messages``
-     - (from the make model run)
-     - (from the make model run)
-     - (from the make model run)
-   * - ``wcb_order_pipeline``
-     - (from the make model run)
-     - (from the make model run)
-     - (from the make model run)
+   * - Check
+     - Content
+     - States
+     - Result
+   * - messages
+     - Base model with the progress check
+     - 190,156
+     - pass, 16 s
+   * - messages_stalls
+     - One pending fence per stream, one-entry marker queue
+     - 224,432
+     - pass, 20 s
+   * - messages_writes3
+     - Three writes in flight, no progress check
+     - 3,591,324
+     - pass, 81 s
+   * - messages_reset
+     - Link reset, one pending fence, one core
+     - 2,035,340
+     - pass, 141 s
+   * - order_pipeline
+     - Forwarding from L2 and L3
+     - 572,416
+     - pass, 6 s
+   * - messages_marker_first
+     - Markers with absolute priority
+     - 18,442
+     - fails as it must
+   * - messages_return_room
+     - Slot-return room without counting granted lines
+     - 96,924
+     - fails as it must
+   * - messages_no_timeout
+     - Timeouts off
+     - 843
+     - fails as it must
+   * - messages_reset_keeps_pend
+     - Pending counts kept through a link reset
+     - 10,358
+     - fails as it must
+   * - messages_reset_no_loss
+     - No loss mark at a link reset
+     - 76,279
+     - fails as it must
+   * - order_pipeline_no_forward
+     - No forwarding
+     - 3,300
+     - fails as it must
+   * - order_pipeline_one_forward
+     - Forwarding from L2 only
+     - 13,745
+     - fails as it must
 
-Every counterexample becomes a test in the bench's cases run.
+What the models found:
+
+* A fence marker could overtake its stream's older line. With markers ahead
+  of every line, stream S writes one byte of line X with a fence (F1 rides on
+  the new entry A), a pure fence F2 on S queues a marker, and the marker is
+  picked before A, so a completion is formed while A has not left. This is
+  review row R3-1, and the model passes with its fix: a queued marker waits
+  for the entries of its stream that were open when its fence arrived.
+* P1 must follow its pick by exactly one cycle. When P1 could lag, two fenced
+  entries of one stream and epoch were both picked before either record was
+  formed, and both carried the fence flag. The hardware is safe because P1
+  never stalls (the flush-queue room rule) and reads the registered closing
+  flags.
+* The slot-return room rule must count lines granted and not yet pushed, as
+  R2-1 does for fence records. The scheduler does so. At the planned depths
+  the slot-return FIFO cannot fill, so this one stays a model-only case.
+* Forwarding from both previous issue slots is needed (DR-1). Without it, two
+  back-to-back lines share a sequence number. With L2 only, two lines one
+  empty slot apart still do, because of the old-word rule.
+* With timeouts off, a partial line of a quiet stream stays open until a
+  write fills it, a fence closes it or eviction takes it. That is how the
+  bridge is meant to behave with ``TIMEOUT.TICKS`` = 0.
+
+What had to be decided: an open entry is valid and not closing; a fence marks
+only open entries and needs a marker when none of the old epoch is left;
+forwarding into L1 takes the L2 word before the L3 word; a fence is counted
+as pending from F1 on, so a request held in the ingress at a link reset is
+processed after the error completions. The models treat every event as one
+step in any order (except P1 right after its pick), let timeouts pick the
+oldest open entry, and take at most one link reset per run. They leave out
+sequence values in the message model, the fabric reset alone, FIFO pointers,
+the zeroing sweep and exact clock ratios. Sizes, per-check reasons and the
+full list are in the models' own notes (*Murphi models of the ordering
+protocol*).
+
+Each counterexample is a bench test: the marker case is
+fences/marker_behind_line, the double fence flag is fences/two_lines_one_fence,
+the sequence-number collisions are ordering/seq_patterns, timeouts off is
+partial/timeout_disabled, pending fences at a link reset are
+reset_link/pushed_fences, and the write lost to a link reset is
+reset_link/loss_then_fence.
 
 Testbench
 ---------
