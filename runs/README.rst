@@ -52,3 +52,25 @@ Area is standard-cell area in um2 (macros excluded). A dash means the stage did 
      - \-
      - 7,011
      - `synthesis size <synth-size.rst>`_
+   * - murphi-1
+     - ``make model``
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - plan, Verification (twelve checks pass)
+   * - tb3
+     - bench, coverage, mutants
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `function checks <function-tb3.rst>`_
