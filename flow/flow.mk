@@ -1,0 +1,63 @@
+# Implementation flow: OpenROAD-flow-scripts with the project's own hooks
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK = $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/wcb/base
+FLOW_THREADS = 4
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+
+# The platform sets its own dont-use list, so ours goes on the command line. DFFHQx4 and
+# DFFLQx4 have no scan twin, and RVT cells are read only as the ports' driving cell.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* *_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# ORFS follows the RTL, libraries and its SDC file, but neither the project's hooks nor the files
+# that the SDC sources, so a stage whose inputs are newer than its database is cleaned first.
+# ORFS expands the constraints into its own SDC when it writes the synthesized database, so a
+# change of constraints starts again from there.
+SYNTH_INPUTS = flow/scripts/dff_map.v
+CONSTRAINTS = constraints/*.sdc
+FLOORPLAN_INPUTS = flow/config.mk flow/scripts/scan_swap.tcl flow/scripts/floorplan.tcl \
+	flow/scripts/tapcell.tcl flow/scripts/pdn.tcl flow/scripts/layer_rc.tcl
+PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl
+
+define clean_if_stale
+	@if [ -e $(FLOW_RESULTS)/$(1) ] && [ -n "$$(find $(2) -newer $(FLOW_RESULTS)/$(1))" ]; then \
+	  $(3); fi
+endef
+
+.PHONY: synth floorplan place cts route final flow-ci
+
+synth:
+	$(call clean_if_stale,1_synth.odb,$(SYNTH_INPUTS),$(ORFS) clean_synth)
+	$(call clean_if_stale,1_synth.odb,$(CONSTRAINTS),rm $(FLOW_RESULTS)/1_synth.odb)
+	$(ORFS) synth
+
+floorplan: synth
+	$(call clean_if_stale,2_floorplan.odb,$(FLOORPLAN_INPUTS),$(ORFS) clean_floorplan)
+	$(ORFS) floorplan
+
+# Placement ends with the checks that CI relies on: each mode's SDC must match every name and
+# leave no endpoint unconstrained on the placed netlist, and the layout must be legal and fed.
+CHECK_PLACE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl
+
+place: floorplan
+	$(call clean_if_stale,3_place.odb,$(PLACE_INPUTS),$(ORFS) clean_place)
+	$(ORFS) place
+	$(CHECK_PLACE) RUN_LOG_NAME_STEM=3_6_check_flow WCB_CHECK_SDC=constraints/flow.sdc WCB_CHECK_LAYOUT=1
+	$(CHECK_PLACE) RUN_LOG_NAME_STEM=3_6_check_func WCB_CHECK_SDC=constraints/func.sdc
+	$(CHECK_PLACE) RUN_LOG_NAME_STEM=3_6_check_shift WCB_CHECK_SDC=constraints/shift.sdc
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+flow-ci: place

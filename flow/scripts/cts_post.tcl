@@ -1,0 +1,108 @@
+# Clock tree: macro clock pins, constraints against the built tree, and timing repair
+
+# Leaf nets of a clock tree that reach flops with the root's polarity, as {net x y} with the
+# location of each net's driver
+proc ::upright_leaf_nets {root} {
+  set found {}
+  set queue [list $root 0]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net inverted]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set reaches_flop 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [[sta::find_instance [$inst getName]] liberty_cell]
+      if {$cell eq "NULL"} {
+        continue
+      }
+      if {[$cell is_buffer] || [$cell is_inverter]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet] [expr {$inverted ^ [$cell is_inverter]}]
+          }
+        }
+      } elseif {[regexp {^(DFF|SDF)} [$cell name]]} {
+        set reaches_flop 1
+      }
+    }
+    if {$reaches_flop && !$inverted} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lassign [$driver getAvgXY] ok x y
+        lappend found [list $net $x $y]
+      }
+    }
+  }
+  return $found
+}
+
+# Macro clock pins onto the register trees
+# Each pin gets a buffer of its own beside it, fed from the leaf net whose driver is nearest,
+# so it is clocked like the registers around it. Hung on a leaf directly, the pin's 25 fF and the
+# wire to it made that leaf up to 100 ps late, and a leaf could take several macros.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] ok pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf [::upright_leaf_nets [$block findNet $net_name]] {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 950 "No register tree reaches $inst_name/$pin_name from $net_name."
+  }
+
+  set name "clkbuf_macro_[string map {. _} $inst_name]_$pin_name"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set macro_net [odb::dbNet_create $block "clknet_macro_[string map {. _} $inst_name]_$pin_name"]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $macro_net
+  $iterm connect $macro_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::report [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+}
+global_connect
+detailed_placement
+
+# Constraints against the built tree
+# Port budgets count from the registers' mean clock arrival, which exists only now. The flow's
+# SDC is passed as WCB_SDC because ORFS unsets SDC_FILE after synthesis.
+set ::clock_tree_built 1
+source $::env(WCB_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+utl::report "Timing after the tree, before repair"
+report_tns
+report_wns
+report_worst_slack -min
+
+# Setup and hold repair at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+utl::report "Timing after repair"
+report_tns
+report_wns
+report_worst_slack -min

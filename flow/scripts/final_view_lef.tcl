@@ -1,0 +1,4 @@
+# Abstract view for the chip's floorplan
+
+read_db $::env(RESULTS_DIR)/6_final.odb
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef

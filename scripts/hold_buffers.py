@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+"""Hold-buffer area as a share of the standard-cell area of a placed or routed wcb."""
+
+import argparse
+import csv
+import os
+import re
+import sys
+from pathlib import Path
+
+try:
+    import odb
+except ImportError:
+    os.execvp("openroad", ["openroad", "-python", "-exit", "-no_splash", __file__, *sys.argv[1:]])
+
+ROOT = Path(__file__).resolve().parent.parent
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
+LIMIT_PCT = 8.0
+
+# The resizer names every buffer that it inserts for hold hold<N>, whichever corner or mode
+# needed it.
+HOLD_BUFFER = re.compile(r"^hold\d+$")
+
+
+def load_block(path):
+    db = odb.dbDatabase.create()
+    if path.suffix == ".def":
+        for lef in ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+                    "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_64x64.lef"]:
+            odb.read_lef(db, str(PLATFORM / "lef" / lef))
+        odb.read_def(db.getTech(), str(path))
+    else:
+        odb.read_db(db, str(path))
+    chip = db.getChip()
+    if chip is None or chip.getBlock() is None:
+        raise SystemExit(f"hold_buffers: FAIL, no design in {path}")
+    return chip.getBlock()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("database", type=Path, help="ODB, or DEF on the kit's LEF")
+    parser.add_argument("--out", type=Path, default=ROOT / "build/figures/hold_buffers.csv")
+    args = parser.parse_args()
+    if not args.database.exists():
+        raise SystemExit(f"hold_buffers: FAIL, {args.database} not found")
+
+    block = load_block(args.database)
+    units = block.getDbUnitsPerMicron() ** 2
+
+    # Standard cells only: no macros, taps, filler or decap
+    cell_area = 0.0
+    hold_area = 0.0
+    hold_count = 0
+    masters = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() != "CORE":
+            continue
+        area = master.getWidth() * master.getHeight() / units
+        cell_area += area
+        if HOLD_BUFFER.match(inst.getName()):
+            hold_area += area
+            hold_count += 1
+            masters[master.getName()] = masters.get(master.getName(), 0) + 1
+    if cell_area == 0:
+        raise SystemExit(f"hold_buffers: FAIL, no standard cells in {args.database}")
+
+    share = 100 * hold_area / cell_area
+    passed = share <= LIMIT_PCT
+    args.out.parent.mkdir(parents=True, exist_ok=True)
+    with open(args.out, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["database", "hold_buffers", "hold_area_um2", "cell_area_um2", "share_pct", "limit_pct", "result"])
+        writer.writerow([args.database, hold_count, f"{hold_area:.2f}", f"{cell_area:.2f}", f"{share:.2f}", LIMIT_PCT,
+                         "PASS" if passed else "FAIL"])
+
+    for name, count in sorted(masters.items()):
+        print(f"  {name:24} {count}")
+    verdict = "PASS" if passed else "FAIL"
+    print(f"hold_buffers: {verdict}, {hold_count} hold buffers of {hold_area:.1f} um2, {share:.2f}% of "
+          f"{cell_area:.1f} um2 of standard cells (limit {LIMIT_PCT:.0f}%)")
+    sys.exit(0 if passed else 1)
+
+
+if __name__ == "__main__":
+    main()
