@@ -1,4 +1,4 @@
-# Implementation constraints: both modes at once, with test_mode and scan_en left free
+# Constraints of the implementation flow
 
 # The flow times functional and shift paths together, so that the registers behind the clock
 # gates are timed in shift and hold is repaired there too. Sign-off takes each mode from

@@ -1,4 +1,4 @@
-# Functional mode: test_mode and scan_en low, clk_fab and clk_link at the registers
+# Functional mode
 
 source constraints/wcb_base.sdc
 

@@ -1,4 +1,4 @@
-# Scan shift mode: test_mode and scan_en high, every register on scan_clk
+# Scan shift mode
 
 source constraints/wcb_base.sdc
 

@@ -1,4 +1,4 @@
-# Clocks, environment, derates and clock-domain crossings, common to every mode (ps, fF)
+# Constraints common to every mode (ps, fF)
 
 # clk_link, the main clock (1.125 GHz)
 create_clock -name clk_link -period 888.9 [get_ports clk_link]

@@ -1,4 +1,4 @@
-# Functional port budgets, counted from each clock's mean arrival at the registers (ps)
+# Functional port budgets (ps)
 
 source /opt/signoff/sdc.tcl
 

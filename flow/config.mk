@@ -12,8 +12,8 @@ export SDC_FILE = $(WCB_ROOT)/constraints/flow.sdc
 export WCB_SDC = $(SDC_FILE)
 
 # Libraries
-# Flops and logic are LVT, and SLVT is left for the clock tree and for repair. Every corner reads
-# the register file's typical view, the only one it has.
+# LVT comes first, so flops and most logic are LVT, and SLVT serves the clock tree, repair and
+# ABC's fastest gates. Every corner reads the register file's typical view, the only one it has.
 export ASAP7_USE_VT = LVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
@@ -29,8 +29,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(WCB_DRIVER_LIB
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(WCB_DRIVER_LIB_FF)
 
 # Synthesis
-# ABC maps for delay with its area script, against clk_link's period. Adders go through Yosys's
-# own fast-adder mapping, as the stock full-adder cells are slow and the half adder is barred.
+# ABC runs the flow's area script, which in fact maps for delay, against clk_link's period.
+# Adders go through Yosys's own fast-adder mapping, as the stock full-adder cells are slow and
+# the half adder is barred.
 # Yosys's own ABC pass stays on: at 48 entries it saved 4,000 of 67,600 cells against -noabc.
 # The kit's flops have only QN, so each flop gets its inverter on D, where ABC can fold it into
 # the logic, rather than after QN.

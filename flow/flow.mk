@@ -1,4 +1,4 @@
-# Implementation flow: OpenROAD-flow-scripts with the project's own hooks
+# Implementation flow
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK = $(CURDIR)/build/flow
@@ -14,39 +14,50 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-# ORFS follows the RTL, libraries and its SDC file, but neither the project's hooks nor the files
-# that the SDC sources, so a stage whose inputs are newer than its database is cleaned first.
-# ORFS expands the constraints into its own SDC when it writes the synthesized database, so a
-# change of constraints starts again from there.
+# ORFS follows the RTL, libraries and its SDC file by date, but neither the project's hooks nor the
+# files that the SDC sources. For those we keep a checksum of each stage's inputs, and a stage
+# whose inputs' content has changed is cleaned first, whatever their dates. ORFS expands the
+# constraints into its own SDC when it writes the synthesized database, so a change of
+# constraints starts again from there.
 SYNTH_INPUTS = flow/scripts/dff_map.v
 CONSTRAINTS = constraints/*.sdc
 FLOORPLAN_INPUTS = flow/config.mk flow/scripts/scan_swap.tcl flow/scripts/floorplan.tcl \
 	flow/scripts/tapcell.tcl flow/scripts/pdn.tcl flow/scripts/layer_rc.tcl
 PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl
+STAMPS = $(FLOW_WORK)/stamps
 
-define clean_if_stale
-	@if [ -e $(FLOW_RESULTS)/$(1) ] && [ -n "$$(find $(2) -newer $(FLOW_RESULTS)/$(1))" ]; then \
-	  $(3); fi
+define clean_if_changed
+	@mkdir -p $(STAMPS); sum=$$(cat $(2) | sha1sum | cut -c1-40); \
+	if [ -e $(FLOW_RESULTS)/$(1) ] && [ "$$sum" != "$$(cat $(STAMPS)/$(1).$(4) 2>/dev/null)" ]; then \
+	  echo "inputs of $(1) changed: $(3)"; $(3); fi; \
+	echo $$sum > $(STAMPS)/$(1).$(4).next
+endef
+
+define stamp
+	@for next in $(STAMPS)/$(1).*.next; do [ -e "$$next" ] && mv "$$next" "$${next%.next}"; done; true
 endef
 
 .PHONY: synth floorplan place cts route final flow-ci
 
 synth:
-	$(call clean_if_stale,1_synth.odb,$(SYNTH_INPUTS),$(ORFS) clean_synth)
-	$(call clean_if_stale,1_synth.odb,$(CONSTRAINTS),rm $(FLOW_RESULTS)/1_synth.odb)
+	$(call clean_if_changed,1_synth.odb,$(SYNTH_INPUTS),$(ORFS) clean_synth,hooks)
+	$(call clean_if_changed,1_synth.odb,$(CONSTRAINTS),rm -f $(FLOW_RESULTS)/1_synth.odb,sdc)
 	$(ORFS) synth
+	$(call stamp,1_synth.odb)
 
 floorplan: synth
-	$(call clean_if_stale,2_floorplan.odb,$(FLOORPLAN_INPUTS),$(ORFS) clean_floorplan)
+	$(call clean_if_changed,2_floorplan.odb,$(FLOORPLAN_INPUTS),$(ORFS) clean_floorplan,hooks)
 	$(ORFS) floorplan
+	$(call stamp,2_floorplan.odb)
 
 # Placement ends with the checks that CI relies on: each mode's SDC must match every name and
 # leave no endpoint unconstrained on the placed netlist, and the layout must be legal and fed.
 CHECK_PLACE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl
 
 place: floorplan
-	$(call clean_if_stale,3_place.odb,$(PLACE_INPUTS),$(ORFS) clean_place)
+	$(call clean_if_changed,3_place.odb,$(PLACE_INPUTS),$(ORFS) clean_place,hooks)
 	$(ORFS) place
+	$(call stamp,3_place.odb)
 	$(CHECK_PLACE) RUN_LOG_NAME_STEM=3_6_check_flow WCB_CHECK_SDC=constraints/flow.sdc WCB_CHECK_LAYOUT=1
 	$(CHECK_PLACE) RUN_LOG_NAME_STEM=3_6_check_func WCB_CHECK_SDC=constraints/func.sdc
 	$(CHECK_PLACE) RUN_LOG_NAME_STEM=3_6_check_shift WCB_CHECK_SDC=constraints/shift.sdc

@@ -1,4 +1,4 @@
-# Checks that end the place stage: one mode's constraints, and with the flow's own SDC the layout
+# Checks at the end of placement
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -23,14 +23,14 @@ if {$::sdc_warnings} {
   incr faults
 }
 
-# Constrained endpoints
-# With scan_en held high, OpenSTA passes no clock through the clock gates, so in shift mode the
-# gated registers look unclocked. Sign-off times them, and this check reads only the names there.
-if {[file tail $sdc] ne "shift.sdc"} {
-  foreach item [sta::check_timing_cmd 1 1 0 1 1 1 1] {
-    utl::warn FLW 951 "$sdc: [lindex $item 0] [lrange $item 1 10]"
-    incr faults
-  }
+# Constrained ports, registers and endpoints
+# With scan_en held high, OpenSTA passes no clock edge through the clock gates, so in shift mode
+# the registers behind them and their paths look unconstrained. Sign-off times them, and this
+# check leaves out unconstrained endpoints in that mode only.
+set endpoints_checked [expr {[file tail $sdc] ne "shift.sdc"}]
+foreach item [sta::check_timing_cmd 1 1 0 1 $endpoints_checked 1 1] {
+  utl::warn FLW 951 "$sdc: [lindex $item 0] [lrange $item 1 10]"
+  incr faults
 }
 
 if {[env_var_equals WCB_CHECK_LAYOUT 1]} {

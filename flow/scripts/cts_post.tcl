@@ -44,8 +44,8 @@ proc ::upright_leaf_nets {root} {
 }
 
 # Macro clock pins onto the register trees
-# Each pin gets a buffer of its own beside it, fed from the leaf net whose driver is nearest,
-# so it is clocked like the registers around it. Hung on a leaf directly, the pin's 25 fF and the
+# Each pin gets a buffer of its own beside it, in parallel with the nearest leaf buffer, so it
+# is clocked like the registers around it. Hung on a leaf net directly, the pin's 25 fF and the
 # wire to it made that leaf up to 100 ps late, and a leaf could take several macros.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -68,16 +68,22 @@ foreach entry $::macro_clock_pins {
     utl::error FLW 950 "No register tree reaches $inst_name/$pin_name from $net_name."
   }
 
+  set feed $best
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  if {[[[sta::find_instance [$leaf_buffer getName]] liberty_cell] is_buffer]} {
+    set feed [[$leaf_buffer findITerm A] getNet]
+  }
+
   set name "clkbuf_macro_[string map {. _} $inst_name]_$pin_name"
   set buffer [odb::dbInst_create $block $buffer_master $name]
   set macro_net [odb::dbNet_create $block "clknet_macro_[string map {. _} $inst_name]_$pin_name"]
   $macro_net setSigType CLOCK
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $macro_net
   $iterm connect $macro_net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  utl::report [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
+  utl::report [format "%s/%s beside %s, %.1f um from the pin" $inst_name $pin_name [$leaf_buffer getName] \
     [expr {$best_distance / double($dbu)}]]
 }
 global_connect

@@ -1,4 +1,4 @@
-# Floorplan: register file row, order table, keep-outs, pins and the M7 reservation
+# Floorplan of the bridge
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

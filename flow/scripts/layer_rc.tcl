@@ -1,4 +1,4 @@
-# Wire parasitics for estimation: the platform's figures, with M8 and M9 added
+# Wire parasitics for estimation
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 

@@ -1,15 +1,11 @@
-# Power grid: rails on M1 and M2, straps on M5 to M7, a mesh on M8 and M9 with the block's pins on M9
+# Power grid
 
+# Supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
 
 # Standard cell grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -19,9 +15,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M6 and M8 both run east-west, so M7 joins them, but only in the outer thirds: the middle
-# third of the M7 tracks is kept for the top-level link bundle, and the cells there are fed
+# M6 and M8 both run east-west, so M7 joins them, but only in the outer thirds. The middle
+# third of the M7 tracks is kept for the top-level link bundle, and the cells under it are fed
 # sideways along M6.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
 set m7_pitch 10.8
 set m7_count [expr {int(($die_width / 3 - 2.0) / $m7_pitch)}]
 set west_offset 1.0
@@ -31,9 +31,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch \
   -offset $east_offset -number_of_straps $m7_count
 
+# Mesh, with the block's supply pins on M9
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 
+# Vias
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -1,4 +1,4 @@
-# End of placement: supplies of the cells that placement added, and the placed timing
+# End of placement
 
 # Supplies
 # Port buffers, scan buffers and repair buffers join the supply nets by the grid's rules.

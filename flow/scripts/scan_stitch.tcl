@@ -200,9 +200,10 @@ foreach chain $chains {
   set tail [port_buffer [$block findBTerm "scan_out\[$index\]"]]
   $tail connect $previous
 
+  # Names as the netlist writes them, without the database's escapes before bus brackets
   set names {}
   foreach inst $cells {
-    lappend names "\"[string map {\\ \\\\ \" \\\"} [$inst getName]]\""
+    lappend names "\"[string map {\\\[ \[ \\\] \]} [$inst getName]]\""
   }
   lappend chain_list [format {{"chain": %d, "clock": "%s", "scan_in": "scan_in[%d]", "scan_out": "scan_out[%d]", "length": %d, "cells": [%s]}} \
     $index $domain $index $index [llength $cells] [join $names ", "]]

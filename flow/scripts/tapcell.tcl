@@ -1,4 +1,4 @@
-# Tap and end cells, then a check of the rows against the outline and the macros
+# Tap and end cells
 
 # Row pieces narrower than 4 um, left between the backs of two macros, are removed, and every
 # row ends in a tap cell.
