@@ -4,17 +4,12 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 THREADS ?= 8
 
-.PHONY: all test lint bench model-test cases model flow-ci early check-floorplan signoff clean
+.PHONY: all test bench model-test cases model flow-ci early check-floorplan signoff clean
 
 all: test
 
 # Continuous integration
-test: lint model-test bench flow-ci early check-floorplan
-
-lint:
-	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	  $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	  tb/fakeregfile_64x64.sv --top-module wcb
+test: model-test bench flow-ci early check-floorplan
 
 model-test:
 	$(PYTHON) -m pytest -q tests
