@@ -18,7 +18,7 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 bench:
-	$(SIGNOFF) run signoff/wcb.toml --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) run signoff/wcb.toml --only lock,design,bench,mutants --out build/signoff/bench -j $(THREADS)
 
 model:
 	$(MAKE) -C model/murphi

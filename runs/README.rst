@@ -74,3 +74,14 @@ Area is standard-cell area in um2 (macros excluded). A dash means the stage did 
      - \-
      - \-
      - `function checks <function-tb3.rst>`_
+   * - ci-1
+     - placement (CI on a clean clone)
+     - 32
+     - 46,284 synthesized, 50,620 placed
+     - +25.4 / +15.6
+     - 0 / 0
+     - \-
+     - \-
+     - \-
+     - 6,747 (synthesis)
+     - `placement of ci-1 <place-ci1.rst>`_
