@@ -47,3 +47,8 @@ superseded before it decided anything beyond the floorplan script that is now co
 The floorplan check was also run on a copy of this database with ``u_buffer_data_3`` turned
 from MX to R0. It failed as it must, with ``FAIL macro u_buffer_data_3.u_macro is R0, planned
 MX`` and the rows that then entered the macro's keep-out (exit code 1).
+
+The end-of-placement check (``flow/scripts/check_place.tcl``) was run on this database with a
+copy of ``func.sdc`` that adds a false path from a port that does not exist. It failed as it
+must: ``[WARNING FLW-0950] ... gave 2 warnings`` and ``[ERROR FLW-0960] 1 faults at the end of
+placement``, and make stopped with exit code 2.
