@@ -12,8 +12,12 @@ review found seven (R3-1 to R3-7). Every fix below is in the plan, the
 interface specification and the RTL.
 
 Bench tests are named as run/test. The Murphi models are ``wcb_messages``
-and ``wcb_order_pipeline``, and flow runs are named by stage. No test or run
-has a result yet, so the last column gives the planned coverage.
+and ``wcb_order_pipeline``, and flow runs are named by stage. Every bench
+test named below passes (run tb4), and so does every Murphi check (run
+murphi-1). The flow checks pass up to placement (run ci-1). Rows covered by
+the clock tree, routing or the whole sign-off run (DR-8's drop analysis,
+DR-9, DR-15, DR-17 and R3-5) have not been run yet, so for them the last
+column is the planned coverage.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +27,7 @@ has a result yet, so the last column gives the planned coverage.
      - Severity
      - Failing case
      - Fix, or reason for none
-     - Covered by (planned)
+     - Covered by
    * - DR-1
      - serious
      - The order table is read at L1 and written at L3. A grant one or two

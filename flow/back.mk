@@ -6,14 +6,16 @@ VIEWS = $(CURDIR)/build/views
 # Clock tree
 # Large SLVT buffers keep insertion within budget: about 260 ps of buffers, 40 ps of clock mux
 # and 30 ps of clock gate against 350 ps.
-# Hold is repaired with 10 ps of margin at the slow and fast corners, to cover the step from
-# placement-based parasitics to extracted ones and the detours of routed clock wires.
+# Hold is repaired at the slow and fast corners with 5 ps of margin, which covers the step from
+# the estimated parasitics of the last repair (global route) to extracted ones. The final report
+# reads the SPEF for each corner, where the flow's hold slack agrees with sign-off's. At 10 ps the
+# hold buffers took 7.1% of the cell area at the tree already, against a budget of 8%.
 CTS_SETTINGS = \
 	PRE_CTS_TCL=$(BACK_SCRIPTS)/cts_pre.tcl \
 	POST_CTS_TCL=$(BACK_SCRIPTS)/cts_post.tcl \
 	SKIP_CTS_REPAIR_TIMING=1 \
 	CTS_BUF_LIST='BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL' \
-	HOLD_SLACK_MARGIN=10
+	HOLD_SLACK_MARGIN=5
 
 # Routing
 # ASAP7 has no antenna rules, so there is nothing to repair. check_antennas still runs.
