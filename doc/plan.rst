@@ -682,42 +682,55 @@ repair where it is needed, at most 32% of cells.
 Size
 ====
 
-The first synthesis replaces the estimates above. ``OPEN_LINES`` is then set
-within 32 to 64 to come nearest 50,000 placed instances, and the outline is
-fixed for 48% starting utilization.
+The first synthesis at 48 entries gave 63,596 cells, well above the estimate,
+because each ASAP7 scan flop has only an inverted output (about 12,000
+inverters stay) and each table entry costs about 690 cells. At 32 entries it
+gave 52,578. We set ``OPEN_LINES`` to 32, the lowest depth allowed, since it
+comes nearest 50,000 placed instances (runs/synth-size.rst). With the adder
+mapping of the committed flow the synthesis is now 46,284 cells, and the
+placed design has 50,620 instances, 3,111 of them taps (run ci-1). The
+outline stays the trial one until RTL freeze, when it is fixed for 48%
+starting utilization.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 20 22 22
+   :widths: 30 18 18 18 16
 
    * - Item
      - Plan (est.)
-     - First synthesis
+     - 48 entries
+     - 32 entries
      - Run
    * - Flops
      - 14.7k
-     - (to be measured)
-     -
+     - 14,861
+     - 12,051
+     - synth-48, synth-32
    * - Synthesized cells
      - 39k
-     - (to be measured)
-     -
+     - 63,596
+     - 46,284
+     - synth-48, ci-1
    * - Standard-cell area, um2
      - 7,280
-     - (to be measured)
-     -
+     - 8,559
+     - 6,747
+     - synth-48, ci-1
    * - Placed instances
      - 48k
-     - (to be measured)
-     -
-   * - ``OPEN_LINES``
-     - 48
-     - (to be chosen)
-     -
+     - \-
+     - 50,620
+     - ci-1
+   * - Utilization at the trial outline
+     - \-
+     - \-
+     - 53%
+     - ci-1
    * - Outline, um
      - 172 x 115 (trial)
-     - (set at RTL freeze)
-     -
+     - \-
+     - 172.8 x 115.2 (trial)
+     - ci-1
 
 Verification
 ============
