@@ -85,3 +85,14 @@ Area is standard-cell area in um2 (macros excluded). A dash means the stage did 
      - \-
      - 6,747 (synthesis)
      - `placement of ci-1 <place-ci1.rst>`_
+   * - ci-2
+     - placement (CI on a clean clone)
+     - 32
+     - 46,284 synthesized, 50,620 placed
+     - +25.4 / +15.6
+     - 0 / 0
+     - \-
+     - \-
+     - \-
+     - 6,747 (synthesis)
+     - `placement of ci-1 <place-ci1.rst>`_ (same figures)

@@ -4,6 +4,8 @@ Placement on the trial outline (run ci-1)
 ``.ci/run`` on a clean clone of commit d7ba322: synthesis, floorplan on the trial outline of
 172.8 x 115.2 um, power grid, scan swap and stitch, global and detailed placement, the flow's
 own checks in each mode, ``signoff run --early`` and the floorplan check. It took 23 minutes.
+Run ci-2, the same script on commit 5adb807 (documents and the pending list changed since),
+passed in 22 minutes with identical synthesis and placement figures.
 
 .. list-table::
    :header-rows: 1

@@ -21,7 +21,8 @@ Every open item stands in `signoff/pending`.
 
 ci-1 is a run of `.ci/run` on a clean clone of commit d7ba322 (placement only, SS corner with 5%
 OCV and the specification's uncertainties); the commits after it change only documents, the
-pending list and the sign-off thread count. tb4 is
+pending list and the sign-off thread count, and run ci-2 of `.ci/run` on commit 5adb807 gave the
+same figures. tb4 is
 `signoff run --only lock,design,bench,coverage,mutants` on the same RTL and bench.
 
 | target | limit | measured | run | state |
