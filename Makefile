@@ -18,7 +18,7 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 bench:
-	$(SIGNOFF) run signoff/wcb.toml --only lock,design,bench,mutants --out build/signoff/bench -j $(THREADS)
+	$(SIGNOFF) run signoff/wcb.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
 
 model:
 	$(MAKE) -C model/murphi
@@ -31,8 +31,11 @@ early: place
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_ODB)
 
-signoff:
-	$(SIGNOFF) run signoff/wcb.toml --out build/signoff/wcb
+# Sign-off: the design rebuilt to GDS, the whole signoff run in both modes, then the project's
+# own checks. Both parts always run.
+signoff: final
+	$(SIGNOFF) run signoff/wcb.toml --out build/signoff/wcb -j $(THREADS); status=$$?; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
 
 clean:
 	rm -rf build/*

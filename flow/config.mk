@@ -44,9 +44,10 @@ export SYNTH_ARGS =
 export DFF_MAP_FILE = $(WCB_SCRIPTS)/dff_map.v
 
 # Floorplan
-# The outline is the trial one until RTL freeze, when it is fixed for 48% utilization.
-export WCB_DIE_WIDTH = 172.8
-export WCB_DIE_HEIGHT = 115.2
+# The outline is fixed at RTL freeze: 1.5:1, wide along north and south, for 48% starting
+# utilization (synthesized cells after the scan swap, taps and macros over the core).
+export WCB_DIE_WIDTH = 180.0
+export WCB_DIE_HEIGHT = 120.0
 export DIE_AREA = 0 0 $(WCB_DIE_WIDTH) $(WCB_DIE_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell echo "$(WCB_DIE_WIDTH) - 1.08" | bc) $(shell echo "$(WCB_DIE_HEIGHT) - 1.08" | bc)
 # Placed utilization, macros and taps included: 48% at the floorplan plus what placement adds
@@ -72,7 +73,28 @@ export POST_GLOBAL_PLACE_TCL = $(WCB_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(WCB_SCRIPTS)/post_place.tcl
 
 # Clock tree
-# The SDC is read again once the tree is built, so that port budgets count from the registers'
-# mean clock arrival, and timing is repaired after that.
+# The tree is built with large SLVT buffers, which keep insertion within budget: about 260 ps of
+# buffers, 40 ps of clock mux and 30 ps of clock gate against 350 ps. Timing is repaired in
+# POST_CTS_TCL, once the SDC has been read again, so that port budgets count from the registers'
+# mean clock arrival. Hold is repaired at the slow and fast corners with 5 ps of margin, which
+# covers the step from the estimated parasitics of the last repair (global route) to extracted
+# ones. At 10 ps the hold buffers took 7.1% of the cell area at the tree already, against a
+# budget of 8%.
+export PRE_CTS_TCL = $(WCB_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(WCB_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(WCB_SCRIPTS)/post_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export HOLD_SLACK_MARGIN = 5
+
+# Routing
+# The stage reports stop at report_metrics once the SDC's input delays name reference pins,
+# because test_mode selects the clock ahead of them, so those reports are skipped.
+# ASAP7 has no antenna rules, so there is nothing to repair. check_antennas still runs.
+export PRE_GLOBAL_ROUTE_TCL = $(WCB_SCRIPTS)/route_global_pre.tcl
+export PRE_DETAIL_ROUTE_TCL = $(WCB_SCRIPTS)/route_detail_pre.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export SKIP_REPORT_METRICS = 1
+
+# Finishing
+export POST_FINAL_REPORT_TCL = $(WCB_SCRIPTS)/final_post.tcl

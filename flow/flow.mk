@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/wcb/base
-FLOW_THREADS = 4
+FLOW_THREADS = 8
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
 # The platform sets its own dont-use list, so ours goes on the command line. DFFHQx4 and
@@ -24,6 +24,9 @@ CONSTRAINTS = constraints/*.sdc
 FLOORPLAN_INPUTS = flow/config.mk flow/scripts/scan_swap.tcl flow/scripts/floorplan.tcl \
 	flow/scripts/tapcell.tcl flow/scripts/pdn.tcl flow/scripts/layer_rc.tcl
 PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl
+CTS_INPUTS = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+ROUTE_INPUTS = flow/scripts/route_global_pre.tcl flow/scripts/route_detail_pre.tcl
+FINAL_INPUTS = flow/scripts/final_post.tcl
 STAMPS = $(FLOW_WORK)/stamps
 
 define clean_if_changed
@@ -37,7 +40,7 @@ define stamp
 	@for next in $(STAMPS)/$(1).*.next; do [ -e "$$next" ] && mv "$$next" "$${next%.next}"; done; true
 endef
 
-.PHONY: synth floorplan place cts route final flow-ci
+.PHONY: synth floorplan place cts route final gds flow-ci
 
 synth:
 	$(call clean_if_changed,1_synth.odb,$(SYNTH_INPUTS),$(ORFS) clean_synth,hooks)
@@ -62,13 +65,23 @@ place: floorplan
 	$(CHECK_PLACE) RUN_LOG_NAME_STEM=3_6_check_func WCB_CHECK_SDC=constraints/func.sdc
 	$(CHECK_PLACE) RUN_LOG_NAME_STEM=3_6_check_shift WCB_CHECK_SDC=constraints/shift.sdc
 
+# Every stage from the clock tree on also follows flow/config.mk, which holds its settings.
 cts: place
+	$(call clean_if_changed,4_cts.odb,$(CTS_INPUTS) flow/config.mk,$(ORFS) clean_cts,hooks)
 	$(ORFS) cts
+	$(call stamp,4_cts.odb)
 
 route: cts
+	$(call clean_if_changed,5_route.odb,$(ROUTE_INPUTS) flow/config.mk,$(ORFS) clean_route,hooks)
 	$(ORFS) route
+	$(call stamp,5_route.odb)
 
 final: route
+	$(call clean_if_changed,6_final.odb,$(FINAL_INPUTS) flow/config.mk,$(ORFS) clean_finish,hooks)
 	$(ORFS) finish
+	$(call stamp,6_final.odb)
+
+gds: final
 
 flow-ci: place
+include flow/back.mk

@@ -3,7 +3,8 @@
 # Macro clock pins
 # The tree builder would put the register file macros on a tree of their own, clocked well
 # ahead of the registers that write and read them. We take their clock pins off the clock nets
-# here and hang each one on the nearest leaf of its register tree once the tree is built.
+# here and, once the tree is built, drive each one from a buffer beside the nearest leaf of its
+# register tree.
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
