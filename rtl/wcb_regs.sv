@@ -90,10 +90,21 @@ module wcb_regs #(
 
   // In reset an IDLE still gets a zero-wait OKAY, and a data phase, open or newly taken, is held with
   // hreadyout low. It completes after the reset as an empty OKAY, because access_live is cleared. An
-  // ERROR response that has begun still gets its second cycle.
+  // ERROR response that has begun still gets its second cycle, in the first reset cycle, and hresp is
+  // cleared from the second on. That also gives hresp a known value after power-up, which the pair
+  // would otherwise only reach two cycles after the reset.
+  logic reset_held;
+
+  always_ff @(posedge clk) begin
+    reset_held <= reset;
+  end
+
   always_ff @(posedge clk) begin
     if (address_phase) begin
       ahb_hreadyout <= 1'b0;
+      ahb_hresp <= 1'b0;
+    end else if (reset & reset_held) begin
+      ahb_hreadyout <= ahb_hreadyout | ahb_hresp;
       ahb_hresp <= 1'b0;
     end else if (ahb_hreadyout) begin
       ahb_hresp <= 1'b0;
