@@ -7,13 +7,21 @@ import re
 import sys
 from pathlib import Path
 
-from gate_sim import ROOT, Netlist, port_declarations, run_icarus
+from gate_sim import ROOT, Netlist, NetlistError, port_declarations, run_icarus
 
-CONTROL_OUTPUTS = ["fab_ready", "fab_fence_done", "ahb_hreadyout", "ahb_hresp", "link_valid", "scan_out"]
+# Half periods in ps. clk_link runs at 888 ps rather than 888.9 ps, to keep whole picoseconds.
+HALF_PERIOD = {"clk_fab": 625, "clk_link": 444}
 
-# Both resets are held for 40 ns, twice the specification's minimum, with both clocks running,
-# and the outputs are then watched for 300 ns.
-RESET_NS = 40
+# Control outputs and their clocks. scan_out is left out, because in functional use it is the
+# output of whichever data flop ends each chain, and that flop has no reset.
+CONTROL_OUTPUTS = {"fab_ready": "clk_fab", "fab_fence_done": "clk_fab", "ahb_hreadyout": "clk_fab",
+                   "ahb_hresp": "clk_fab", "link_valid": "clk_link"}
+
+# Both resets are held for the specification's minimum of 20 ns with both clocks running. The
+# reset ends in a domain within 3 of its cycles after the pin rises, and from then on its control
+# outputs must be known. They are watched for 300 ns.
+RESET_NS = 20
+RESET_END_CYCLES = 3
 WATCH_NS = 300
 SAMPLE_PS = 250
 
@@ -37,8 +45,8 @@ module bench;
     rst_link_n = 1'b1;
   end
 
-  always #625 clk_fab = !clk_fab;
-  always #444 clk_link = !clk_link;
+  always #%(fab_half)d clk_fab = !clk_fab;
+  always #%(link_half)d clk_link = !clk_link;
 
   initial begin
     #%(reset)d;
@@ -46,6 +54,7 @@ module bench;
       #%(sample)d;
       $display("OUT %%0t %(formats)s", $time, %(outputs)s);
     end
+%(others)s
     $finish;
   end
 endmodule
@@ -57,51 +66,71 @@ def main():
     parser.add_argument("netlist", type=Path)
     parser.add_argument("--work", type=Path, default=ROOT / "build/sim/xprop")
     parser.add_argument("--out", type=Path, default=ROOT / "build/figures/xprop_sim.csv")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each of compile and run")
     args = parser.parse_args()
     if not args.netlist.exists():
         raise SystemExit(f"xprop_sim: FAIL, {args.netlist} not found")
 
-    netlist = Netlist(args.netlist)
-    missing = [name for name in CONTROL_OUTPUTS + ["clk_fab", "clk_link", "rst_fab_n", "rst_link_n", "ahb_hready"]
-               if name not in netlist.ports]
+    try:
+        netlist = Netlist(args.netlist)
+    except NetlistError as error:
+        raise SystemExit(f"xprop_sim: FAIL, {error}")
+    missing = [name for name in list(CONTROL_OUTPUTS) + ["clk_fab", "clk_link", "rst_fab_n", "rst_link_n",
+                                                          "ahb_hready"] if name not in netlist.ports]
     if missing:
         raise SystemExit(f"xprop_sim: FAIL, the netlist has no port {' '.join(missing)}")
 
+    names = list(CONTROL_OUTPUTS)
+    others = [name for name, (direction, _) in netlist.ports.items() if direction == "output" and name not in names]
     ports, connections = port_declarations(netlist)
     defaults = "\n".join(f"    {name} = '0;" for name, (direction, _) in netlist.ports.items() if direction == "input")
+    samples_expected = WATCH_NS * 1000 // SAMPLE_PS
     bench = BENCH % {"top_module": netlist.top, "ports": ports, "connections": connections, "defaults": defaults,
-                     "reset": RESET_NS * 1000, "samples": WATCH_NS * 1000 // SAMPLE_PS, "sample": SAMPLE_PS,
-                     "formats": " ".join("%b" for _ in CONTROL_OUTPUTS), "outputs": ", ".join(CONTROL_OUTPUTS)}
+                     "reset": RESET_NS * 1000, "samples": samples_expected, "sample": SAMPLE_PS,
+                     "fab_half": HALF_PERIOD["clk_fab"], "link_half": HALF_PERIOD["clk_link"],
+                     "formats": " ".join("%b" for _ in names), "outputs": ", ".join(names),
+                     "others": "\n".join(f'    $display("LAST {name} %b", {name});' for name in others)}
     try:
-        output = run_icarus(args.netlist, netlist, bench, args.work, timeout=3600)
+        output = run_icarus(netlist, bench, args.work, timeout=args.timeout)
     except SystemExit as error:
         raise SystemExit(f"xprop_sim: FAIL, {error}")
     samples = re.findall(r"^OUT (\d+) (.*)$", output, re.MULTILINE)
-    if len(samples) != WATCH_NS * 1000 // SAMPLE_PS:
+    if len(samples) != samples_expected:
         raise SystemExit(f"xprop_sim: FAIL, {len(samples)} samples seen, see {args.work / 'sim.log'}")
 
-    # First and last unknown sample of each output
-    unknown = {name: [] for name in CONTROL_OUTPUTS}
+    # Unknown samples of each output, from the pin's release and from the end of its domain's reset
+    release = RESET_NS * 1000
+    reset_end = {name: release + RESET_END_CYCLES * 2 * HALF_PERIOD[clock] for name, clock in CONTROL_OUTPUTS.items()}
+    unknown = {name: [] for name in names}
     for time, values in samples:
-        for name, value in zip(CONTROL_OUTPUTS, values.split()):
+        for name, value in zip(names, values.split()):
             if re.search(r"[xXzZ]", value):
                 unknown[name].append((int(time), value))
+    late = {name: [item for item in items if item[0] >= reset_end[name]] for name, items in unknown.items()}
 
     args.out.parent.mkdir(parents=True, exist_ok=True)
     with open(args.out, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["output", "unknown_samples", "first_unknown_ps", "last_unknown_ps", "value"])
+        writer.writerow(["output", "reset_end_ps", "unknown_samples", "unknown_after_reset_end", "first_unknown_ps",
+                         "last_unknown_ps", "value"])
         for name, items in unknown.items():
-            writer.writerow([name, len(items), items[0][0] if items else "", items[-1][0] if items else "",
-                             items[-1][1] if items else ""])
+            writer.writerow([name, reset_end[name], len(items), len(late[name]), items[0][0] if items else "",
+                             items[-1][0] if items else "", items[-1][1] if items else ""])
 
-    failing = [name for name, items in unknown.items() if items]
-    for name in failing:
-        first, value = unknown[name][0]
-        print(f"  {name} unknown in {len(unknown[name])} samples from {first / 1000:.2f} ns, for example {value}")
-    watched = f"{len(CONTROL_OUTPUTS)} control outputs watched for {WATCH_NS} ns after both resets"
+        # Other outputs at the end, for information only
+        for name, value in re.findall(r"^LAST (\w+) (\S+)$", output, re.MULTILINE):
+            unknown_bits = len(re.findall(r"[xXzZ]", value))
+            writer.writerow([name, "", "", "", "", "", f"{unknown_bits} of {len(value)} bits unknown at the end"])
+
+    for name, items in unknown.items():
+        if items:
+            print(f"  {name} unknown from {items[0][0] / 1000:.2f} to {items[-1][0] / 1000:.2f} ns, "
+                  f"its domain's reset ends by {reset_end[name] / 1000:.2f} ns")
+    failing = [name for name, items in late.items() if items]
+    watched = (f"{len(names)} control outputs watched for {WATCH_NS} ns after a {RESET_NS} ns reset, "
+               f"from {RESET_END_CYCLES} cycles after the pins rise")
     if failing:
-        print(f"xprop_sim: FAIL, {len(failing)} of {watched}")
+        print(f"xprop_sim: FAIL, {' '.join(failing)} unknown, {watched}")
         sys.exit(1)
     print(f"xprop_sim: PASS, none of {watched} was unknown")
 
