@@ -1,26 +1,53 @@
 #!/usr/bin/env python3
-"""The M7 reservation of a routed wcb: no wire on M7 in the middle third of the width."""
+"""The M7 reservation of a routed wcb: no wire or strap on M7 in the middle third of the width."""
 
 import argparse
 import csv
 import os
+import subprocess
 import sys
 from pathlib import Path
+
+def rerun_in_openroad(name):
+    """Run this script again under openroad -python, and turn a crash into a FAIL line."""
+    command = ["openroad", "-python", "-exit", "-no_splash", __file__, *sys.argv[1:]]
+    try:
+        child = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    except OSError as error:
+        sys.exit(f"{name}: FAIL, can't start openroad ({error})")
+    verdict = None
+    for line in child.stdout:
+        if "ORD-0039" in line:
+            continue
+        print(line, end="", flush=True)
+        if line.startswith(f"{name}: "):
+            verdict = line
+    code = child.wait()
+    if code == 0 and verdict and verdict.startswith(f"{name}: PASS"):
+        sys.exit(0)
+    if verdict is None or code not in (0, 1):
+        print(f"{name}: FAIL, openroad stopped with code {code} before a result")
+    sys.exit(1)
+
 
 try:
     import odb
 except ImportError:
-    os.execvp("openroad", ["openroad", "-python", "-exit", "-no_splash", __file__, *sys.argv[1:]])
+    rerun_in_openroad("check_m7")
+
 
 ROOT = Path(__file__).resolve().parent.parent
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
+LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_64x64.lef"]
 
 
 def load_block(path):
+    if path.suffix not in (".odb", ".def"):
+        raise SystemExit(f"check_m7: FAIL, {path} is neither an ODB nor a DEF")
     db = odb.dbDatabase.create()
     if path.suffix == ".def":
-        for lef in ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
-                    "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_64x64.lef"]:
+        for lef in LEFS:
             odb.read_lef(db, str(PLATFORM / "lef" / lef))
         odb.read_def(db.getTech(), str(path))
     else:
@@ -38,9 +65,11 @@ def via_layers(via):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("database", type=Path, help="the routed ODB, or DEF on the kit's LEF")
+    parser.add_argument("--guides", action="store_true",
+                        help="check the global route guides of a database that has no detailed routes yet")
     parser.add_argument("--out", type=Path, default=ROOT / "build/figures/check_m7.csv")
     args = parser.parse_args()
-    if not args.database.exists():
+    if not args.database.is_file():
         raise SystemExit(f"check_m7: FAIL, {args.database} not found")
 
     block = load_block(args.database)
@@ -59,14 +88,16 @@ def main():
     tracks = grid.getGridX()
     band_tracks = sum(band[0] <= x <= band[1] for x in tracks)
 
-    # Wires and vias that touch M7 in the band, by the kind of their net
+    # Wires, vias and guides that touch M7 in the band, by the kind of their net
     found = {"signal": [], "clock": [], "supply": [], "pin": []}
-    routed_nets = 0
+    unrouted = []
+    guides = 0
     for net in block.getNets():
         kind = {"POWER": "supply", "GROUND": "supply", "CLOCK": "clock"}.get(net.getSigType(), "signal")
         wire = net.getWire()
+        if kind != "supply" and wire is None and len(net.getITerms()) + len(net.getBTerms()) > 1:
+            unrouted.append(net.getName())
         if wire is not None:
-            routed_nets += 1
             paths = odb.dbWirePathItr()
             paths.begin(wire)
             path = odb.dbWirePath()
@@ -81,6 +112,12 @@ def main():
                         on_m7 = step.layer.getName() == "M7"
                     if on_m7 and in_band(shape.xMin(), shape.xMax()):
                         found[kind].append((net.getName(), shape.xMin(), shape.yMin()))
+        if args.guides:
+            for guide in net.getGuides():
+                guides += 1
+                box = guide.getBox()
+                if guide.getLayer().getName() == "M7" and in_band(box.xMin(), box.xMax()):
+                    found[kind].append((net.getName(), box.xMin(), box.yMin()))
         for special in net.getSWires():
             for box in special.getWires():
                 if box.isVia():
@@ -95,8 +132,19 @@ def main():
             for box in pin.getBoxes():
                 if box.getTechLayer().getName() == "M7" and in_band(box.xMin(), box.xMax()):
                     found["pin"].append((bterm.getName(), box.xMin(), box.yMin()))
-    if routed_nets == 0:
-        raise SystemExit(f"check_m7: FAIL, {args.database} has no routed wires")
+
+    # A net without a detailed route could still cross the band once routed, so the check
+    # can't pass on it. Guides stand in only when asked for.
+    if args.guides:
+        if guides == 0:
+            raise SystemExit(f"check_m7: FAIL, {args.database} has no global route guides")
+    elif unrouted:
+        raise SystemExit(f"check_m7: FAIL, {len(unrouted)} nets of {args.database} have no detailed route "
+                         f"(first {unrouted[0]}), so the band can't be checked")
+
+    # Routing blockage over the band, as floorplan.tcl places it
+    blocked = any(obstruction.getBBox().getTechLayer() == m7 and obstruction.getBBox().xMin() <= band[0]
+                  and obstruction.getBBox().xMax() >= band[1] for obstruction in block.getObstructions())
 
     misses = sum(len(items) for items in found.values())
     enough_tracks = 3 * band_tracks >= len(tracks) - 2
@@ -109,14 +157,17 @@ def main():
         writer.writerow([args.database, band[0] / dbu, band[1] / dbu, band_tracks, len(tracks), len(found["signal"]),
                          len(found["clock"]), len(found["supply"]), len(found["pin"]), "PASS" if passed else "FAIL"])
 
+    if not blocked:
+        print("  no M7 routing blockage covers the band")
     for kind, items in found.items():
         for name, x, y in items[:10]:
             print(f"  {kind} {name} on M7 at ({x / dbu:.3f}, {y / dbu:.3f})")
     if not enough_tracks:
         print(f"  the band holds {band_tracks} of {len(tracks)} M7 tracks, less than a third")
     verdict = "PASS" if passed else "FAIL"
+    source = "global route guides, no detailed wires" if args.guides else "detailed routes"
     print(f"check_m7: {verdict}, {band_tracks} of {len(tracks)} M7 tracks in x {band[0] / dbu:.2f} to "
-          f"{band[1] / dbu:.2f} um, {misses} shapes on them")
+          f"{band[1] / dbu:.2f} um, {misses} shapes on them ({source})")
     sys.exit(0 if passed else 1)
 
 

@@ -5,28 +5,59 @@ import argparse
 import csv
 import os
 import re
+import subprocess
 import sys
 from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
+LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_64x64.lef"]
+LIMIT_PCT = 8.0
+
+# The resizer names every buffer that it inserts for hold hold<N>, whichever corner or mode
+# needed it. A later resize keeps the name, so a hold buffer can be any buffer size.
+HOLD_BUFFER = re.compile(r"^hold\d+$")
+BUFFER_MASTER = re.compile(r"^(BUF|HB)")
+
+# Standard cells: logic, flops, buffers and ties, but no taps, filler, decap or macros
+CELL_TYPES = {"CORE", "CORE_TIEHIGH", "CORE_TIELOW"}
+
+
+def rerun_in_openroad(name):
+    """Run this script again under openroad -python, and turn a crash into a FAIL line."""
+    command = ["openroad", "-python", "-exit", "-no_splash", __file__, *sys.argv[1:]]
+    try:
+        child = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    except OSError as error:
+        sys.exit(f"{name}: FAIL, can't start openroad ({error})")
+    verdict = None
+    for line in child.stdout:
+        if "ORD-0039" in line:
+            continue
+        print(line, end="", flush=True)
+        if line.startswith(f"{name}: "):
+            verdict = line
+    code = child.wait()
+    if code == 0 and verdict and verdict.startswith(f"{name}: PASS"):
+        sys.exit(0)
+    if verdict is None or code not in (0, 1):
+        print(f"{name}: FAIL, openroad stopped with code {code} before a result")
+    sys.exit(1)
+
 
 try:
     import odb
 except ImportError:
-    os.execvp("openroad", ["openroad", "-python", "-exit", "-no_splash", __file__, *sys.argv[1:]])
-
-ROOT = Path(__file__).resolve().parent.parent
-PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
-LIMIT_PCT = 8.0
-
-# The resizer names every buffer that it inserts for hold hold<N>, whichever corner or mode
-# needed it.
-HOLD_BUFFER = re.compile(r"^hold\d+$")
+    rerun_in_openroad("hold_buffers")
 
 
 def load_block(path):
+    if path.suffix not in (".odb", ".def"):
+        raise SystemExit(f"hold_buffers: FAIL, {path} is neither an ODB nor a DEF")
     db = odb.dbDatabase.create()
     if path.suffix == ".def":
-        for lef in ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
-                    "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_64x64.lef"]:
+        for lef in LEFS:
             odb.read_lef(db, str(PLATFORM / "lef" / lef))
         odb.read_def(db.getTech(), str(path))
     else:
@@ -42,20 +73,20 @@ def main():
     parser.add_argument("database", type=Path, help="ODB, or DEF on the kit's LEF")
     parser.add_argument("--out", type=Path, default=ROOT / "build/figures/hold_buffers.csv")
     args = parser.parse_args()
-    if not args.database.exists():
+    if not args.database.is_file():
         raise SystemExit(f"hold_buffers: FAIL, {args.database} not found")
 
     block = load_block(args.database)
     units = block.getDbUnitsPerMicron() ** 2
 
-    # Standard cells only: no macros, taps, filler or decap
     cell_area = 0.0
     hold_area = 0.0
     hold_count = 0
     masters = {}
+    strangers = []
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.getType() != "CORE":
+        if master.getType() not in CELL_TYPES:
             continue
         area = master.getWidth() * master.getHeight() / units
         cell_area += area
@@ -63,11 +94,15 @@ def main():
             hold_area += area
             hold_count += 1
             masters[master.getName()] = masters.get(master.getName(), 0) + 1
+            if not BUFFER_MASTER.match(master.getName()):
+                strangers.append(f"{inst.getName()} ({master.getName()})")
     if cell_area == 0:
         raise SystemExit(f"hold_buffers: FAIL, no standard cells in {args.database}")
 
+    # A hold<N> instance that is no buffer means the naming has changed under us, and the
+    # share would count the wrong cells.
     share = 100 * hold_area / cell_area
-    passed = share <= LIMIT_PCT
+    passed = share <= LIMIT_PCT and not strangers
     args.out.parent.mkdir(parents=True, exist_ok=True)
     with open(args.out, "w", newline="") as handle:
         writer = csv.writer(handle)
@@ -77,6 +112,10 @@ def main():
 
     for name, count in sorted(masters.items()):
         print(f"  {name:24} {count}")
+    for stranger in strangers[:10]:
+        print(f"  {stranger} is named as a hold buffer but is no buffer")
+    if hold_count == 0:
+        print("  no instance is named hold<N>: either no hold repair ran or the resizer's naming has changed")
     verdict = "PASS" if passed else "FAIL"
     print(f"hold_buffers: {verdict}, {hold_count} hold buffers of {hold_area:.1f} um2, {share:.2f}% of "
           f"{cell_area:.1f} um2 of standard cells (limit {LIMIT_PCT:.0f}%)")

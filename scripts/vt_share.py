@@ -4,25 +4,56 @@
 import argparse
 import csv
 import os
+import subprocess
 import sys
 from pathlib import Path
+
+def rerun_in_openroad(name):
+    """Run this script again under openroad -python, and turn a crash into a FAIL line."""
+    command = ["openroad", "-python", "-exit", "-no_splash", __file__, *sys.argv[1:]]
+    try:
+        child = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    except OSError as error:
+        sys.exit(f"{name}: FAIL, can't start openroad ({error})")
+    verdict = None
+    for line in child.stdout:
+        if "ORD-0039" in line:
+            continue
+        print(line, end="", flush=True)
+        if line.startswith(f"{name}: "):
+            verdict = line
+    code = child.wait()
+    if code == 0 and verdict and verdict.startswith(f"{name}: PASS"):
+        sys.exit(0)
+    if verdict is None or code not in (0, 1):
+        print(f"{name}: FAIL, openroad stopped with code {code} before a result")
+    sys.exit(1)
+
 
 try:
     import odb
 except ImportError:
-    os.execvp("openroad", ["openroad", "-python", "-exit", "-no_splash", __file__, *sys.argv[1:]])
+    rerun_in_openroad("vt_share")
+
+
 
 ROOT = Path(__file__).resolve().parent.parent
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
 SLVT_LIMIT_PCT = 32.0
 FLAVOURS = {"_SL": "SLVT", "_L": "LVT", "_R": "RVT", "_SRAM": "SRAM"}
+LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_64x64.lef"]
+
+# Standard cells: logic, flops, buffers and ties, but no taps, filler, decap or macros
+CELL_TYPES = {"CORE", "CORE_TIEHIGH", "CORE_TIELOW"}
 
 
 def load_block(path):
+    if path.suffix not in (".odb", ".def"):
+        raise SystemExit(f"vt_share: FAIL, {path} is neither an ODB nor a DEF")
     db = odb.dbDatabase.create()
     if path.suffix == ".def":
-        for lef in ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
-                    "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_64x64.lef"]:
+        for lef in LEFS:
             odb.read_lef(db, str(PLATFORM / "lef" / lef))
         odb.read_def(db.getTech(), str(path))
     else:
@@ -48,7 +79,7 @@ def utilization(block):
     if core_area == 0:
         raise SystemExit("vt_share: FAIL, the database has no core area")
     used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() / units for inst in block.getInsts()
-               if inst.getMaster().getType() in ("CORE", "CORE_WELLTAP", "BLOCK"))
+               if inst.getMaster().getType() in CELL_TYPES | {"CORE_WELLTAP", "BLOCK"})
     return 100 * used / core_area
 
 
@@ -59,20 +90,26 @@ def main():
     parser.add_argument("--out", type=Path, default=ROOT / "build/figures/vt_share.csv")
     args = parser.parse_args()
     for path in (args.database, args.floorplan):
-        if not path.exists():
+        if not path.is_file():
             raise SystemExit(f"vt_share: FAIL, {path} not found")
 
     block = load_block(args.database)
     counts = dict.fromkeys(FLAVOURS.values(), 0)
     for inst in block.getInsts():
-        if inst.getMaster().getType() == "CORE":
+        if inst.getMaster().getType() in CELL_TYPES:
             counts[flavour(inst.getMaster().getName())] += 1
     total = sum(counts.values())
     if total == 0:
         raise SystemExit(f"vt_share: FAIL, no standard cells in {args.database}")
     share = 100 * counts["SLVT"] / total
     final = utilization(block)
-    starting = utilization(load_block(args.floorplan))
+
+    # The floorplan must be this layout's own, or the starting figure means nothing
+    floorplan = load_block(args.floorplan)
+    outline = (block.getDieArea().dx(), block.getDieArea().dy(), block.getDbUnitsPerMicron())
+    if (floorplan.getDieArea().dx(), floorplan.getDieArea().dy(), floorplan.getDbUnitsPerMicron()) != outline:
+        raise SystemExit(f"vt_share: FAIL, the outline of {args.floorplan} differs from that of {args.database}")
+    starting = utilization(floorplan)
 
     passed = share <= SLVT_LIMIT_PCT
     args.out.parent.mkdir(parents=True, exist_ok=True)

@@ -41,7 +41,7 @@ ROW ROW_33 asap7sc7p5t 0 8910 FS DO 555 BY 1 STEP 54 0 ;
 ROW ROW_34 asap7sc7p5t 0 9180 N DO 555 BY 1 STEP 54 0 ;
 ROW ROW_35 asap7sc7p5t 0 9450 FS DO 555 BY 1 STEP 54 0 ;
 ROW ROW_36 asap7sc7p5t 0 9720 N DO 555 BY 1 STEP 54 0 ;
-COMPONENTS 15 ;
+COMPONENTS 27 ;
     - u_near DFFHQNx1_ASAP7_75t_L + PLACED ( 1080 1080 ) N ;
     - u_far DFFHQNx1_ASAP7_75t_L + PLACED ( 20000 1080 ) N ;
     - u_link DFFHQNx1_ASAP7_75t_L + PLACED ( 1080 3240 ) N ;
@@ -57,6 +57,18 @@ COMPONENTS 15 ;
     - u_delay_9 BUFx2_ASAP7_75t_L + PLACED ( 15768 2160 ) N ;
     - u_delay_10 BUFx2_ASAP7_75t_L + PLACED ( 17280 2160 ) N ;
     - u_delay_11 BUFx2_ASAP7_75t_L + PLACED ( 18792 2160 ) N ;
+    - u_delay_12 BUFx2_ASAP7_75t_L + PLACED ( 2160 2700 ) N ;
+    - u_delay_13 BUFx2_ASAP7_75t_L + PLACED ( 3672 2700 ) N ;
+    - u_delay_14 BUFx2_ASAP7_75t_L + PLACED ( 5184 2700 ) N ;
+    - u_delay_15 BUFx2_ASAP7_75t_L + PLACED ( 6696 2700 ) N ;
+    - u_delay_16 BUFx2_ASAP7_75t_L + PLACED ( 8208 2700 ) N ;
+    - u_delay_17 BUFx2_ASAP7_75t_L + PLACED ( 9720 2700 ) N ;
+    - u_delay_18 BUFx2_ASAP7_75t_L + PLACED ( 11232 2700 ) N ;
+    - u_delay_19 BUFx2_ASAP7_75t_L + PLACED ( 12744 2700 ) N ;
+    - u_delay_20 BUFx2_ASAP7_75t_L + PLACED ( 14256 2700 ) N ;
+    - u_delay_21 BUFx2_ASAP7_75t_L + PLACED ( 15768 2700 ) N ;
+    - u_delay_22 BUFx2_ASAP7_75t_L + PLACED ( 17280 2700 ) N ;
+    - u_delay_23 BUFx2_ASAP7_75t_L + PLACED ( 18792 2700 ) N ;
 END COMPONENTS
 PINS 4 ;
     - clk_fab + NET clk_fab + DIRECTION INPUT + USE SIGNAL
@@ -68,7 +80,7 @@ PINS 4 ;
     - link_credit + NET link_credit + DIRECTION INPUT + USE SIGNAL
       + LAYER M4 ( -12 -50 ) ( 12 50 ) + PLACED ( 20000 50 ) N ;
 END PINS
-NETS 16 ;
+NETS 28 ;
     - clk_fab ( PIN clk_fab ) ( u_near CLK ) ( u_delay_0 A ) + USE SIGNAL ;
     - delay_0 ( u_delay_0 Y ) ( u_delay_1 A ) + USE SIGNAL ;
     - delay_1 ( u_delay_1 Y ) ( u_delay_2 A ) + USE SIGNAL ;
@@ -81,7 +93,19 @@ NETS 16 ;
     - delay_8 ( u_delay_8 Y ) ( u_delay_9 A ) + USE SIGNAL ;
     - delay_9 ( u_delay_9 Y ) ( u_delay_10 A ) + USE SIGNAL ;
     - delay_10 ( u_delay_10 Y ) ( u_delay_11 A ) + USE SIGNAL ;
-    - delay_11 ( u_delay_11 Y ) ( u_far CLK ) + USE SIGNAL ;
+    - delay_11 ( u_delay_11 Y ) ( u_delay_12 A ) + USE SIGNAL ;
+    - delay_12 ( u_delay_12 Y ) ( u_delay_13 A ) + USE SIGNAL ;
+    - delay_13 ( u_delay_13 Y ) ( u_delay_14 A ) + USE SIGNAL ;
+    - delay_14 ( u_delay_14 Y ) ( u_delay_15 A ) + USE SIGNAL ;
+    - delay_15 ( u_delay_15 Y ) ( u_delay_16 A ) + USE SIGNAL ;
+    - delay_16 ( u_delay_16 Y ) ( u_delay_17 A ) + USE SIGNAL ;
+    - delay_17 ( u_delay_17 Y ) ( u_delay_18 A ) + USE SIGNAL ;
+    - delay_18 ( u_delay_18 Y ) ( u_delay_19 A ) + USE SIGNAL ;
+    - delay_19 ( u_delay_19 Y ) ( u_delay_20 A ) + USE SIGNAL ;
+    - delay_20 ( u_delay_20 Y ) ( u_delay_21 A ) + USE SIGNAL ;
+    - delay_21 ( u_delay_21 Y ) ( u_delay_22 A ) + USE SIGNAL ;
+    - delay_22 ( u_delay_22 Y ) ( u_delay_23 A ) + USE SIGNAL ;
+    - delay_23 ( u_delay_23 Y ) ( u_far CLK ) + USE SIGNAL ;
     - clk_link ( PIN clk_link ) ( u_link CLK ) + USE SIGNAL ;
     - fab_valid ( PIN fab_valid ) ( u_near D ) ( u_far D ) + USE SIGNAL ;
     - link_credit ( PIN link_credit ) ( u_link D ) + USE SIGNAL ;

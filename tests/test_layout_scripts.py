@@ -1,0 +1,100 @@
+"""The layout checks must fail on the bad layouts in tests/cases, for the reason that each was built for."""
+
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests/cases"
+
+
+def run(script, *arguments, timeout=300):
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / script), *map(str, arguments)],
+                            cwd=ROOT, capture_output=True, text=True, timeout=timeout)
+    return result.returncode, result.stdout + result.stderr
+
+
+def verdict(output, name):
+    lines = [line for line in output.splitlines() if line.startswith(f"{name}: ")]
+    assert len(lines) == 1, output
+    return lines[0]
+
+
+def test_openroad_is_installed():
+    assert shutil.which("openroad"), "openroad is not on the PATH, so no layout check can run"
+
+
+# Clock tree
+def test_clock_tree_fails_on_skewed_tree(tmp_path):
+    code, output = run("clock_tree.py", CASES / "clock_skew.def", "--mode", f"func={CASES / 'clock_skew.sdc'}",
+                       "--out", tmp_path)
+    assert code == 1, output
+    line = verdict(output, "clock_tree")
+    assert line.startswith("clock_tree: FAIL, insertion"), line
+    assert re.search(r"^  insertion \d+\.\d ps in clk_fab func SS$", output, re.M), output
+    assert not re.search(r"^  insertion .* in clk_fab func (TT|FF)$", output, re.M), output
+    for corner in ("SS", "TT", "FF"):
+        assert re.search(rf"^  skew \d+\.\d ps in clk_fab func {corner}$", output, re.M), output
+        assert re.search(rf"^  fab port registers up to \d+\.\d ps off the mean in clk_fab func {corner}$",
+                         output, re.M), output
+    assert re.search(r"^  clock slew \d+\.\d+ ps over 20\.00 ps at u_delay_11/Y in func SS$", output, re.M), output
+    assert not re.search(r"^  .* in clk_link ", output, re.M), output
+
+
+def test_clock_tree_fails_on_spef_without_clock_nets(tmp_path):
+    code, output = run("clock_tree.py", CASES / "clock_skew.def", "--spef", CASES / "clock_skew_partial.spef",
+                       "--mode", f"func={CASES / 'clock_skew.sdc'}", "--out", tmp_path)
+    assert code == 1, output
+    line = verdict(output, "clock_tree")
+    assert "clock-tree drivers have no parasitics in the SPEF, first u_delay_11/Y" in line, line
+
+
+def test_clock_tree_fails_without_database(tmp_path):
+    code, output = run("clock_tree.py", tmp_path / "missing.odb", "--mode", f"func={CASES / 'clock_skew.sdc'}",
+                       "--out", tmp_path)
+    assert code == 1, output
+    assert verdict(output, "clock_tree") == f"clock_tree: FAIL, {tmp_path / 'missing.odb'} not found"
+
+
+# Hold buffers and Vt share
+def test_hold_buffers_fails_over_budget(tmp_path):
+    code, output = run("hold_buffers.py", CASES / "cells_over_budget.def", "--out", tmp_path / "hold.csv")
+    assert code == 1, output
+    line = verdict(output, "hold_buffers")
+    assert line.startswith("hold_buffers: FAIL, 3 hold buffers of 0.2 um2, 10.34% of 2.1 um2"), line
+
+
+def test_vt_share_fails_over_budget(tmp_path):
+    code, output = run("vt_share.py", CASES / "cells_over_budget.def", "--floorplan", CASES / "cells_over_budget.def",
+                       "--out", tmp_path / "vt.csv")
+    assert code == 1, output
+    assert verdict(output, "vt_share") == "vt_share: FAIL, SLVT 60.0% of 10 cells (limit 32%)"
+
+
+def test_odb_script_fails_on_unreadable_database(tmp_path):
+    broken = tmp_path / "broken.odb"
+    broken.write_text("not a database\n")
+    code, output = run("hold_buffers.py", broken, "--out", tmp_path / "hold.csv")
+    assert code == 1, output
+    assert verdict(output, "hold_buffers").startswith("hold_buffers: FAIL, openroad stopped with code"), output
+
+
+# M7 reservation
+def test_check_m7_fails_on_wire_and_strap_in_band(tmp_path):
+    code, output = run("check_m7.py", CASES / "m7_band_wire.def", "--out", tmp_path / "m7.csv")
+    assert code == 1, output
+    assert re.search(r"^  signal crossing on M7 at \(15\.008, 5\.008\)$", output, re.M), output
+    assert re.search(r"^  supply VDD on M7 at \(11\.744, 0\.000\)$", output, re.M), output
+    line = verdict(output, "check_m7")
+    assert line == "check_m7: FAIL, 157 of 468 M7 tracks in x 10.00 to 20.00 um, 3 shapes on them (detailed routes)"
+
+
+def test_check_m7_fails_without_detailed_routes(tmp_path):
+    unrouted = tmp_path / "unrouted.def"
+    text = (CASES / "m7_band_wire.def").read_text()
+    unrouted.write_text(re.sub(r"\n      \+ ROUTED .*?\n(?=      \+ USE SIGNAL)", "\n", text, flags=re.S))
+    code, output = run("check_m7.py", unrouted, "--out", tmp_path / "m7.csv")
+    assert code == 1, output
+    assert "1 nets of" in verdict(output, "check_m7") and "have no detailed route" in output, output
