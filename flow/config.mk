@@ -69,7 +69,7 @@ export MAX_ROUTING_LAYER = M7
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(WCB_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(WCB_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(WCB_SCRIPTS)/post_place.tcl
 
 # Clock tree

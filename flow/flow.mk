@@ -23,7 +23,8 @@ SYNTH_INPUTS = flow/scripts/dff_map.v
 CONSTRAINTS = constraints/*.sdc
 FLOORPLAN_INPUTS = flow/config.mk flow/scripts/scan_swap.tcl flow/scripts/floorplan.tcl \
 	flow/scripts/tapcell.tcl flow/scripts/pdn.tcl flow/scripts/layer_rc.tcl
-PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl
+PLACE_INPUTS = flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/clock_mux.tcl \
+	flow/scripts/post_place.tcl
 CTS_INPUTS = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
 ROUTE_INPUTS = flow/scripts/route_global_pre.tcl flow/scripts/route_detail_pre.tcl
 FINAL_INPUTS = flow/scripts/final_post.tcl
