@@ -288,8 +288,12 @@ Tree plan
 
 Insertion must stay at or below 350 ps to match the neighbouring links,
 and LVT buffers alone would take about 300 ps at this size. We therefore
-build the tree from SLVT or large LVT clock buffers, use the same kind in
-the mux and the gates, and route clock wires on M5.
+build the tree from SLVT clock buffers (BUFx12f and BUFx16f), use the same
+kind in the mux and the gates, and estimate clock wires on M5. Each clock mux
+is placed at the centre of the registers that it clocks, so that neither
+tree starts at an edge. The router keeps clock nets on M4 to M7: held to M5
+and M6, a gated branch of the ``clk_fab`` tree was detoured to 40 fF in a
+trial and arrived 70 ps late.
 
 .. list-table::
    :header-rows: 1
@@ -356,9 +360,9 @@ holds the macro enables off.
 Floorplan
 =========
 
-The outline is 1.5:1, wide along north and south, fixed at RTL freeze for
-48% starting utilization with the macros included, and it never grows. Until
-then we use a trial outline of about 172 x 115 um (est.).
+The outline is 180 x 120 um, 1.5:1 and wide along north and south. It was
+fixed at RTL freeze for 48% starting utilization with the macros and taps
+included (see RTL freeze below), and it never grows.
 
 ::
 
@@ -692,6 +696,24 @@ placed design has 50,620 instances, 3,111 of them taps (run ci-1). The
 outline stays the trial one until RTL freeze, when it is fixed for 48%
 starting utilization.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that added the clock-mux placement, after
+the last change that the first full pass called for: the AHB response flops
+clear ``hresp`` from the second reset cycle, because the four-state
+simulation found ``ahb_hresp`` unknown two cycles after the reset on the
+clock-tree netlist. Later RTL changes need a reason from a report, a review
+or a failing test.
+
+Run freeze-1 synthesized the frozen RTL to 46,637 cells with 6,772 um2 of
+standard cells and 2,293 um2 of macros (9,065 um2 in all). After the scan
+swap and with 1,968 tap and end cells the floorplan holds 10,092 um2. At 48% that needs a
+core of about 21,000 um2, which at 1.5:1 and with the 1.08 um margin on each
+side gives a 180 x 120 um outline (21,600 um2). Its core of 177.84 x 117.84
+um (20,957 um2) is then 48.2% full, the figure that the floorplan reports as
+48%.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 18 18 18 16
@@ -729,8 +751,8 @@ starting utilization.
    * - Outline, um
      - 172 x 115 (trial)
      - \-
-     - 172.8 x 115.2 (trial)
-     - ci-1
+     - 180 x 120 (frozen)
+     - freeze-1
 
 Verification
 ============

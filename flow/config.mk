@@ -84,6 +84,10 @@ export PRE_CTS_TCL = $(WCB_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(WCB_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+# Left to itself, the tree builder chose clusters of up to 50 um, and a leaf of the wide data
+# register's gated branch spanned 98 um of wire, with 80 ps of slew at TT against 60.
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 30
 export HOLD_SLACK_MARGIN = 5
 
 # Routing

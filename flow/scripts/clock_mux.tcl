@@ -64,3 +64,31 @@ foreach domain {fab link} {
     $domain [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$x0 / double($dbu)}] \
     [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
 }
+
+# Clock port buffers
+# Each clock port drives a long wire to its mux, and the scan clock one to both muxes, from the
+# port's weak driving cell. A large SLVT buffer at each port keeps that wire out of the insertion
+# delay, about 85 ps of it in shift mode before.
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set core [$block getCoreArea]
+foreach port {clk_fab clk_link scan_clk} {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_port_$port]
+  set buffered_net [odb::dbNet_create $block ${port}_buffered]
+  $buffered_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $buffered_net
+    }
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered_net
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$pin_box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$pin_box yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::report [format "%s buffered at %.1f, %.1f um" $port [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
