@@ -32,9 +32,11 @@ check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_ODB)
 
 # Sign-off: the design rebuilt to GDS, the whole signoff run in both modes, then the project's
-# own checks. Both parts always run.
+# own checks. Both parts always run. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: final
-	$(SIGNOFF) run signoff/wcb.toml --out build/signoff/wcb -j $(THREADS); status=$$?; \
+	$(SIGNOFF) run signoff/wcb.toml --out build/signoff/wcb -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
 
 clean:

@@ -784,7 +784,9 @@ No port takes a transfer while the logic behind it is in reset.
      - Normal completions resume
    * - AHB
      - During a fabric reset, IDLE gets a zero-wait OKAY. A transfer whose
-       data phase falls in the reset is held with ``ahb_hreadyout`` low. A
+       data phase falls in the reset is held with ``ahb_hreadyout`` low. An
+       ERROR response that has begun gets its second cycle in the first
+       reset cycle, and ``ahb_hresp`` is low from the second on. A
        link reset does not affect the slave
      - The held transfer ends with OKAY, read data 0 and no write done. A
        transfer started in the first cycle after the reset gets the usual

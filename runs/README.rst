@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. Stage is the last stage reached. Timing is at SS with
 5% OCV and the specification's uncertainties, in ps (WNS, and TNS in ns), for clk_link / clk_fab.
-Area is standard-cell area in um2 (macros excluded). A dash means the stage did not report it.
+Area is standard-cell area in um2 (macros excluded). Hold is the worst hold slack at SS and FF,
+in ps. A dash means the stage did not report it.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +97,25 @@ Area is standard-cell area in um2 (macros excluded). A dash means the stage did 
      - \-
      - 6,747 (synthesis)
      - `placement of ci-1 <place-ci1.rst>`_ (same figures)
+   * - tb5
+     - bench, coverage, mutants
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - README (frozen RTL: 12 of 12 runs, 99.6% / 98.8% coverage, 29 of 30 and 20 of 20 mutants)
+   * - full-1
+     - clock tree (stopped)
+     - 32
+     - 46,284 synthesized, 56,435 at the tree
+     - -0.74 (all groups)
+     - -0.001
+     - +4.57
+     - \-
+     - \-
+     - 8,733 (tree)
+     - `clock tree of full-1 <cts-full1.rst>`_
