@@ -9,7 +9,9 @@ five more faults (R2-1 to R2-5). After those fixes and the choices made for
 the specification, the changed plan was reviewed again in the same way, from
 the requirements, the plan and the interface specification only, and that
 review found seven (R3-1 to R3-7). Every fix below is in the plan, the
-interface specification and the RTL.
+interface specification and the RTL. At RTL freeze the changed parts (the
+outline, the tree plan and the AHB response in reset) were reviewed once
+more in the same way, which gave R4-1 to R4-10.
 
 Bench tests are named as run/test. The Murphi models are ``wcb_messages``
 and ``wcb_order_pipeline``, and flow runs are named by stage. Every bench
@@ -309,6 +311,56 @@ column is the planned coverage.
      - The grant is registered at L0 and the launch flops load from that
        register, so only a flop-to-flop half cycle remains.
      - placed timing at SS
+   * - R4-1
+     - serious
+     - An ERROR response caught by the fabric reset could lose its second cycle if ``ahb_hresp`` were cleared in the first reset cycle.
+     - No fault in the RTL: the first reset cycle still loads the second ERROR cycle, and ``ahb_hresp`` is cleared only from the cycle after. The interface text now states this in pin cycles.
+     - Not covered by a bench test: no run sweeps the reset across the cycles of an ERROR response (open).
+   * - R4-2
+     - moderate
+     - The insertion budget left out the port buffer and the wire from the edge port to a mux inside the core.
+     - Measured instead of estimated: the clock-tree script gives insertion from the port at SS, TT and FF in both modes on every run (run records full-1, freeze-1, freeze-2).
+     - ``scripts/clock_tree.py`` on the final database
+   * - R4-3
+     - moderate
+     - A tree built for 60 ps of clock-pin slew at TT can miss a limit at SS, and the cluster limits were not in the plan.
+     - The SDC sets no clock-path slew limit, so the 60 ps rule at TT is the one that applies. The cluster limits (20 sinks, 30 um) and their reason are now in the flow settings.
+     - sign-off ``clocks``
+   * - R4-4
+     - minor
+     - M7 is kept free in the middle third, where both muxes and ports stand, so clocks there can only use M4 to M6.
+     - Accepted. Global routing shows 12% use of M5 and M6 with no overflow (run freeze-1).
+     - global-route congestion report; clock-tree script after routing
+   * - R4-5
+     - moderate
+     - The tree is balanced on an M5 estimate but routed on M4 to M7, so the balance can move after routing.
+     - Checked after routing with extracted parasitics, at every corner.
+     - ``scripts/clock_tree.py --spef`` on the final database
+   * - R4-6
+     - moderate
+     - In shift mode the two trees meet on scan_clk, and the crossings become scan_clk paths whose hold the flow repairs.
+     - The flow repairs them, as capture with scan_clk needs. Their buffers count in the hold-buffer share, which stays under 8% (5.5% at the tree in run full-1).
+     - ``scripts/hold_buffers.py``
+   * - R4-7
+     - minor
+     - It was not stated what happens to an OKAY transfer at the reset edge.
+     - A transfer completes only outside the reset (the completion term includes the reset), so one whose data phase meets the reset is held. The interface text now says so.
+     - bench reset_fab run (transfers during a reset); no cycle sweep (open, as R4-1)
+   * - R4-8
+     - moderate
+     - The power-up fix covers only ``ahb_hresp``, and a bus that loops ``ahb_hready`` back from ``ahb_hreadyout`` was not considered.
+     - The four-state simulation watches every control output and passes on the synthesized netlist of the frozen RTL. The looped-back ``ahb_hready`` case is not simulated (open).
+     - ``scripts/xprop_sim.py``
+   * - R4-9
+     - minor
+     - A long fabric reset stalls a shared AHB bus while a transfer is held.
+     - Intended: the transfer is held rather than answered by a block in reset. The interface text now says that the hold lasts as long as the reset.
+     - interface specification
+   * - R4-10
+     - minor
+     - The sizing text still described 48 entries and gave an outline that disagreed with the frozen one.
+     - Updated: the plan gives the frozen outline with the run that measured it, and the tap count of the frozen floorplan (3,310).
+     - plan, Size
 
 Every counterexample that the Murphi models find becomes a test case in
 tests/cases and is replayed by the bench's cases run.

@@ -784,10 +784,12 @@ No port takes a transfer while the logic behind it is in reset.
      - Normal completions resume
    * - AHB
      - During a fabric reset, IDLE gets a zero-wait OKAY. A transfer whose
-       data phase falls in the reset is held with ``ahb_hreadyout`` low. An
-       ERROR response that has begun gets its second cycle in the first
-       reset cycle, and ``ahb_hresp`` is low from the second on. A
-       link reset does not affect the slave
+       data phase falls in the reset is held with ``ahb_hreadyout`` low,
+       however long the reset lasts, and no transfer completes or starts an
+       ERROR while the reset is seen. An ERROR response whose first cycle is
+       on the pins when the reset is first seen shows its second cycle in
+       the next cycle, and ``ahb_hresp`` is low from then on. A link reset
+       does not affect the slave
      - The held transfer ends with OKAY, read data 0 and no write done. A
        transfer started in the first cycle after the reset gets the usual
        wait state and sees the reset values

@@ -293,7 +293,10 @@ kind in the mux and the gates, and estimate clock wires on M5. Each clock mux
 is placed at the centre of the registers that it clocks, so that neither
 tree starts at an edge. The router keeps clock nets on M4 to M7: held to M5
 and M6, a gated branch of the ``clk_fab`` tree was detoured to 40 fF in a
-trial and arrived 70 ps late.
+trial and arrived 70 ps late. A large SLVT buffer stands at each clock
+port, because the ports' driving cell is weak and the wires to the muxes
+are long. Leaf clusters hold at most 20 sinks within 30 um, since a leaf of
+98 um gave 80 ps of clock-pin slew at TT in run freeze-1.
 
 .. list-table::
    :header-rows: 1
@@ -502,11 +505,11 @@ Cells, area and outline
      -
      - 2,340
 
-At 48% starting utilization, with the synthesized cells, taps and macros,
-the core needs about 20,300 um2, or 174 x 116 um at 1.5:1 (est.), which
-agrees with the trial outline. Each table entry costs about 500 cells (est.)
-with its share of the age matrix, so ``OPEN_LINES`` of 32 gives an outline
-about 160 um wide, still wider than the 145 um macro row.
+These estimates were made for 48 entries. At 48% starting utilization,
+with the synthesized cells, taps and macros, the core needed about 20,300
+um2, or 174 x 116 um at 1.5:1 (est.). The frozen design at 32 entries came
+out larger than that estimate for 32, because each scan flop needs an
+inverter, and its outline is 180 x 120 um (see RTL freeze).
 
 The row is nine macros of 8.36 um (75.2 um) and five channels of 14 um
 (70 um), 145 um in all. A channel holds the launch and capture registers of
@@ -708,7 +711,7 @@ or a failing test.
 
 Run freeze-1 synthesized the frozen RTL to 46,637 cells with 6,772 um2 of
 standard cells and 2,293 um2 of macros (9,065 um2 in all). After the scan
-swap and with 1,968 tap and end cells the floorplan holds 10,092 um2. At 48% that needs a
+swap and with 3,310 tap cells the floorplan holds 10,092 um2. At 48% that needs a
 core of about 21,000 um2, which at 1.5:1 and with the 1.08 um margin on each
 side gives a 180 x 120 um outline (21,600 um2). Its core of 177.84 x 117.84
 um (20,957 um2) is then 48.2% full, the figure that the floorplan reports as
