@@ -315,7 +315,7 @@ column is the planned coverage.
      - serious
      - An ERROR response caught by the fabric reset could lose its second cycle if ``ahb_hresp`` were cleared in the first reset cycle.
      - No fault in the RTL: the first reset cycle still loads the second ERROR cycle, and ``ahb_hresp`` is cleared only from the cycle after. The interface text now states this in pin cycles.
-     - Not covered by a bench test: no run sweeps the reset across the cycles of an ERROR response (open).
+     - reset_fab/error_at_reset (the reset at each of eight cycles of an unmapped read) with the bench's AHB response check in every run; seen to fail with ``ahb_hresp`` cleared in the first reset cycle
    * - R4-2
      - moderate
      - The insertion budget left out the port buffer and the wire from the edge port to a mux inside the core.
@@ -345,7 +345,7 @@ column is the planned coverage.
      - minor
      - It was not stated what happens to an OKAY transfer at the reset edge.
      - A transfer completes only outside the reset (the completion term includes the reset), so one whose data phase meets the reset is held. The interface text now says so.
-     - bench reset_fab run (transfers during a reset); no cycle sweep (open, as R4-1)
+     - reset_fab/error_at_reset, reset_fab/registers
    * - R4-8
      - moderate
      - The power-up fix covers only ``ahb_hresp``, and a bus that loops ``ahb_hready`` back from ``ahb_hreadyout`` was not considered.
