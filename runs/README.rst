@@ -111,7 +111,7 @@ in ps. A dash means the stage did not report it.
    * - full-1
      - clock tree (stopped)
      - 32
-     - 46,284 synthesized, 56,435 at the tree
+     - 46,284 synthesized, 56,435 standard cells at the tree
      - -0.74 (all groups)
      - -0.001
      - +4.57
@@ -119,3 +119,14 @@ in ps. A dash means the stage did not report it.
      - \-
      - 8,733 (tree)
      - `clock tree of full-1 <cts-full1.rst>`_
+   * - freeze-1
+     - detailed routing (stopped)
+     - 32
+     - 46,637 synthesized, 59,728 instances at the tree
+     - 0 / 0 (tree), +0.11 (global route)
+     - 0 / 0
+     - +3.61 (tree), +4.88 (global route)
+     - 0
+     - 2,052 after three router passes
+     - 8,734 (tree)
+     - `clock trees of the frozen RTL <cts-freeze.rst>`_
