@@ -69,7 +69,16 @@ Two causes stand out. The tree builder treats the buffered ``scan_clk`` net, whi
 two mux inputs as sinks, as a clock net of its own and builds two levels of buffers on it (72
 ps), so shift mode is 62 ps later than functional mode. And the delay buffers show that the
 branches are balanced to the deepest one, which runs through the ``u_buffer_write`` write gate:
-one clock gate for 1,293 flops spread across the whole width. Both are open. The fixes to try
-next are to take the mux inputs off ``scan_clk`` while the tree is built (as is done for the
-macro clock pins) and to split the write gate by lane, which is an RTL change with this record
-as its reason.
+one clock gate for 1,293 flops spread across the whole width. Run cts-3 tried the first fix: the clock-tree stage alone, on freeze-2's
+placed database, with the two mux inputs taken off ``scan_clk`` while the trees are built and
+joined again afterwards, as is done for the macro clock pins (committed after freeze-2)::
+
+    func   SS clk_fab   insertion 344.0 ps  skew 48.6 ps  late 372.8 ps
+    shift  SS clk_fab   insertion 369.1 ps  skew 56.4 ps  late 400.6 ps
+    clock_tree: FAIL, insertion 369.1 ps (limit 350), skew 56.4 ps (limit 80), ...
+
+Shift-mode insertion fell by 36 ps, to 19 ps over the limit. The deepest branch is still the
+write gate of ``u_buffer_write``. Splitting it by lane is an RTL change with this record as its
+reason, and it is not made yet. Three attempts (centred muxes, port buffers and clusters, the
+scan clock held off the tree) have not met the insertion limit in shift mode, so it stays on
+the pending list with its best figure, 369.1 ps.

@@ -43,6 +43,13 @@ proc ::upright_leaf_nets {root} {
   return $found
 }
 
+# Scan clock back into the muxes
+set block [ord::get_db_block]
+foreach entry $::scan_clock_pins {
+  lassign $entry inst_name pin_name
+  [[$block findInst $inst_name] findITerm $pin_name] connect [$block findNet scan_clk_buffered]
+}
+
 # Macro clock pins onto the register trees
 # Each pin gets a buffer of its own beside it, in parallel with the nearest leaf buffer, so it
 # is clocked like the registers around it. Hung on a leaf net directly, the pin's 25 fF and the

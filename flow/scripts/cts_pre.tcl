@@ -24,3 +24,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::report "Macro clock pins held off the tree: [llength $::macro_clock_pins]"
+
+# Scan clock into the muxes
+# With two mux inputs as sinks, the tree builder takes the buffered scan clock for a clock net of
+# its own and builds two levels of buffers on it. The mux inputs are taken off it while the trees
+# are built, and joined again afterwards.
+set ::scan_clock_pins {}
+set scan_net [[ord::get_db_block] findNet scan_clk_buffered]
+foreach iterm [$scan_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend ::scan_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    $iterm disconnect
+  }
+}
+utl::report "Scan clock pins held off the tree: [llength $::scan_clock_pins]"
