@@ -130,3 +130,25 @@ in ps. A dash means the stage did not report it.
      - 2,052 after three router passes
      - 8,734 (tree)
      - `clock trees of the frozen RTL <cts-freeze.rst>`_
+   * - freeze-2
+     - detailed routing
+     - 32
+     - 46,637 synthesized
+     - -0.93 / 0 (tree)
+     - -0.002 / 0
+     - +4.43 (tree)
+     - 0
+     - 19,750 after the first router pass
+     - 8,787 (tree)
+     - `clock trees of the frozen RTL <cts-freeze.rst>`_
+   * - cts-3
+     - clock tree only (freeze-2 placement)
+     - 32
+     - \-
+     - -0.84 (all groups)
+     - \-
+     - +4.43
+     - \-
+     - \-
+     - \-
+     - `clock trees of the frozen RTL <cts-freeze.rst>`_
