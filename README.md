@@ -10,8 +10,8 @@ is a 32-bit AHB-Lite slave. The specification is in `doc/` (`plan.rst`, `interfa
 
 ![Placed design: nine combining macros in a row, the order table north, the M7 band in the middle third, the M8/M9 mesh](doc/images/placed.png)
 
-Placed design of run ci-1 (standard cells grey, macros dark, the reserved M7 band hatched red,
-M7 straps green in the outer thirds, M8/M9 mesh). Drawn by `scripts/layout_picture.py`.
+Placed design of run freeze-2 at the frozen 180 x 120 um outline (standard cells grey, macros
+dark, the reserved M7 band hatched red, M7 straps green in the outer thirds, M8/M9 mesh). Drawn by `scripts/layout_picture.py`.
 
 **Status: not signed off.** The RTL is frozen (see below) and the outline fixed at 180 x 120 um.
 The frozen design has been placed, given both clock trees and globally routed, with setup and
