@@ -138,9 +138,9 @@ in ps. A dash means the stage did not report it.
      - -0.002 / 0
      - +4.43 (tree)
      - 0
-     - 19,750 after the first router pass
+     - 1 (M3 spacing) after seven router passes, stopped
      - 8,787 (tree)
-     - `clock trees of the frozen RTL <cts-freeze.rst>`_
+     - `clock trees <cts-freeze.rst>`_, `detailed routing <route-freeze2.rst>`_
    * - cts-3
      - clock tree only (freeze-2 placement)
      - 32
@@ -152,3 +152,14 @@ in ps. A dash means the stage did not report it.
      - \-
      - \-
      - `clock trees of the frozen RTL <cts-freeze.rst>`_
+   * - ci-3
+     - placement (CI on a clean clone of b536115)
+     - 32
+     - 46,637 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``.ci/run`` passes in 35 minutes: 47 script and model tests, lock, design, bench, coverage, mutants, early sign-off, floorplan check (48.7% placed utilization, 12,052 flops in chains)

@@ -15,8 +15,9 @@ dark, the reserved M7 band hatched red, M7 straps green in the outer thirds, M8/
 
 **Status: not signed off.** The RTL is frozen (see below) and the outline fixed at 180 x 120 um.
 The frozen design has been placed, given both clock trees and globally routed, with setup and
-hold met at SS and FF on estimated parasitics. No committed run has finished detailed routing
-yet, so there is no final database, GDS or whole `signoff run`. Every open item stands in
+hold met at SS and FF on estimated parasitics, and detailed routing came down to one marker
+(run freeze-2) but did not finish before the session ended. So there is no final database, GDS
+or whole `signoff run` yet. Every open item stands in
 `signoff/pending`.
 
 ## RTL freeze
@@ -33,8 +34,8 @@ from a report, a review or a failing test.
 ## Targets against results
 
 Runs are described in `runs/`. freeze-1 and freeze-2 are `make final` on the frozen RTL, stopped
-in detailed routing (freeze-1 to free memory for freeze-2, freeze-2 by the end of the working
-session). cts-3 is the clock-tree stage alone on freeze-2's placement with the flow as committed.
+in detailed routing (freeze-1 to free memory for freeze-2, freeze-2 with one marker left, by the
+end of the working session). cts-3 is the clock-tree stage alone on freeze-2's placement with the flow as committed.
 Timing is at SS with 5% OCV and the specification's uncertainties, on estimated parasitics. tb6
 is `signoff run --only bench` and tb5 `--only lock,design,bench,coverage,mutants` on the frozen
 RTL.
@@ -60,7 +61,7 @@ RTL.
 | Murphi models | pass | 12 of 12 checks | murphi-1 | met |
 | setup and hold at SS, TT, FF in both modes, routed and extracted | 0 | not run | | open |
 | static IR drop per rail | 3% | not run | | open |
-| routing on M1 to M7 with the middle third of M7 kept free | clean | placed check passes; detailed routing not finished | | open |
+| routing on M1 to M7 with the middle third of M7 kept free | clean | no global-route overflow; one M3 spacing marker after seven detailed-routing passes, unfinished | freeze-1, freeze-2 | open |
 | DRC, LVS, GDS, whole sign-off | SIGNOFF PASS | not run | | open |
 
 Flat timing across a hierarchy does not apply: the block is flat.
@@ -80,8 +81,8 @@ Verilog, KLayout, Python 3 with pytest, and rumur for the Murphi models.
 | `make signoff-scripts` | the project's own checks alone, on the final database; a miss that stands in `signoff/pending` is reported as open |
 
 From a clean checkout, synthesis to global routing took 75 minutes on 8 threads (freeze-2), and
-detailed routing took more than 80 minutes without finishing, so a whole rebuild takes three
-hours or more. `build/` holds every result and is not committed.
+detailed routing ran 135 minutes without finishing, so a whole rebuild takes three hours or
+more. `build/` holds every result and is not committed.
 
 ## What is closed and what is open
 
@@ -96,8 +97,8 @@ overflow; the project's own scripts, each seen to fail on a bad input in `tests/
 
 Open, each with its figure in `signoff/pending`:
 - detailed routing, the final database, GDS, extraction, IR drop and the whole sign-off run,
-  which no committed run has reached yet (freeze-2 was in its second router pass, with 19,750
-  violations after the first, when the session ended);
+  which no committed run has reached yet (freeze-2 had one M3 spacing marker left after seven
+  router passes when the session ended, `runs/route-freeze2.rst`);
 - insertion delay in shift mode, 369.1 ps at SS against 350 ps (cts-3), after three attempts
   (`runs/cts-freeze.rst`). The deepest branch runs through the single write gate of
   `u_buffer_write` (1,293 flops across the width); splitting it by lane is the next step;
