@@ -16,10 +16,11 @@ more in the same way, which gave R4-1 to R4-10.
 Bench tests are named as run/test. The Murphi models are ``wcb_messages``
 and ``wcb_order_pipeline``, and flow runs are named by stage. Every bench
 test named below passes (run tb4), and so does every Murphi check (run
-murphi-1). The flow checks pass up to placement (run ci-1). Rows covered by
-the clock tree, routing or the whole sign-off run (DR-8's drop analysis,
-DR-9, DR-15, DR-17 and R3-5) have not been run yet, so for them the last
-column is the planned coverage.
+murphi-1). The flow checks pass up to placement (run ci-3), and the frozen
+design has reached global routing (freeze-1) and detailed routing with one
+marker left (freeze-2). Rows covered by the routed design or the whole
+sign-off run (DR-8's drop analysis, DR-9, DR-15, DR-17, R3-5, R4-5) have not
+been run yet, so for them the last column is the planned coverage.
 
 .. list-table::
    :header-rows: 1
