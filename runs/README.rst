@@ -131,15 +131,15 @@ in ps. A dash means the stage did not report it.
      - 8,734 (tree)
      - `clock trees of the frozen RTL <cts-freeze.rst>`_
    * - freeze-2
-     - detailed routing
+     - final database (no GDS)
      - 32
      - 46,637 synthesized
-     - -0.93 / 0 (tree)
-     - -0.002 / 0
-     - +4.43 (tree)
+     - -12.83 extracted (-0.93 at the tree)
+     - -0.071 extracted
+     - -3.18 extracted (+4.43 at the tree)
      - 0
-     - 1 (M3 spacing) after seven router passes, stopped
-     - 8,787 (tree)
+     - 0 router markers
+     - 8,827 (final)
      - `clock trees <cts-freeze.rst>`_, `detailed routing <route-freeze2.rst>`_
    * - cts-3
      - clock tree only (freeze-2 placement)

@@ -8,16 +8,17 @@ credit flow control and ordering fences. A tenth macro holds the per-stream orde
 is a 32-bit AHB-Lite slave. The specification is in `doc/` (`plan.rst`, `interface.rst`,
 `design_review.rst`).
 
-![Placed design: nine combining macros in a row, the order table north, the M7 band in the middle third, the M8/M9 mesh](doc/images/placed.png)
+![Routed design: nine combining macros in a row, the order table north, the M7 band in the middle third free of wires, the M8/M9 mesh](doc/images/routed.png)
 
-Placed design of run freeze-2 at the frozen 180 x 120 um outline (standard cells grey, macros
-dark, the reserved M7 band hatched red, M7 straps green in the outer thirds, M8/M9 mesh). Drawn by `scripts/layout_picture.py`.
+Routed design of run freeze-2 at the frozen 180 x 120 um outline (standard cells grey, macros
+dark, the reserved M7 band hatched red, M7 straps and signal wires green, only in the outer
+thirds, M8/M9 mesh); the placed picture is `doc/images/placed.png`. Drawn by `scripts/layout_picture.py`.
 
 **Status: not signed off.** The RTL is frozen (see below) and the outline fixed at 180 x 120 um.
 The frozen design has been placed, given both clock trees and globally routed, with setup and
-hold met at SS and FF on estimated parasitics, and detailed routing came down to one marker
-(run freeze-2) but did not finish before the session ended. So there is no final database, GDS
-or whole `signoff run` yet. Every open item stands in
+hold met at SS and FF on estimated parasitics, and routed without a marker (run freeze-2). With
+extracted parasitics the flow's own report shows setup 12.8 ps short at SS and hold 3.2 ps short
+at FF, which still need an ECO stage. GDS and the whole `signoff run` have not been run yet. Every open item stands in
 `signoff/pending`.
 
 ## RTL freeze
@@ -34,8 +35,8 @@ from a report, a review or a failing test.
 ## Targets against results
 
 Runs are described in `runs/`. freeze-1 and freeze-2 are `make final` on the frozen RTL, stopped
-in detailed routing (freeze-1 to free memory for freeze-2, freeze-2 with one marker left, by the
-end of the working session). cts-3 is the clock-tree stage alone on freeze-2's placement with the flow as committed.
+in detailed routing (freeze-1, to free memory for freeze-2) and at the final report before GDS
+(freeze-2, at the end of the working session). cts-3 is the clock-tree stage alone on freeze-2's placement with the flow as committed.
 Timing is at SS with 5% OCV and the specification's uncertainties, on estimated parasitics. tb6
 is `signoff run --only bench` and tb5 `--only lock,design,bench,coverage,mutants` on the frozen
 RTL.
@@ -56,12 +57,14 @@ RTL.
 | skew per domain, macro clock pins included | 80 ps | 56.4 ps | cts-3 | met (estimate) |
 | port registers from the mean arrival | 44 / 62 ps | 20.5 ps | cts-3 | met (estimate) |
 | clock-pin slew at TT | 60 ps | 31.2 ps | freeze-2 | met (estimate) |
-| hold buffers under 8% of standard-cell area | 8% | 6.2% (7,509 buffers) at the tree | freeze-2 | met at the tree; routed not measured |
-| SLVT share of cells | 32% | 9.1% at the tree | freeze-2 | met at the tree |
 | Murphi models | pass | 12 of 12 checks | murphi-1 | met |
 | setup and hold at SS, TT, FF in both modes, routed and extracted | 0 | not run | | open |
 | static IR drop per rail | 3% | not run | | open |
-| routing on M1 to M7 with the middle third of M7 kept free | clean | no global-route overflow; one M3 spacing marker after seven detailed-routing passes, unfinished | freeze-1, freeze-2 | open |
+| routing on M1 to M7 with the middle third of M7 kept free | clean | 0 markers after the router's passes; no shape on the 937 M7 tracks of the band | freeze-2 | met (router and own check; sign-off not run) |
+| setup and hold, extracted, flow SDC (both modes' paths) | 0 | setup -12.8 ps at SS (TNS -71 ps, a clock-gate enable in `u_merge`), hold -3.2 ps at FF (`link_data` output at `scan_clk`) | freeze-2 | open |
+| hold buffers, routed | 8% | 6.63% (8,026 buffers, 585 um2 of 8,827 um2) | freeze-2 | met |
+| SLVT share, utilization | 32% | 9.0% of 57,894 cells; 48.2% at the floorplan, 53.8% final | freeze-2 | met |
+| scan shift and four-state simulations of the final netlist | pass | pass (16 chains, 12,052 flops; no control output unknown) | freeze-2 | met (by hand) |
 | DRC, LVS, GDS, whole sign-off | SIGNOFF PASS | not run | | open |
 
 Flat timing across a hierarchy does not apply: the block is flat.
@@ -97,8 +100,10 @@ overflow; the project's own scripts, each seen to fail on a bad input in `tests/
 
 Open, each with its figure in `signoff/pending`:
 - detailed routing, the final database, GDS, extraction, IR drop and the whole sign-off run,
-  which no committed run has reached yet (freeze-2 had one M3 spacing marker left after seven
-  router passes when the session ended, `runs/route-freeze2.rst`);
+  which no committed run has reached yet (freeze-2 routed clean and wrote its final database,
+  but GDS and sign-off were not run before the session ended, `runs/route-freeze2.rst`);
+- the extracted setup (-12.8 ps at SS) and hold (-3.2 ps at FF) misses of freeze-2, for a
+  scripted ECO stage on the routed database;
 - insertion delay in shift mode, 369.1 ps at SS against 350 ps (cts-3), after three attempts
   (`runs/cts-freeze.rst`). The deepest branch runs through the single write gate of
   `u_buffer_write` (1,293 flops across the width); splitting it by lane is the next step;
