@@ -55,3 +55,20 @@ Setup lost 13 ps from global route to extraction on a clock-gate enable, and two
 FF are 1 to 3 ps short. They are left for a scripted ECO stage on the routed database. GDS, the
 clock-tree script with the SPEF and the whole sign-off run were not finished before the working
 session ended.
+
+Sign-off on the final database
+------------------------------
+
+``signoff run --only placement,macros,grid,routing`` passed every item on the final database; the
+only failure was that their pending rows were stale, and the rows are removed. ``--only
+size,structure,crossings`` passed size (46,627 synthesized cells) but could not read the final
+netlist::
+
+    ERROR: Cannot add cell `\u_flush_select.age[120]' because a signal with the same name was
+    already created
+
+OpenROAD gave an instance the name of a net, so every check that reads the final netlist
+(gatesim, equiv, rtl, structure, crossings) fails until the flow renames such instances before
+it writes the netlist. ``scripts/clock_tree.py`` with the extracted SPEF gave 334.8 ps of
+insertion in functional mode and 385.2 ps in shift mode at SS (skew 58.3 ps, port registers
+18.9 ps off the mean), on the tree from before the scan clock was held off the tree builder.

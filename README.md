@@ -18,7 +18,9 @@ thirds, M8/M9 mesh); the placed picture is `doc/images/placed.png`. Drawn by `sc
 The frozen design has been placed, given both clock trees and globally routed, with setup and
 hold met at SS and FF on estimated parasitics, and routed without a marker (run freeze-2). With
 extracted parasitics the flow's own report shows setup 12.8 ps short at SS and hold 3.2 ps short
-at FF, which still need an ECO stage. GDS and the whole `signoff run` have not been run yet. Every open item stands in
+at FF, which still need an ECO stage. Sign-off's placement, macros, grid and routing checks pass on its final database; GDS was
+written, but the whole `signoff run` has not been made. The checks that read the final netlist
+cannot run yet, because OpenROAD named an instance like a net, which Yosys rejects. Every open item stands in
 `signoff/pending`.
 
 ## RTL freeze
@@ -53,14 +55,14 @@ RTL.
 | setup at placement, SS, `clk_link` / `clk_fab` / crossing bounds | 0 | +37.5 / +18.3 / +8.8 ps | freeze-2 | met |
 | setup and hold after the clock tree, SS and FF | 0 | setup -0.93 ps (TNS -2 ps), hold +4.43 ps | freeze-2 | open (-0.93 ps) |
 | setup and hold at global route, SS and FF | 0 | setup +0.11 ps, hold +4.88 ps, no overflow | freeze-1 | met (estimate) |
-| insertion per domain, SS/TT/FF, both modes | 350 ps | func 344.0 ps, shift 369.1 ps (`clk_fab`, SS) | cts-3 | open |
+| insertion per domain, SS/TT/FF, both modes | 350 ps | func 344.0 ps, shift 369.1 ps (`clk_fab`, SS, estimated); routed with SPEF 334.8 and 385.2 ps on freeze-2's older tree | cts-3, freeze-2 | open |
 | skew per domain, macro clock pins included | 80 ps | 56.4 ps | cts-3 | met (estimate) |
 | port registers from the mean arrival | 44 / 62 ps | 20.5 ps | cts-3 | met (estimate) |
 | clock-pin slew at TT | 60 ps | 31.2 ps | freeze-2 | met (estimate) |
 | Murphi models | pass | 12 of 12 checks | murphi-1 | met |
 | setup and hold at SS, TT, FF in both modes, routed and extracted | 0 | not run | | open |
 | static IR drop per rail | 3% | not run | | open |
-| routing on M1 to M7 with the middle third of M7 kept free | clean | 0 markers after the router's passes; no shape on the 937 M7 tracks of the band | freeze-2 | met (router and own check; sign-off not run) |
+| routing on M1 to M7 with the middle third of M7 kept free | clean | sign-off placement, macros, grid and routing pass; no shape on the 937 M7 tracks of the band | freeze-2 | met |
 | setup and hold, extracted, flow SDC (both modes' paths) | 0 | setup -12.8 ps at SS (TNS -71 ps, a clock-gate enable in `u_merge`), hold -3.2 ps at FF (`link_data` output at `scan_clk`) | freeze-2 | open |
 | hold buffers, routed | 8% | 6.63% (8,026 buffers, 585 um2 of 8,827 um2) | freeze-2 | met |
 | SLVT share, utilization | 32% | 9.0% of 57,894 cells; 48.2% at the floorplan, 53.8% final | freeze-2 | met |
@@ -102,6 +104,8 @@ Open, each with its figure in `signoff/pending`:
 - detailed routing, the final database, GDS, extraction, IR drop and the whole sign-off run,
   which no committed run has reached yet (freeze-2 routed clean and wrote its final database,
   but GDS and sign-off were not run before the session ended, `runs/route-freeze2.rst`);
+- the instance named like a net in the final netlist, which stops gatesim, equiv, rtl,
+  structure and crossings;
 - the extracted setup (-12.8 ps at SS) and hold (-3.2 ps at FF) misses of freeze-2, for a
   scripted ECO stage on the routed database;
 - insertion delay in shift mode, 369.1 ps at SS against 350 ps (cts-3), after three attempts
