@@ -89,6 +89,9 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
 export HOLD_SLACK_MARGIN = 5
+# freeze-2 met setup at global route and missed by 12.8 ps at SS once extracted, on a clock
+# gate's enable, so repair aims 10 ps beyond zero.
+export SETUP_SLACK_MARGIN = 10
 
 # Routing
 # The stage reports stop at report_metrics once the SDC's input delays name reference pins,

@@ -3,7 +3,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/wcb/base
-FLOW_THREADS = 8
+# Detailed routing dominates the run and scales to about 12 threads, with the cores to spare.
+FLOW_THREADS = 12
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
 # The platform sets its own dont-use list, so ours goes on the command line. DFFHQx4 and

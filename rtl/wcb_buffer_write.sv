@@ -16,10 +16,14 @@ module wcb_buffer_write (
   output logic [9*64-1:0] buf_wmask
 );
 
-  // Write clock
+  // Write clocks
   // The F2.5 registers sit on the falling edge of the same gated clock, so they load exactly
-  // half a cycle after F2 took a write and hold otherwise.
-  logic write_clk;
+  // half a cycle after F2 took a write and hold otherwise. Each lane's data has a gate of its
+  // own that opens only when the write has a byte in that lane. A lane left out keeps old data,
+  // which its all-zero mask keeps out of the macro. One gate for all 1,100 data flops made the
+  // deepest branch of the fab clock tree.
+  logic       write_clk;
+  logic [7:0] lane_clk;
 
   wcb_clock_gate u_write_gate (
     .clk         (clk),
@@ -27,6 +31,15 @@ module wcb_buffer_write (
     .test_enable (test_enable),
     .gated_clk   (write_clk)
   );
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane_gate
+    wcb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (wr_valid & |wr_be[8*lane +: 8]),
+      .test_enable (test_enable),
+      .gated_clk   (lane_clk[lane])
+    );
+  end
 
   // F2
   logic         valid_f2;
@@ -47,7 +60,12 @@ module wcb_buffer_write (
     alloc_f2 <= wr_alloc;
     slot_f2 <= wr_slot;
     be_f2 <= wr_be;
-    data_f2 <= wr_data;
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_data_f2
+    always_ff @(posedge lane_clk[lane]) begin
+      data_f2[64*lane +: 64] <= wr_data[64*lane +: 64];
+    end
   end
 
   // F2.5 launch
@@ -62,10 +80,15 @@ module wcb_buffer_write (
 
   always_ff @(negedge write_clk) begin
     buf_waddr <= slot_f2;
-    lane_data <= data_f2;
     lane_be <= be_f2;
     mask_data <= alloc_f2 ? be_f2 : '1;
     mask_bits <= alloc_f2 ? '1 : be_f2;
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane_data
+    always_ff @(negedge lane_clk[lane]) begin
+      lane_data[64*lane +: 64] <= data_f2[64*lane +: 64];
+    end
   end
 
   // Data macros 0 to 7

@@ -27,9 +27,12 @@ foreach inst [$block getInsts] {
   }
 
   # A few flops come out of synthesis without their register's name. They take the name of the
-  # register they drive, so that the equivalence check can match them.
+  # register they drive, so that the equivalence check can match them, with the suffix that
+  # synthesis gives its other flops. The bare net name would clash with the net in the netlist,
+  # which Yosys refuses to read.
   if {[regexp {^_\d+_$} $name] && [dict get $nets QN] ne "NULL"} {
-    set name [[dict get $nets QN] getName]
+    set suffix [expr {$edge eq "H" ? "P" : "N"}]
+    set name "[[dict get $nets QN] getName]\$_DFF_${suffix}_"
   }
   $inst rename "[$inst getName]_plain"
   set scan_inst [odb::dbInst_create $block $scan_master $name]
