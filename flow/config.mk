@@ -104,4 +104,6 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_REPORT_METRICS = 1
 
 # Finishing
+# A timing ECO on the routed database with extracted parasitics runs ahead of the final report.
+export PRE_FINAL_REPORT_TCL = $(WCB_SCRIPTS)/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(WCB_SCRIPTS)/final_post.tcl

@@ -28,7 +28,7 @@ PLACE_INPUTS = flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl f
 	flow/scripts/post_place.tcl
 CTS_INPUTS = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
 ROUTE_INPUTS = flow/scripts/route_global_pre.tcl flow/scripts/route_detail_pre.tcl
-FINAL_INPUTS = flow/scripts/final_post.tcl
+FINAL_INPUTS = flow/scripts/final_pre.tcl flow/scripts/final_post.tcl flow/scripts/route_global_pre.tcl
 STAMPS = $(FLOW_WORK)/stamps
 
 define clean_if_changed
