@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 # constraints into its own SDC when it writes the synthesized database, so a change of
 # constraints starts again from there.
 SYNTH_INPUTS = flow/scripts/dff_map.v
-CONSTRAINTS = constraints/*.sdc
+CONSTRAINTS = constraints/flow.sdc constraints/wcb_base.sdc constraints/wcb_func_ports.sdc
 FLOORPLAN_INPUTS = flow/config.mk flow/scripts/scan_swap.tcl flow/scripts/floorplan.tcl \
 	flow/scripts/tapcell.tcl flow/scripts/pdn.tcl flow/scripts/layer_rc.tcl
 PLACE_INPUTS = flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/clock_mux.tcl \
