@@ -1,93 +1,115 @@
 # Timing ECO on the routed database
 
 # The last repair ran on global-route estimates, and freeze-2 came out of detailed routing with
-# setup and hold misses of a few ps once extracted. Here the routed wires are extracted, and
-# whatever is left is repaired, placed and routed again before the final database is written.
-# With nothing to repair the database is left as it is.
+# setup and hold misses of a few ps once extracted. Here the routed wires are extracted and the
+# misses are mended by swapping cells between LVT and SLVT only. The two flavours of a cell share
+# one layout, so no wire moves and the routing stays as it is. A setup miss takes faster cells
+# on its path, a hold miss slower ones where the setup slack through them allows it.
 
 set block [ord::get_db_block]
-set script_dir [file dirname [info script]]
 set_propagated_clock [all_clocks]
 
-proc ::eco_extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  file delete $spef
-}
-
-# Signal nets as their pins and the pins' places, to find the wires that the ECO invalidates
-proc ::eco_net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set list {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend list [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        {*}[$inst getLocation] [$inst getOrient]]
-    }
-    dict set pins [$net getName] [lsort $list]
-  }
-  return $pins
-}
-
 define_process_corner -ext_model_index 0 X
-::eco_extract 6_eco_before
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-utl::report [format "Extracted, before the ECO: setup %.2f ps, hold %.2f ps" $setup $hold]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/6_eco.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+file delete $spef
+
+utl::report [format "Extracted, before the ECO: setup %.2f ps, hold %.2f ps" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Swaps along the worst paths of one kind, a cell a path in each round, while slack is below 0
+proc ::swap_round {path_delay from to reserve_kind reserve} {
+  # Path objects go stale once the timer runs again, as a slack query makes it, so each path's
+  # cell outputs are read first, then judged, then swapped.
+  set paths {}
+  foreach path [find_timing_paths -path_delay $path_delay -group_path_count 100 -slack_max 0] {
+    set outputs {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && [string first / [get_full_name $pin]] >= 0} {
+        lappend outputs $pin
+      }
+    }
+    lappend paths $outputs
+  }
+
+  set picks {}
+  foreach outputs $paths {
+    foreach pin $outputs {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [[$inst getMaster] getName]
+      if {![regexp "^(\\w+_ASAP7_75t_)$from\$" $master -> base]
+          || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
+        continue
+      }
+      set net [[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      if {[get_property $pin $reserve_kind] < $reserve} {
+        continue
+      }
+      dict set picks [$inst getName] [list $inst ${base}$to]
+      break
+    }
+  }
+
+  dict for {name pick} $picks {
+    lassign $pick inst master
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  return [dict size $picks]
+}
+
+# Setup: faster cells on the failing paths, where hold through them has 5 ps to spare
+for {set round 0} {$round < 10 && [sta::worst_slack -max] < 0} {incr round} {
+  set count [::swap_round max L SL slack_min 5]
+  utl::report "Setup round $round: $count cells made SLVT, setup [format %.2f [sta::worst_slack -max]] ps"
+  if {$count == 0} {
+    break
+  }
+}
+
+# Hold: slower cells on the failing paths, where setup through them has 15 ps to spare
+for {set round 0} {$round < 10 && [sta::worst_slack -min] < 0} {incr round} {
+  set count [::swap_round min SL L slack_max 15]
+  utl::report "Hold round $round: $count cells made LVT, hold [format %.2f [sta::worst_slack -min]] ps"
+  if {$count == 0} {
+    break
+  }
+}
+
+# Every change must be a swap of flavour within one layout
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters_before $name]} {
+    utl::error FLW 970 "The ECO added $name ($master)."
+  }
+  set before [dict get $masters_before $name]
+  if {$before ne $master} {
+    regsub {_(L|SL)$} $before {} before_base
+    regsub {_(L|SL)$} $master {} after_base
+    if {$before_base ne $after_base} {
+      utl::error FLW 971 "The ECO changed $name from $before to $master, which is not a swap of flavour."
+    }
+    incr changed
+  }
+}
+if {[llength [$block getInsts]] != [dict size $masters_before]} {
+  utl::error FLW 972 "The ECO removed cells."
+}
+utl::report [format "Extracted, after the ECO: setup %.2f ps, hold %.2f ps, %d cells swapped" \
+  [sta::worst_slack -max] [sta::worst_slack -min] $changed]
 report_tns
 report_wns
-
-if {$setup < 0 || $hold < 0} {
-  set fill_masters {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isFiller] && [lsearch -exact $fill_masters [$master getName]] < 0} {
-      lappend fill_masters [$master getName]
-    }
-  }
-  set before [::eco_net_pins $block]
-
-  # Repair
-  # Margins as in the flow's repair stages (config.mk), which this stage no longer sees.
-  set_dont_use $::env(DONT_USE_CELLS)
-  remove_fillers
-  source $script_dir/route_global_pre.tcl
-  global_route -start_incremental
-  repair_timing -setup_margin 10 -hold_margin 5 -verbose
-  detailed_placement
-  check_placement
-
-  # Wires of every net whose pins changed or moved go, and those nets are routed again
-  set after [::eco_net_pins $block]
-  set changed 0
-  dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      set net [$block findNet $name]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr changed
-    }
-  }
-  utl::report "ECO: $changed nets to route again"
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-  filler_placement $fill_masters
-  global_connect
-  check_placement
-
-  ::eco_extract 6_eco_after
-  utl::report [format "Extracted, after the ECO: setup %.2f ps, hold %.2f ps" \
-    [sta::worst_slack -max] [sta::worst_slack -min]]
-  report_tns
-  report_wns
-}
