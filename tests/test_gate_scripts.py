@@ -135,3 +135,27 @@ def test_xprop_fails_on_unreadable_netlist(tmp_path):
     result = run(XPROP, netlist, work=tmp_path)
     assert result.returncode != 0
     assert "xprop_sim: FAIL" in result.stdout + result.stderr
+
+
+BENCH_NETLIST = ROOT / "scripts" / "bench_netlist.py"
+TOGGLE_CASE = CASES_DIR / "bench_netlist"
+
+
+def run_bench_netlist(netlist, tmp_path):
+    command = [sys.executable, str(BENCH_NETLIST), str(netlist), "--design", str(TOGGLE_CASE / "design.json"),
+               "--work", str(tmp_path / "bench"), "--starts", "ones,seed1", "--timeout", "120"]
+    return subprocess.run(command, capture_output=True, text=True, timeout=300)
+
+
+def test_bench_netlist_passes_on_toggle(tmp_path):
+    assert shutil.which("verilator"), "verilator is not installed"
+    result = run_bench_netlist(TOGGLE_CASE / "toggle_good.v", tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "bench_netlist: 2 of 2 runs pass" in result.stdout
+
+
+def test_bench_netlist_fails_on_wrong_gate(tmp_path):
+    result = run_bench_netlist(TOGGLE_CASE / "toggle_wrong_gate.v", tmp_path)
+    assert result.returncode != 0
+    assert "FAIL test=toggle.ones: BENCH FAIL toggle" in result.stdout
+    assert "bench_netlist: 0 of 2 runs pass" in result.stdout
