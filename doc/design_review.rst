@@ -11,7 +11,8 @@ the requirements, the plan and the interface specification only, and that
 review found seven (R3-1 to R3-7). Every fix below is in the plan, the
 interface specification and the RTL. At RTL freeze the changed parts (the
 outline, the tree plan and the AHB response in reset) were reviewed once
-more in the same way, which gave R4-1 to R4-10.
+more in the same way, which gave R4-1 to R4-10. The per-lane write gates
+added after the freeze were reviewed in the same way, which gave R5-1 to R5-7.
 
 Bench tests are named as run/test. The Murphi models are ``wcb_messages``
 and ``wcb_order_pipeline``, and flow runs are named by stage. Every bench
@@ -362,6 +363,41 @@ been run yet, so for them the last column is the planned coverage.
      - The sizing text still described 48 entries and gave an outline that disagreed with the frozen one.
      - Updated: the plan gives the frozen outline with the run that measured it, and the tap count of the frozen floorplan (3,310).
      - plan, Size
+   * - R5-1
+     - serious
+     - The lane gates alone do not bring shift-mode insertion of ``clk_fab`` under 350 ps (357.2 ps at SS, estimated, run freeze-3), because the ``wr_valid`` gate still clocks the byte enables, address and mask registers along the whole row.
+     - Open. The routed tree is measured with extracted parasitics on freeze-3, which came out about 20 ps under the estimate on freeze-2. Cloning that gate by channel is the next step if the routed figure is still over.
+     - ``scripts/clock_tree.py --spef`` on the final database
+   * - R5-2
+     - moderate
+     - The figure compared two runs and gave one mode only.
+     - The clock-tree script gives both modes at SS, TT and FF. freeze-3 at the tree: func 332.2 ps, shift 357.2 ps at SS. The two runs differ in the write gates and in the flow's setup margin, which does not touch the tree.
+     - ``scripts/clock_tree.py`` on each run's tree database
+   * - R5-3
+     - moderate
+     - Each lane gate's enable adds an OR of eight byte enables after ``wr_valid``, which must settle before that gate's clock edge.
+     - Timed as clock-gating setup on every gate's ENA at every corner.
+     - sign-off ``slack``
+   * - R5-4
+     - moderate
+     - Lane data and mask now launch from different gated branches into the same macro pins, so skew between branches and pulse width count.
+     - Both branches are balanced by the tree builder and the macro pins' setup and hold are timed. A separate pulse-width check is not made.
+     - sign-off ``slack`` and ``clocks``
+   * - R5-5
+     - moderate
+     - Eight new branches add shift hold paths between chain neighbours on different gates, and hold buffers with them.
+     - Counted by the hold-buffer script against the 8% limit.
+     - ``scripts/hold_buffers.py``
+   * - R5-6
+     - minor
+     - The change is right only if each lane gate uses exactly that lane's byte enables at F2.
+     - The bench drives junk into every byte without an enable and checks every byte of every line on the link, so a wrong lane or stage in a gate enable corrupts data that the partial, random and workload runs check.
+     - partial/stale_bytes, random runs, workload
+   * - R5-7
+     - minor
+     - The plan's clocking text still described one gate for each wide register.
+     - Updated: the RTL freeze section states the per-lane gates and their reason.
+     - plan, RTL freeze
 
 Every counterexample that the Murphi models find becomes a test case in
 tests/cases and is replayed by the bench's cases run.

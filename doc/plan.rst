@@ -274,7 +274,8 @@ functional clock enters through ``wcb_clock_mux``, which selects
 has no 2:1 clock mux cell, so the wrapper is an SLVT AO22 with an inverter
 on the select. Clock gates (``wcb_clock_gate``, the kit's ICG with its test
 enable on ``scan_en``) gate each table entry, each wide pipeline register
-and the AHB registers.
+and the AHB registers. The write data of the combining buffer has one gate
+for each 64-bit lane (see RTL freeze).
 
 Every crossing between the two functional clocks is a Gray-pointer FIFO or
 a two-flop synchronizer behind a wrapper. The constraints bound each one with
@@ -708,6 +709,18 @@ clear ``hresp`` from the second reset cycle, because the four-state
 simulation found ``ahb_hresp`` unknown two cycles after the reset on the
 clock-tree netlist. Later RTL changes need a reason from a report, a review
 or a failing test.
+
+One change has been made since, for the reason recorded in the run record of
+the frozen RTL's clock trees. ``u_buffer_write`` had one clock gate, on
+``wr_valid``, for its 1,293 data, mask and address flops, and that gate's
+subtree was the deepest branch of the ``clk_fab`` tree, so every other branch
+was delayed to match it. The data flops of each 64-bit lane now have a gate
+of their own, which opens when the write has a byte in that lane. A lane
+left out keeps its old data, and its all-zero mask keeps that data out of
+the macro, so what the macros hold is unchanged. The bench, coverage and
+mutants pass as before (run tb7). On the clock-tree database of run freeze-3
+the estimated shift-mode insertion of ``clk_fab`` at SS fell from 369.1 ps
+(run cts-3) to 357.2 ps.
 
 Run freeze-1 synthesized the frozen RTL to 46,637 cells with 6,772 um2 of
 standard cells and 2,293 um2 of macros (9,065 um2 in all). After the scan

@@ -163,3 +163,25 @@ in ps. A dash means the stage did not report it.
      - \-
      - \-
      - ``.ci/run`` passes in 35 minutes: 47 script and model tests, lock, design, bench, coverage, mutants, early sign-off, floorplan check (48.7% placed utilization, 12,052 flops in chains)
+   * - tb7
+     - bench, coverage, mutants (per-lane write gates)
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 17 of 17 bench items, coverage pass, mutants 2 of 2 items (the order-table read enable survives as before)
+   * - signoff-f2
+     - whole sign-off on freeze-2's final database
+     - 32
+     - 46,627 synthesized (sign-off's count)
+     - -12.83 (func, SS)
+     - -0.071
+     - -1.10 (func, FF), -60.5 (shift, SS, reset input)
+     - \-
+     - drc passes
+     - 8,827
+     - `sign-off on freeze-2 <signoff-f2.rst>`_

@@ -90,6 +90,8 @@ def main():
     parser.add_argument("--starts", default=",".join(STARTS), help="start states, from " + ", ".join(STARTS))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--saif", type=Path, help="also write the switching activity of the netlist "
+                        "in the first run from the first start state, for power analysis")
     args = parser.parse_args()
 
     if shutil.which("verilator") is None:
@@ -115,9 +117,25 @@ def main():
     cell_models(netlist.cells(), models)
 
     # Build
+    # The activity is dumped from a module bound into the netlist's top, because the bench
+    # itself writes no files.
     sources = [str(args.netlist.resolve()), str(models)] + [str(root / path) for path in bench["files"]]
+    flags = list(VERILATOR_FLAGS)
+    if args.saif:
+        trace = work / "trace.sv"
+        trace.write_text(
+            "module bench_netlist_trace;\n"
+            "  string path;\n"
+            "  initial if ($value$plusargs(\"saif=%s\", path)) begin\n"
+            "    $dumpfile(path);\n"
+            f"    $dumpvars(0, {bench['top']}.dut);\n"
+            "  end\n"
+            "endmodule\n"
+            f"bind {design['top']} bench_netlist_trace u_bench_netlist_trace();\n")
+        sources.append(str(trace))
+        flags.append("--trace-saif")
     includes = [f"-I{root / path}" for path in bench.get("inc", [])]
-    command = (["verilator"] + VERILATOR_FLAGS + ["--timescale", bench.get("timescale", "1ns/1ps"),
+    command = (["verilator"] + flags + ["--timescale", bench.get("timescale", "1ns/1ps"),
                "--top-module", bench["top"], "--Mdir", str(work / "obj"), "-j", str(args.jobs),
                "-o", "bench"] + includes + sources)
     (work / "build.cmd").write_text(" ".join(command) + "\n")
@@ -137,6 +155,8 @@ def main():
         for start in starts:
             name = plusargs.replace("+", "").replace(" ", ",") + "." + start
             run = [str(binary)] + STARTS[start] + plusargs.split() + [f"+period_ns={period}"]
+            if args.saif and plusargs == bench["plusargs"][0] and start == starts[0]:
+                run.append(f"+saif={args.saif.resolve()}")
             try:
                 result = subprocess.run(run, cwd=root, capture_output=True, text=True,
                                         timeout=max(60, 10 * bench.get("seconds", 40)))
