@@ -43,6 +43,16 @@ define own_check
 	echo "$(1): $$verdict"; tail -n 4 $(OWN_CHECKS)/$(1).log | sed 's/^/    /'
 endef
 
+# Power and static drop at TT from the activity of the workload run on the final netlist, which
+# bench_netlist writes. Sign-off's power and ir take theirs from a gate-level run that Verilator
+# 5.046 miscompiles, so these stand in.
+WORKLOAD_SAIF = $(CURDIR)/build/bench_netlist_workload.saif
+# The SDC's driving cell is an RVT buffer, read for timing only.
+POWER_LIBRARIES = '$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz'
+POWER_RUN = $(ORFS) run RUN_SCRIPT=$(BACK_SCRIPTS)/power_ir.tcl RUN_LOG_NAME_STEM=7_power_ir \
+	CORNERS=typical TYPICAL_LIB_FILES=$(POWER_LIBRARIES) WCB_POWER_SDC=$(CURDIR)/constraints/func.sdc \
+	WCB_SAIF=$(WORKLOAD_SAIF) WCB_SAIF_SCOPE=wcb_tb/dut
+
 signoff-scripts: final
 	@rm -rf $(OWN_CHECKS)
 	$(call own_check,clock_tree,$(PYTHON) scripts/clock_tree.py $(CHECK_ODB) --spef $(FLOW_RESULTS)/6_final.spef \
@@ -52,5 +62,7 @@ signoff-scripts: final
 	$(call own_check,m7_reservation,$(PYTHON) scripts/check_m7.py $(CHECK_ODB))
 	$(call own_check,scan_shift,$(PYTHON) scripts/scan_shift_sim.py $(CHECK_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.json)
 	$(call own_check,xprop,$(PYTHON) scripts/xprop_sim.py $(CHECK_NETLIST))
-	$(call own_check,bench_netlist,$(PYTHON) scripts/bench_netlist.py $(CHECK_NETLIST) --work $(CURDIR)/build/bench_netlist)
+	$(call own_check,bench_netlist,$(PYTHON) scripts/bench_netlist.py $(CHECK_NETLIST) --work $(CURDIR)/build/bench_netlist \
+	  --saif $(WORKLOAD_SAIF))
+	$(call own_check,ir_drop,$(POWER_RUN) && $(PYTHON) scripts/ir_report.py $(FLOW_WORK)/logs/asap7/wcb/base/7_power_ir.log)
 	@! test -e $(OWN_CHECKS)/failed

@@ -82,6 +82,24 @@ def cell_models(cells, out_path):
     Path(out_path).write_text("\n\n".join(parts) + "\n")
 
 
+def keep_design_activity(path, top):
+    """Cuts a SAIF down to the design's instance under the bench's top. Verilator also dumps the
+    bench and its class packages, whose names the timer's SAIF reader rejects."""
+    lines = path.read_text().splitlines()
+    start = next((index for index, line in enumerate(lines) if line.strip() == "(INSTANCE dut"), None)
+    if start is None or not any(line.strip() == f"(INSTANCE {top}" for line in lines[:start]):
+        raise SystemExit(f"{path} has no instance dut under {top}")
+    depth = 0
+    for end in range(start, len(lines)):
+        depth += lines[end].count("(") - lines[end].count(")")
+        if depth == 0:
+            break
+    else:
+        raise SystemExit(f"{path} ends inside the instance dut")
+    header = lines[:next(index for index, line in enumerate(lines) if line.lstrip().startswith("(INSTANCE"))]
+    path.write_text("\n".join(header + [f" (INSTANCE {top}"] + lines[start:end + 1] + [" )", ")"]) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", type=Path)
@@ -109,6 +127,8 @@ def main():
         netlist = Netlist(args.netlist)
     except NetlistError as error:
         raise SystemExit(f"{args.netlist}: {error}")
+    if args.saif and args.saif.exists():
+        args.saif.unlink()
     work = args.work.resolve()
     if work.exists():
         shutil.rmtree(work)
@@ -177,6 +197,11 @@ def main():
             else:
                 print(f"pass {name}")
 
+    if args.saif:
+        if not args.saif.exists():
+            raise SystemExit(f"the first run wrote no activity to {args.saif}")
+        keep_design_activity(args.saif, bench["top"])
+        print(f"activity of the first run in {args.saif}")
     print(f"bench_netlist: {runs - failures} of {runs} runs pass on {args.netlist} "
           f"({len(bench['plusargs'])} runs from {len(starts)} start states)")
     return 1 if failures else 0

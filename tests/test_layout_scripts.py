@@ -98,3 +98,25 @@ def test_check_m7_fails_without_detailed_routes(tmp_path):
     code, output = run("check_m7.py", unrouted, "--out", tmp_path / "m7.csv")
     assert code == 1, output
     assert "1 nets of" in verdict(output, "check_m7") and "have no detailed route" in output, output
+
+
+def test_ir_report_fails_over_the_limit():
+    code, output = run("ir_report.py", CASES / "ir_drop_over.log")
+    assert code == 1, output
+    assert "VDD: worst drop 24.00 mV, 3.43% of the supply, over 3.0%" in output
+    assert "ir_report: FAIL" in output
+
+
+def test_ir_report_passes_within_the_limit():
+    code, output = run("ir_report.py", CASES / "ir_drop_within.log")
+    assert code == 0, output
+    assert "ir_report: PASS, worst 2.00%" in output
+
+
+def test_ir_report_fails_without_a_rail(tmp_path):
+    log = tmp_path / "vdd_only.log"
+    text = (CASES / "ir_drop_within.log").read_text()
+    log.write_text(text[:text.index("[INFO PSM-0040] All shapes on net VSS")])
+    code, output = run("ir_report.py", log)
+    assert code != 0
+    assert "no IR report for VSS" in output
