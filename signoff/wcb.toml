@@ -1,7 +1,7 @@
 # Sign-off configuration of the bridge: what follows the implementation
 include = "signoff/wcb.limits.toml"
 design = "design.json"
-patience = 4
+patience = 8
 
 [files]
 synth = "build/flow/results/asap7/wcb/base/1_2_yosys.v"

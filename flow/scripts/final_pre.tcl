@@ -9,14 +9,21 @@
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extraction runs in a session of its own on the same database, because extract_parasitics
+# drops the router's patch wires from the database it runs in, and this one is written as final.
 set spef $::env(RESULTS_DIR)/6_eco.spef
-write_spef $spef
+set extract_script $::env(RESULTS_DIR)/6_eco_extract.tcl
+set script [open $extract_script w]
+puts $script "read_db $::env(RESULTS_DIR)/6_1_fill.odb"
+puts $script "define_process_corner -ext_model_index 0 X"
+puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $script "write_spef $spef"
+close $script
+exec [info nameofexecutable] -exit -no_init -threads 4 $extract_script > $::env(LOG_DIR)/6_eco_extract.log 2>@1
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
-file delete $spef
+file delete $spef $extract_script
 
 utl::report [format "Extracted, before the ECO: setup %.2f ps, hold %.2f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
