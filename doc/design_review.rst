@@ -16,12 +16,13 @@ added after the freeze were reviewed in the same way, which gave R5-1 to R5-7.
 
 Bench tests are named as run/test. The Murphi models are ``wcb_messages``
 and ``wcb_order_pipeline``, and flow runs are named by stage. Every bench
-test named below passes (run tb4), and so does every Murphi check (run
-murphi-1). The flow checks pass up to placement (run ci-3), and the frozen
-design has reached global routing (freeze-1) and detailed routing with one
-marker left (freeze-2). Rows covered by the routed design or the whole
-sign-off run (DR-8's drop analysis, DR-9, DR-15, DR-17, R3-5, R4-5) have not
-been run yet, so for them the last column is the planned coverage.
+test named below passes (runs tb4 and tb7), and so does every Murphi check
+(run murphi-1). Run freeze-3 took the design from a clean checkout through
+routing, GDS and the whole sign-off. Of the rows covered there, DR-8's drop
+analysis and the hold side of R4-6 are still open (see the README and
+``signoff/pending``), and sign-off's gate-level runs are replaced by the
+project's own bench on the final netlist while Verilator 5.046 miscompiles
+them.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +367,7 @@ been run yet, so for them the last column is the planned coverage.
    * - R5-1
      - serious
      - The lane gates alone do not bring shift-mode insertion of ``clk_fab`` under 350 ps (357.2 ps at SS, estimated, run freeze-3), because the ``wr_valid`` gate still clocks the byte enables, address and mask registers along the whole row.
-     - Open. The routed tree is measured with extracted parasitics on freeze-3, which came out about 20 ps under the estimate on freeze-2. Cloning that gate by channel is the next step if the routed figure is still over.
+     - Routed and extracted, freeze-3's tree meets the limit: 342.4 ps in shift mode and 322.1 ps in func at SS, skew 70.0 ps. The ``wr_valid`` gate stays the deepest branch, with 7.6 ps to spare, so cloning it by channel remains the step to take if a later change adds depth.
      - ``scripts/clock_tree.py --spef`` on the final database
    * - R5-2
      - moderate

@@ -720,7 +720,8 @@ left out keeps its old data, and its all-zero mask keeps that data out of
 the macro, so what the macros hold is unchanged. The bench, coverage and
 mutants pass as before (run tb7). On the clock-tree database of run freeze-3
 the estimated shift-mode insertion of ``clk_fab`` at SS fell from 369.1 ps
-(run cts-3) to 357.2 ps.
+(run cts-3) to 357.2 ps, and the routed tree of that run, with extracted
+parasitics, gives 342.4 ps, within the limit of 350 ps.
 
 Run freeze-1 synthesized the frozen RTL to 46,637 cells with 6,772 um2 of
 standard cells and 2,293 um2 of macros (9,065 um2 in all). After the scan

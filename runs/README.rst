@@ -185,3 +185,25 @@ in ps. A dash means the stage did not report it.
      - drc passes
      - 8,827
      - `sign-off on freeze-2 <signoff-f2.rst>`_
+   * - ir-f2
+     - own power and static-drop analysis on freeze-2's final database
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `static drop on freeze-2 <ir-f2.rst>`_ (10.9% against 3%)
+   * - freeze-3
+     - ``make signoff`` from a clean checkout: GDS, whole sign-off, own checks
+     - 32
+     - 46,444 synthesized, 56,313 after routing
+     - +17.7 (func, SS, sign-off)
+     - 0
+     - -5.3 (FF, 24 scan inputs), +8.5 (SS)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 8,739
+     - `first whole sign-off <freeze3.rst>`_, ``runs/signoff.csv``

@@ -10,18 +10,22 @@ is a 32-bit AHB-Lite slave. The specification is in `doc/` (`plan.rst`, `interfa
 
 ![Routed design: nine combining macros in a row, the order table north, the M7 band in the middle third free of wires, the M8/M9 mesh](doc/images/routed.png)
 
-Routed design of run freeze-2 at the frozen 180 x 120 um outline (standard cells grey, macros
+Routed design of run freeze-3 at the frozen 180 x 120 um outline (standard cells grey, macros
 dark, the reserved M7 band hatched red, M7 straps and signal wires green, only in the outer
 thirds, M8/M9 mesh); the placed picture is `doc/images/placed.png`. Drawn by `scripts/layout_picture.py`.
 
-**Status: not signed off.** The RTL is frozen (see below) and the outline fixed at 180 x 120 um.
-The frozen design has been placed, given both clock trees and globally routed, with setup and
-hold met at SS and FF on estimated parasitics, and routed without a marker (run freeze-2). With
-extracted parasitics the flow's own report shows setup 12.8 ps short at SS and hold 3.2 ps short
-at FF, which still need an ECO stage. Sign-off's placement, macros, grid and routing checks pass on its final database; GDS was
-written, but the whole `signoff run` has not been made. The checks that read the final netlist
-cannot run yet, because OpenROAD named an instance like a net, which Yosys rejects. Every open item stands in
-`signoff/pending`.
+**Status: not signed off.** One `make signoff` from a clean checkout ran from synthesis to GDS,
+the whole sign-off in both modes at every corner and the project's own checks (run freeze-3).
+Its first sign-off showed that the final stage's ECO had dropped the router's patch wires, so
+that stage and the sign-off were run again once it was mended (`runs/freeze3.rst`). Sign-off's
+verdict is SIGNOFF OPEN: 21 checks pass, and gatesim, rtl, power, ir, slack and electrical are
+open. Placement, routing, DRC, LVS, the power grid, crossings, equivalence, extraction, the
+bench, coverage and mutants pass, setup is met at every corner, and the clock trees meet
+insertion and skew in both modes. Open are 5.3 ps of hold at FF into scan inputs, one scan
+input 4 ps over the slew limit at SS, the comparison with the RTL, and static IR drop, which
+the project's own analysis puts at 10.8% against 3%. Sign-off's gate-level simulation, power
+and IR cannot run, because Verilator 5.046 miscompiles the netlist that they build (see
+below). Every open item stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -34,42 +38,64 @@ the scan swap and 3,310 tap cells the floorplan holds 10,092 um2, and 48% starti
 um, 48.2% full). The floorplan uses that outline from now on. A later RTL change needs a reason
 from a report, a review or a failing test.
 
+One change has been made since, with its reason from the clock-tree record of the frozen RTL
+(`runs/cts-freeze.rst`). The single write gate of `u_buffer_write`, in front of 1,293 flops across
+the width, made the deepest branch of the `clk_fab` tree, so each 64-bit lane of write data now
+has a gate of its own. The bench, coverage and mutants pass as before (run tb7), synthesis gives
+46,444 cells (run freeze-3), and the review of the change is R5-1 to R5-7 in
+`doc/design_review.rst`.
+
 ## Targets against results
 
-Runs are described in `runs/`. freeze-1 and freeze-2 are `make final` on the frozen RTL, stopped
-in detailed routing (freeze-1, to free memory for freeze-2) and at the final report before GDS
-(freeze-2, at the end of the working session). cts-3 is the clock-tree stage alone on freeze-2's placement with the flow as committed.
-Timing is at SS with 5% OCV and the specification's uncertainties, on estimated parasitics. tb6
-is `signoff run --only bench` and tb5 `--only lock,design,bench,coverage,mutants` on the frozen
-RTL.
+Runs are described in `runs/`, whose table names every run. freeze-3 is the clean `make signoff`.
+Its timing figures are sign-off's, with extracted parasitics, 5% OCV and the specification's
+uncertainties. tb7 is `signoff run --only lock,design,bench,coverage,mutants` on the current RTL.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| size: placed instances (estimate) | about 50,000 | 51,195 (47,875 standard cells, 3,310 taps, 10 macros); 60,683 after the clock tree and hold repair | freeze-2 | met |
-| synthesized cells (sign-off ceiling 1.5 x 100,000) | 150,000 | 46,637 | freeze-1 | met |
-| fabric acceptance, sustained workload | 100% | 100% over 20,480 `clk_fab` cycles | tb6 | met |
-| partial-line acceptance (link-bound, a figure only) | none | 70.6% | tb6 | reported |
-| coverage, lines and branches | 90% | 99.6%, 98.8% | tb5 | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | tb5 | met |
-| starting utilization | 48% | 48.2% (180 x 120 um) | freeze-1, freeze-2 | met |
-| setup at placement, SS, `clk_link` / `clk_fab` / crossing bounds | 0 | +37.5 / +18.3 / +8.8 ps | freeze-2 | met |
-| setup and hold after the clock tree, SS and FF | 0 | setup -0.93 ps (TNS -2 ps), hold +4.43 ps | freeze-2 | open (-0.93 ps) |
-| setup and hold at global route, SS and FF | 0 | setup +0.11 ps, hold +4.88 ps, no overflow | freeze-1 | met (estimate) |
-| insertion per domain, SS/TT/FF, both modes | 350 ps | func 344.0 ps, shift 369.1 ps (`clk_fab`, SS, estimated); routed with SPEF 334.8 and 385.2 ps on freeze-2's older tree | cts-3, freeze-2 | open |
-| skew per domain, macro clock pins included | 80 ps | 56.4 ps | cts-3 | met (estimate) |
-| port registers from the mean arrival | 44 / 62 ps | 20.5 ps | cts-3 | met (estimate) |
-| clock-pin slew at TT | 60 ps | 31.2 ps | freeze-2 | met (estimate) |
+| size: placed instances (estimate) | about 50,000 | 51,195 placed at freeze-2; 56,313 cells after the trees, repair and routing, taps and macros included (sign-off) | freeze-2, freeze-3 | met |
+| synthesized cells (sign-off ceiling 1.5 x 100,000) | 150,000 | 46,444 | freeze-3 | met |
+| fabric acceptance, sustained workload | 100% | 100% over 20,480 `clk_fab` cycles | freeze-3 | met |
+| partial-line acceptance (link-bound, a figure only) | none | 70.6% | freeze-3 | reported |
+| coverage, lines and branches | 90% | 99.6%, 98.8% | freeze-3 | met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | freeze-3 | met |
+| starting utilization | 48% | 48.2% (180 x 120 um) | freeze-1 | met |
+| setup, SS/TT/FF, func | 0 | +17.7 / +131.6 / +193.4 ps | freeze-3 | met |
+| setup, SS/TT/FF, shift | 0 | +797.9 / +836.8 / +858.8 ps | freeze-3 | met |
+| hold, SS/TT/FF, both modes | 0 | +8.5 / +5.5 / -5.3 ps (24 scan inputs at FF) | freeze-3 | open |
+| slew, capacitance | Liberty | one scan input at 0.3239 ns against 0.32 ns at SS | freeze-3 | open |
+| insertion per domain, SS/TT/FF, both modes | 350 ps | `clk_fab` 342.4 ps in shift and 322.1 ps in func at SS, `clk_link` 289.9 and 268.4 ps; routed, with the final SPEF | freeze-3 | met |
+| skew per domain, macro clock pins included | 80 ps | 70.0 ps (`clk_link`, SS) | freeze-3 | met |
+| port registers from the mean arrival | 44 / 62 ps | 19.9 ps off the mean (own check); sign-off clocks passes | freeze-3 | met |
+| clock-pin slew at TT | 60 ps | 48.7 ps (sign-off clocks) | freeze-3 | met |
+| routing on M1 to M7 with the middle third of M7 kept free | clean | sign-off routing, DRC and LVS pass; M7 band free (own check: no shape on its 937 tracks) | freeze-3 | met |
+| static IR drop per rail, 1.5 mW per macro | 3% | 10.78% (VDD) and 10.85% (VSS) at TT, 41.1 mW, own analysis from the workload activity (10.9% on freeze-2) | freeze-3, ir-f2 | open |
+| hold buffers, routed | 8% | 5.36% (6,431 buffers, 469 um2 of 8,739 um2) | freeze-3 | met |
+| SLVT share, utilization | 32% | 8.5% of 56,313 cells; 48.1% at the floorplan, 53.4% final | freeze-3 | met |
+| scan shift and four-state simulations of the final netlist | pass | pass (16 chains, 12,052 flops; no control output unknown after reset) | freeze-3 | met |
+| bench on the final netlist | pass | 48 of 48 runs (12 runs from the all-ones and three random starts), Verilator with its DFG pass off | freeze-3 | met |
 | Murphi models | pass | 12 of 12 checks | murphi-1 | met |
-| setup and hold at SS, TT, FF in both modes, routed and extracted | 0 | not run | | open |
-| static IR drop per rail | 3% | not run | | open |
-| routing on M1 to M7 with the middle third of M7 kept free | clean | sign-off placement, macros, grid and routing pass; no shape on the 937 M7 tracks of the band | freeze-2 | met |
-| setup and hold, extracted, flow SDC (both modes' paths) | 0 | setup -12.8 ps at SS (TNS -71 ps, a clock-gate enable in `u_merge`), hold -3.2 ps at FF (`link_data` output at `scan_clk`) | freeze-2 | open |
-| hold buffers, routed | 8% | 6.63% (8,026 buffers, 585 um2 of 8,827 um2) | freeze-2 | met |
-| SLVT share, utilization | 32% | 9.0% of 57,894 cells; 48.2% at the floorplan, 53.8% final | freeze-2 | met |
-| scan shift and four-state simulations of the final netlist | pass | pass (16 chains, 12,052 flops; no control output unknown) | freeze-2 | met (by hand) |
-| DRC, LVS, GDS, whole sign-off | SIGNOFF PASS | not run | | open |
+| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass, and gatesim, rtl, power, ir, slack and electrical are open | freeze-3 | open |
 
 Flat timing across a hierarchy does not apply: the block is flat.
+
+## Where the sign-off command cannot serve
+
+Sign-off's gate-level simulation (`gatesim`) fails on the synthesized and on the final netlist,
+and `power` and `ir` fail with it because they take their activity from the workload run on the
+final netlist. The fault is in Verilator 5.046: its DFG pass hoists six terms that depend only
+on the bench's `fab_stream` into start-up code, where they keep their time-zero value, so the
+ingress picks the wrong target core. The cells of the flattened netlist match their Liberty
+functions, and the same build with `-fno-dfg` passes every run that failed
+(`runs/signoff-f2.rst`). These rows stay open with reasons that begin with `tool:`, and two
+checks of the project's own stand in, both run by `make signoff`:
+
+- `scripts/bench_netlist.py` runs every bench run on the final netlist in Verilator with the DFG
+  pass off, with the kit's Verilog for logic cells and models of the flops, scan flops and clock
+  gates written from the kit's cell functions;
+- `flow/scripts/power_ir.tcl` and `scripts/ir_report.py` compute power and static drop at TT
+  from the switching activity of that workload run (SAIF), with 1.5 mW for each macro, fed over
+  the block's M9 pins.
 
 ## Running it
 
@@ -82,36 +108,36 @@ Verilog, KLayout, Python 3 with pytest, and rumur for the Murphi models.
 | `make test` | the CI test command: model and script tests, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its constraint, legality and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make model` | the Murphi models (about six minutes, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages to the final database and GDS; a stage is cleaned first when the content of its hook scripts, settings or constraints changes (ORFS itself follows the RTL and its settings file by date) |
-| `make signoff` | rebuilds to GDS, runs the whole `signoff run` in both modes at every corner, then the project's own checks: clock tree (insertion, skew, port-register windows, slew), hold-buffer share, SLVT share and utilization, M7 reservation, scan shift simulation and four-state simulation. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | rebuilds to GDS, runs the whole `signoff run` in both modes at every corner, then the project's own checks: clock tree (insertion, skew, port-register windows, slew), hold-buffer share, SLVT share and utilization, M7 reservation, scan shift simulation, four-state simulation, the bench on the final netlist, and power with static drop. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make signoff-scripts` | the project's own checks alone, on the final database; a miss that stands in `signoff/pending` is reported as open |
 
-From a clean checkout, synthesis to global routing took 75 minutes on 8 threads (freeze-2), and
-detailed routing ran 135 minutes without finishing, so a whole rebuild takes three hours or
-more. `build/` holds every result and is not committed.
+From a clean checkout on 12 threads (run freeze-3), synthesis to global routing takes 45
+minutes, detailed routing 103 minutes, the final stage 7 minutes, sign-off about 25 minutes and
+the project's own checks about 20. Detailed routing needs about 28 GB. `build/` holds every
+result and is not committed.
 
 ## What is closed and what is open
 
 Closed: the full-size RTL at `OPEN_LINES` 32, frozen; the reference model and its directed
 cases; the Murphi models with their findings in the plan; the self-checking bench with a named
-test for every review row (DR-1 to DR-18, R2-1 to R2-5, R3-1 to R3-7, R4-1 to R4-10 in
-`doc/design_review.rst`), an AHB-Lite response check in every run, coverage and mutants in CI;
-constraints for the `func` and `shift` modes; the floorplan at the frozen outline, power grid,
-scan insertion (16 chains, stitched by location, negative-edge flops first) and placement; both
-clock trees with the macro clock pins hung on the register trees; global routing without
-overflow; the project's own scripts, each seen to fail on a bad input in `tests/`.
+test for every review row (DR-1 to DR-18, R2-1 to R2-5, R3-1 to R3-7, R4-1 to R4-10 and R5-1 to
+R5-7 in `doc/design_review.rst`), an AHB-Lite response check in every run, coverage and mutants
+in CI; constraints for the `func` and `shift` modes, with the crossings listed by scheme;
+the floorplan at the frozen outline, power grid, scan insertion (16 chains, stitched by
+location, negative-edge flops first) and placement; both clock trees with the macro clock pins
+hung on the register trees; routing to a final database and GDS that pass sign-off's placement,
+routing, DRC and LVS; the swap ECO in the final stage; the project's own scripts, each seen to
+fail on a bad input in `tests/`.
 
 Open, each with its figure in `signoff/pending`:
-- detailed routing, the final database, GDS, extraction, IR drop and the whole sign-off run,
-  which no committed run has reached yet (freeze-2 routed clean and wrote its final database,
-  but GDS and sign-off were not run before the session ended, `runs/route-freeze2.rst`);
-- the instance named like a net in the final netlist, which stops gatesim, equiv, rtl,
-  structure and crossings;
-- the extracted setup (-12.8 ps at SS) and hold (-3.2 ps at FF) misses of freeze-2, for a
-  scripted ECO stage on the routed database;
-- insertion delay in shift mode, 369.1 ps at SS against 350 ps (cts-3), after three attempts
-  (`runs/cts-freeze.rst`). The deepest branch runs through the single write gate of
-  `u_buffer_write` (1,293 flops across the width); splitting it by lane is the next step;
-- setup after the clock tree is 0.93 ps short at SS (freeze-2); the global-route repair met it
-  in freeze-1;
+- hold at FF into 24 scan inputs, 5.3 ps at worst. The swap ECO cannot slow those paths, as
+  their hold buffers are LVT already and RVT has no layout in the database, so the next run
+  repairs hold with more margin than 5 ps;
+- one scan input at 0.3239 ns of slew against 0.32 ns at SS;
+- static IR drop, 10.8% in the middle third, where the free M7 band leaves the cells fed
+  sideways along M6 (`runs/ir-f2.rst`, `runs/freeze3.rst`). The grid needs stronger M6 there, from the floorplan on;
+- the comparison with the RTL, which finds almost every register different while equivalence
+  with the synthesized netlist and the bench on the final netlist pass, not diagnosed;
+- sign-off's gatesim, power and IR, for the Verilator fault above;
 - the one surviving mutant (the order-table read enable stuck at 1) only adds macro reads whose
   data nothing uses, so no test at the pins can catch it.
