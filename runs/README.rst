@@ -207,3 +207,14 @@ in ps. A dash means the stage did not report it.
      - 0 (sign-off drc and routing)
      - 8,739
      - `first whole sign-off <freeze3.rst>`_, ``runs/signoff.csv``
+   * - ci-6
+     - placement (CI on a clean clone of e059a50)
+     - 32
+     - 46,444 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``.ci/run`` passes in 28 minutes: 52 script and model tests, lock, design, bench, coverage, mutants, early sign-off, floorplan check (48.6% placed utilization, 12,052 flops in chains)
