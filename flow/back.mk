@@ -47,8 +47,7 @@ endef
 # bench_netlist writes. Sign-off's power and ir take theirs from a gate-level run that Verilator
 # 5.046 miscompiles, so these stand in.
 WORKLOAD_SAIF = $(CURDIR)/build/bench_netlist_workload.saif
-# The SDC's driving cell is an RVT buffer, read for timing only.
-POWER_LIBRARIES = '$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz'
+POWER_LIBRARIES = '$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 POWER_RUN = $(ORFS) run RUN_SCRIPT=$(BACK_SCRIPTS)/power_ir.tcl RUN_LOG_NAME_STEM=7_power_ir \
 	CORNERS=typical TYPICAL_LIB_FILES=$(POWER_LIBRARIES) WCB_POWER_SDC=$(CURDIR)/constraints/func.sdc \
 	WCB_SAIF=$(WORKLOAD_SAIF) WCB_SAIF_SCOPE=wcb_tb/dut

@@ -13,28 +13,26 @@ export WCB_SDC = $(SDC_FILE)
 
 # Libraries
 # LVT comes first, so flops and most logic are LVT, and SLVT serves the clock tree, repair and
-# ABC's fastest gates. Every corner reads the register file's typical view, the only one it has.
-export ASAP7_USE_VT = LVT SLVT
+# ABC's fastest gates. RVT is loaded for the hold cells and the ports' driving cell only, and
+# the flow's dont-use list keeps it out of synthesis and every repair but hold. Every corner reads
+# the register file's typical view, the only one it has.
+export ASAP7_USE_VT = LVT SLVT RVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
-# The ports' driving cell is an RVT buffer. Its library is read for timing only, and every RVT
-# cell is kept out of the netlist by the flow's dont-use list.
-WCB_DRIVER_LIB_SS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-WCB_DRIVER_LIB_FF = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
-
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(WCB_DRIVER_LIB_SS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(WCB_DRIVER_LIB_FF)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
 # ABC runs the flow's area script, which in fact maps for delay, against clk_link's period.
 # Adders go through Yosys's own fast-adder mapping, as the stock full-adder cells are slow and
 # the half adder is barred.
 # Yosys's own ABC pass stays on: at 48 entries it saved 4,000 of 67,600 cells against -noabc.
-# The kit's flops have only QN, so each flop gets its inverter on D, where ABC can fold it into
-# the logic, rather than after QN.
+# The kit's flops have only QN, so each flop gets an inverter after QN, which ABC folds into the
+# logic it drives where it can. Each flop then holds its register's value, as the comparison
+# with the RTL needs (with the inverter on D, every flop held the inverse, run rtl-probe).
 export CORNER = WC
 export SYNTH_HDL_FRONTEND = slang
 export ABC_CLOCK_PERIOD_IN_PS = 888.9
@@ -59,6 +57,7 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export TAPCELL_TCL = $(WCB_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(WCB_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(WCB_SCRIPTS)/pdn_post.tcl
 export LAYER_PARASITICS_FILE = $(WCB_SCRIPTS)/layer_rc.tcl
 
 # Routing: signals on M2 to M7 with M1 for pin access, M8 and M9 for the supplies only
@@ -69,6 +68,9 @@ export MAX_ROUTING_LAYER = M7
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
+# Repair keeps slews 10% under the limits: freeze-3's repair, on estimated parasitics, left a
+# scan input 1.2% over the limit at SS once extracted.
+export SLEW_MARGIN = 10
 export POST_GLOBAL_PLACE_TCL = $(WCB_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(WCB_SCRIPTS)/post_place.tcl
 
@@ -76,10 +78,9 @@ export POST_DETAIL_PLACE_TCL = $(WCB_SCRIPTS)/post_place.tcl
 # The tree is built with large SLVT buffers, which keep insertion within budget: about 260 ps of
 # buffers, 40 ps of clock mux and 30 ps of clock gate against 350 ps. Timing is repaired in
 # POST_CTS_TCL, once the SDC has been read again, so that port budgets count from the registers'
-# mean clock arrival. Hold is repaired at the slow and fast corners with 5 ps of margin, which
-# covers the step from the estimated parasitics of the last repair (global route) to extracted
-# ones. At 10 ps the hold buffers took 7.1% of the cell area at the tree already, against a
-# budget of 8%.
+# mean clock arrival. Hold is repaired at the slow and fast corners with RVT delay cells. Its
+# margin covers the step from the estimated parasitics of the last repair (global route) to
+# extracted ones, which was 10.2 ps on freeze-3 (+4.9 ps after repair, -5.3 ps extracted).
 export PRE_CTS_TCL = $(WCB_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(WCB_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -88,7 +89,7 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 # register's gated branch spanned 98 um of wire, with 80 ps of slew at TT against 60.
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 12
 # freeze-2 met setup at global route and missed by 12.8 ps at SS once extracted, on a clock
 # gate's enable, so repair aims 10 ps beyond zero.
 export SETUP_SLACK_MARGIN = 10

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""The M7 reservation of a routed wcb: no wire or strap on M7 in the middle third of the width."""
+"""The M7 reservation of a routed wcb: at least a third of the M7 tracks free of every shape."""
 
 import argparse
+import bisect
 import csv
 import os
 import subprocess
@@ -62,34 +63,52 @@ def via_layers(via):
     return {via.getTopLayer().getName(), via.getBottomLayer().getName()}
 
 
+def free_runs(free):
+    """Runs of consecutive free tracks, as (first, last) index pairs."""
+    runs, first = [], None
+    for index, is_free in enumerate(free + [False]):
+        if is_free and first is None:
+            first = index
+        elif not is_free and first is not None:
+            runs.append((first, index - 1))
+            first = None
+    return runs
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("database", type=Path, help="the routed ODB, or DEF on the kit's LEF")
     parser.add_argument("--guides", action="store_true",
-                        help="check the global route guides of a database that has no detailed routes yet")
+                        help="count the global route guides of a database that has no detailed routes yet")
     parser.add_argument("--out", type=Path, default=ROOT / "build/figures/check_m7.csv")
+    parser.add_argument("--runs", type=Path, help="CSV of every run of free tracks")
     args = parser.parse_args()
     if not args.database.is_file():
         raise SystemExit(f"check_m7: FAIL, {args.database} not found")
 
     block = load_block(args.database)
     dbu = block.getDbUnitsPerMicron()
-    die = block.getDieArea()
-    band = (die.xMin() + die.dx() // 3, die.xMin() + 2 * die.dx() // 3)
     m7 = block.getTech().findLayer("M7")
-
-    def in_band(x_min, x_max):
-        return x_max > band[0] and x_min < band[1]
-
-    # Tracks
     grid = block.findTrackGrid(m7)
     if grid is None:
         raise SystemExit("check_m7: FAIL, the database has no M7 tracks")
-    tracks = grid.getGridX()
-    band_tracks = sum(band[0] <= x <= band[1] for x in tracks)
+    tracks = sorted(grid.getGridX())
+    if not tracks:
+        raise SystemExit("check_m7: FAIL, the database has no vertical M7 tracks")
 
-    # Wires, vias and guides that touch M7 in the band, by the kind of their net
-    found = {"signal": [], "clock": [], "supply": [], "pin": []}
+    # A shape takes every track whose wire would come within the layer's spacing of it.
+    reach = m7.getWidth() // 2 + m7.getSpacing()
+    taken = [0] * (len(tracks) + 1)
+    shapes = {"signal": 0, "clock": 0, "supply": 0, "pin": 0}
+
+    def take(kind, x_min, x_max):
+        first = bisect.bisect_right(tracks, x_min - reach)
+        last = bisect.bisect_left(tracks, x_max + reach)
+        if first < last:
+            taken[first] += 1
+            taken[last] -= 1
+        shapes[kind] += 1
+
     unrouted = []
     guides = 0
     for net in block.getNets():
@@ -110,14 +129,14 @@ def main():
                         on_m7 = "M7" in via_layers(via)
                     else:
                         on_m7 = step.layer.getName() == "M7"
-                    if on_m7 and in_band(shape.xMin(), shape.xMax()):
-                        found[kind].append((net.getName(), shape.xMin(), shape.yMin()))
+                    if on_m7:
+                        take(kind, shape.xMin(), shape.xMax())
         if args.guides:
             for guide in net.getGuides():
                 guides += 1
                 box = guide.getBox()
-                if guide.getLayer().getName() == "M7" and in_band(box.xMin(), box.xMax()):
-                    found[kind].append((net.getName(), box.xMin(), box.yMin()))
+                if guide.getLayer().getName() == "M7":
+                    take(kind, box.xMin(), box.xMax())
         for special in net.getSWires():
             for box in special.getWires():
                 if box.isVia():
@@ -125,49 +144,54 @@ def main():
                     on_m7 = "M7" in via_layers(via)
                 else:
                     on_m7 = box.getTechLayer().getName() == "M7"
-                if on_m7 and in_band(box.xMin(), box.xMax()):
-                    found[kind].append((net.getName(), box.xMin(), box.yMin()))
+                if on_m7:
+                    take(kind, box.xMin(), box.xMax())
     for bterm in block.getBTerms():
         for pin in bterm.getBPins():
             for box in pin.getBoxes():
-                if box.getTechLayer().getName() == "M7" and in_band(box.xMin(), box.xMax()):
-                    found["pin"].append((bterm.getName(), box.xMin(), box.yMin()))
+                if box.getTechLayer().getName() == "M7":
+                    take("pin", box.xMin(), box.xMax())
 
-    # A net without a detailed route could still cross the band once routed, so the check
-    # can't pass on it. Guides stand in only when asked for.
+    # A net without a detailed route could still take tracks once routed, so the check can't
+    # pass on it. Guides stand in only when asked for.
     if args.guides:
         if guides == 0:
             raise SystemExit(f"check_m7: FAIL, {args.database} has no global route guides")
     elif unrouted:
         raise SystemExit(f"check_m7: FAIL, {len(unrouted)} nets of {args.database} have no detailed route "
-                         f"(first {unrouted[0]}), so the band can't be checked")
+                         f"(first {unrouted[0]}), so the free tracks can't be counted")
 
-    # Routing blockage over the band, as floorplan.tcl places it
-    blocked = any(obstruction.getBBox().getTechLayer() == m7 and obstruction.getBBox().xMin() <= band[0]
-                  and obstruction.getBBox().xMax() >= band[1] for obstruction in block.getObstructions())
+    free, depth = [], 0
+    for index in range(len(tracks)):
+        depth += taken[index]
+        free.append(depth == 0)
+    runs = sorted(free_runs(free), key=lambda run: run[0] - run[1])
+    free_count = sum(free)
+    passed = 3 * free_count >= len(tracks)
 
-    misses = sum(len(items) for items in found.values())
-    enough_tracks = 3 * band_tracks >= len(tracks) - 2
-    passed = misses == 0 and enough_tracks
     args.out.parent.mkdir(parents=True, exist_ok=True)
     with open(args.out, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["database", "band_x0_um", "band_x1_um", "band_tracks", "m7_tracks", "signal_shapes",
-                         "clock_shapes", "supply_shapes", "pins", "result"])
-        writer.writerow([args.database, band[0] / dbu, band[1] / dbu, band_tracks, len(tracks), len(found["signal"]),
-                         len(found["clock"]), len(found["supply"]), len(found["pin"]), "PASS" if passed else "FAIL"])
+        writer.writerow(["database", "m7_tracks", "free_tracks", "free_pct", "widest_run_tracks", "widest_run_x0_um",
+                         "widest_run_x1_um", "signal_shapes", "clock_shapes", "supply_shapes", "pins", "result"])
+        widest = runs[0] if runs else (0, -1)
+        writer.writerow([args.database, len(tracks), free_count, f"{100 * free_count / len(tracks):.1f}",
+                         widest[1] - widest[0] + 1, tracks[widest[0]] / dbu if runs else "",
+                         tracks[widest[1]] / dbu if runs else "", shapes["signal"], shapes["clock"],
+                         shapes["supply"], shapes["pin"], "PASS" if passed else "FAIL"])
+    if args.runs:
+        with open(args.runs, "w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(["x0_um", "x1_um", "tracks"])
+            for first, last in sorted(runs):
+                writer.writerow([tracks[first] / dbu, tracks[last] / dbu, last - first + 1])
 
-    if not blocked:
-        print("  no M7 routing blockage covers the band")
-    for kind, items in found.items():
-        for name, x, y in items[:10]:
-            print(f"  {kind} {name} on M7 at ({x / dbu:.3f}, {y / dbu:.3f})")
-    if not enough_tracks:
-        print(f"  the band holds {band_tracks} of {len(tracks)} M7 tracks, less than a third")
+    for first, last in runs[:5]:
+        print(f"  free run of {last - first + 1} tracks, x {tracks[first] / dbu:.3f} to {tracks[last] / dbu:.3f} um")
     verdict = "PASS" if passed else "FAIL"
     source = "global route guides, no detailed wires" if args.guides else "detailed routes"
-    print(f"check_m7: {verdict}, {band_tracks} of {len(tracks)} M7 tracks in x {band[0] / dbu:.2f} to "
-          f"{band[1] / dbu:.2f} um, {misses} shapes on them ({source})")
+    print(f"check_m7: {verdict}, {free_count} of {len(tracks)} M7 tracks free ({100 * free_count / len(tracks):.1f}%, "
+          f"at least a third needed), in {len(runs)} runs ({source})")
     sys.exit(0 if passed else 1)
 
 

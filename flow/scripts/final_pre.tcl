@@ -2,7 +2,7 @@
 
 # The last repair ran on global-route estimates, and freeze-2 came out of detailed routing with
 # setup and hold misses of a few ps once extracted. Here the routed wires are extracted and the
-# misses are mended by swapping cells between LVT and SLVT only. The two flavours of a cell share
+# misses are mended by swapping cells between RVT, LVT and SLVT only. The flavours of a cell share
 # one layout, so no wire moves and the routing stays as it is. A setup miss takes faster cells
 # on its path, a hold miss slower ones where the setup slack through them allows it.
 
@@ -86,12 +86,15 @@ for {set round 0} {$round < 10 && [sta::worst_slack -max] < 0} {incr round} {
   }
 }
 
-# Hold: slower cells on the failing paths, where setup through them has 15 ps to spare
-for {set round 0} {$round < 10 && [sta::worst_slack -min] < 0} {incr round} {
-  set count [::swap_round min SL L slack_max 15]
-  utl::report "Hold round $round: $count cells made LVT, hold [format %.2f [sta::worst_slack -min]] ps"
-  if {$count == 0} {
-    break
+# Hold: slower cells on the failing paths, where setup through them has 15 ps to spare. SLVT
+# cells go to LVT first, then LVT cells, hold buffers among them, to RVT.
+foreach {from to flavour} {SL L LVT L R RVT} {
+  for {set round 0} {$round < 10 && [sta::worst_slack -min] < 0} {incr round} {
+    set count [::swap_round min $from $to slack_max 15]
+    utl::report "Hold round $round: $count cells made $flavour, hold [format %.2f [sta::worst_slack -min]] ps"
+    if {$count == 0} {
+      break
+    }
   }
 }
 
@@ -105,8 +108,8 @@ foreach inst [$block getInsts] {
   }
   set before [dict get $masters_before $name]
   if {$before ne $master} {
-    regsub {_(L|SL)$} $before {} before_base
-    regsub {_(L|SL)$} $master {} after_base
+    regsub {_(L|SL|R)$} $before {} before_base
+    regsub {_(L|SL|R)$} $master {} after_base
     if {$before_base ne $after_base} {
       utl::error FLW 971 "The ECO changed $name from $before to $master, which is not a swap of flavour."
     }

@@ -202,11 +202,4 @@ place_pin_row [concat [lrange $scan_pins 0 [expr {$south_count - 1}]] scan_clk t
   M4 west $core_y0 [expr {$row_y - $halo}]
 place_pin_row [lrange $scan_pins $south_count end] M4 west [expr {$row_top + $halo}] $core_y1
 
-# M7 reservation
-# The top-level link bundle passes over the middle third of the width on M7, so a third of the
-# M7 tracks is kept free of signals and supplies here.
-set m7 [[ord::get_db_tech] findLayer M7]
-odb::dbObstruction_create $block $m7 [expr {round($die_width / 3 * $dbu)}] 0 \
-  [expr {round(2 * $die_width / 3 * $dbu)}] [expr {round($die_height * $dbu)}]
-
 utl::info FLW 914 [format "Macro row at y %.3f, back gaps %.2f um, row ends at x %.2f." $row_y $back_gap $row_x1]

@@ -185,11 +185,36 @@ foreach flop [concat {*}[dict values $flops]] {
   [[lindex $flop 0] findITerm SE] connect $scan_enable
 }
 
+# Long hops
+# A hop of more than 40 um gets a buffer beside the flop that drives it, so that the flop's net
+# keeps only its functional loads and the long scan wire has a driver of its own. A band's
+# falling-edge flops come first in its chain, and where they sit together at one end, the hop
+# to the first rising-edge flop crossed 100 um of a functional net and missed the slew limit at
+# SS (run freeze-3).
+set hop_limit [expr {40 * [$block getDbUnitsPerMicron]}]
+set hop_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set hop_buffers 0
+
 set chain_list {}
 foreach chain $chains {
   lassign $chain index domain cells
   set previous [port_buffer [$block findBTerm "scan_in\[$index\]"]]
   foreach inst $cells {
+    set source [$previous getFirstOutput]
+    if {$source ne "NULL" && [regexp {^SDF} [[[$source getInst] getMaster] getName]]} {
+      lassign [[$source getInst] getLocation] source_x source_y
+      lassign [$inst getLocation] x y
+      if {abs($source_x - $x) + abs($source_y - $y) > $hop_limit} {
+        set buffer [odb::dbInst_create $block $hop_master scan_hop_buffer_$hop_buffers]
+        set hop_net [odb::dbNet_create $block scan_hop_$hop_buffers]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $hop_net
+        $buffer setLocation $source_x $source_y
+        $buffer setPlacementStatus PLACED
+        set previous $hop_net
+        incr hop_buffers
+      }
+    }
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
     if {[$output getNet] eq "NULL"} {
@@ -209,6 +234,8 @@ foreach chain $chains {
     $index $domain $index $index [llength $cells] [join $names ", "]]
   utl::info FLW 934 "Chain $index on $domain: [llength $cells] flops."
 }
+
+utl::info FLW 935 "$hop_buffers scan hops over 40 um buffered."
 
 # Chain list for the shift simulation. Every scan flop inverts from SI to QN.
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.json w]
