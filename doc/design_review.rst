@@ -12,7 +12,10 @@ review found seven (R3-1 to R3-7). Every fix below is in the plan, the
 interface specification and the RTL. At RTL freeze the changed parts (the
 outline, the tree plan and the AHB response in reset) were reviewed once
 more in the same way, which gave R4-1 to R4-10. The per-lane write gates
-added after the freeze were reviewed in the same way, which gave R5-1 to R5-7.
+added after the freeze were reviewed in the same way, which gave R5-1 to R5-7. After the first
+whole sign-off the power grid, the M7 band, the hold cells, the flop polarity and the scan-step
+buffers changed, and the changed plan was reviewed in the same way, from the requirements and
+the plan only, which gave R6-1 to R6-5.
 
 Bench tests are named as run/test. The Murphi models are ``wcb_messages``
 and ``wcb_order_pipeline``, and flow runs are named by stage. Every bench
@@ -399,6 +402,31 @@ them.
      - The plan's clocking text still described one gate for each wide register.
      - Updated: the RTL freeze section states the per-lane gates and their reason.
      - plan, RTL freeze
+   * - R6-1
+     - minor
+     - The plan said the falling-edge launch took every macro pin out of the hold budget, but the order table's write port is launched on the rising ``clk_link`` edge, so its 71 write pins need about 48 ps of hold each at FF.
+     - Stated in the plan's hold section. The buffers count against the 8% limit like any other.
+     - ``scripts/hold_buffers.py``, sign-off ``slack`` (hold at FF)
+   * - R6-2
+     - minor
+     - A chain's head can be a falling-edge flop, so ``scan_in`` has half the scan period, 5000 - 4000 - 38 = 962 ps, not 5,962 ps, and the head can lie 150 um from the west pins.
+     - Budget row added to the plan. Shift setup is timed at every corner.
+     - sign-off ``slack`` (shift)
+   * - R6-3
+     - minor
+     - The half-cycle read and write launch budgets left out 5% OCV and the inverter after each flop (367 ps is 350 ps derated, 537 ps is 511 ps).
+     - Budgets restated in the plan. The paths are timed with OCV.
+     - sign-off ``slack`` (setup at SS)
+   * - R6-4
+     - minor
+     - The test section still gave the 48-entry flop count (about 900 flops a chain, 9 us a load), while the frozen design has 12,052 flops in chains of 690 to 768.
+     - Restated from freeze-3's chains.
+     - ``scripts/scan_shift_sim.py``
+   * - R6-5
+     - minor
+     - Macro area was 2,293 um2 in one place and 10 x 8.36 x 28 = 2,341 um2 in another, which gives 48.4% starting utilization rather than 48.2%.
+     - The plan says which is which: synthesis counts the Liberty area, the floorplan the layout. The floorplan's 48.2% counts the layout.
+     - plan, size
 
 Every counterexample that the Murphi models find becomes a test case in
 tests/cases and is replayed by the bench's cases run.

@@ -350,13 +350,17 @@ Test
 
 Full scan with 16 chains, stitched by location in the flow. Each chain lies
 within one clock domain, so no chain crosses between the two trees and none
-needs a lockup latch. With about 12.4k flops on ``clk_fab`` and 2.3k on
-``clk_link`` (est.), about 13 chains go to the fabric side and 3 to the link
-side, some 900 flops each, and one load takes about 9 us at 100 MHz.
+needs a lockup latch. The frozen design has 12,052 flops, 9,981 on
+``clk_fab`` and 2,071 on ``clk_link`` (run freeze-3), so 13 chains go to the
+fabric side and 3 to the link side, 690 to 768 flops each, and one load takes
+about 7.7 us at 100 MHz.
 
 Falling-edge flops (F2.5 and L0.5) come first in their chains. Placed after
 a rising-edge flop, a falling-edge flop would take the value shifted in half
-a cycle earlier and the chain would drop a bit. In the RTL ``scan_in`` is
+a cycle earlier and the chain would drop a bit. Where a band's falling-edge
+flops sit together at one end, the step to its first rising-edge flop can
+cross the die, so any step longer than 40 um gets a buffer beside the flop
+that drives it. In the RTL ``scan_in`` is
 unread and ``scan_out`` tied low, and the sign-off configuration lists both
 as inserted. ``scan_en`` opens every clock gate through its test enable and
 holds the macro enables off.
@@ -401,9 +405,12 @@ under the mask macro, and the AHB pins at its east end. North and south
 pins are on M5, west pins on M4. The floorplan script finds the macros and
 pins by query and checks the row against the outline.
 
-Routing uses M1 to M7. A third of the M7 tracks, a band across the middle
-third of the width, is blocked for the top-level link bundle that passes
-overhead. M8 and M9 carry only power, with the supply pins on M9.
+Routing uses M1 to M7, and M8 and M9 carry only power, with the supply pins
+on M9. A third of the M7 tracks is kept free for the top-level link bundle
+that passes overhead. These tracks lie in a band across the middle of the
+width, between the narrow power straps that cross the band. Signal routing
+is blocked over the band. The integration notes list the free tracks with
+their coordinates.
 
 Power grid
 ----------
@@ -417,13 +424,28 @@ Power grid
    * - M1, M2
      - Followpins along the rows
    * - M5, M6
-     - Straps over the whole die, which also cross the macros' M4 power
-       stripes
+     - Straps over the whole die at a 5.4 um pitch (M5 0.12 um, M6
+       0.288 um), which also cross the macros' M4 power stripes. Over each
+       macro, extra M5 straps at half the pitch
    * - M7
-     - Straps in the outer thirds only. M6 and M8 both run horizontally,
-       so M7 joins them. The middle third is fed sideways on M6
+     - Pairs of straps at a 10.8 um pitch across the whole width, since
+       M6 and M8 both run horizontally and M7 joins them. They are
+       0.544 um wide outside the band and 0.288 um inside it
    * - M8, M9
-     - Mesh, supply pins on M9
+     - Mesh of 1.6 um straps at a 10.8 um pitch, supply pins on M9
+
+The band is sized by the floorplan's grid script. It starts at a third of
+the width, centred, and grows one track at a time until the tracks that
+its straps leave free number a third of all M7 tracks plus 16. On the
+180 um outline that gives a band from x = 56.9 um to 123.1 um, six narrow
+strap pairs inside it, and 954 of 2,813 tracks free, in runs of about 150
+tracks between the pairs.
+
+A first grid kept M7 out of the middle third altogether and fed it
+sideways along M6. The static drop then reached 10.8% per rail on freeze-3,
+worst at the four macros in that third, because they had no path from M8
+down to their straps. The straps across the band took the drop on the same
+placed design to 1.7% on VDD and 2.3% on VSS (run ir-grid).
 
 Static IR drop must stay within 3% per rail, with 1.5 mW per macro.
 
@@ -610,15 +632,18 @@ Setup budgets
      - 888.9 - 27 = 862 ps, 821 ps after 5% OCV
    * - Macro read, L1 to L2
      - 218 ps x 1.1 = 240 ps clock to data (252 ps with OCV), leaving
-       about 610 ps for the wire across the channel, the zeroing and setup
+       610 ps of derated time, about 581 ps of wire across the channel,
+       zeroing and setup
    * - Read launch, L0.5 to L1
-     - 444 - 27 - 50 (macro setup) = 367 ps for clock to Q and the wire to
-       ten macros
+     - 444 - 27 - 50 (macro setup) = 367 ps, 350 ps after 5% OCV, for
+       clock to Q, the inverter after the flop (about 15 ps) and the wire
+       to ten macros
    * - ``clk_fab`` register to register
      - 1250 - 38 = 1212 ps, 1154 ps after 5% OCV, all for the merge
        decision at F1
    * - Write launch, F2.5 to F3
-     - 625 - 38 - 50 = 537 ps for clock to Q and the wire in the channel
+     - 625 - 38 - 50 = 537 ps, 511 ps after 5% OCV, for clock to Q, the
+       inverter after the flop and the wire in the channel
 
 The merge decision is the one path that the requirements fix to a cycle. It
 is a 42-bit compare against 48 entries, the hit select, a find-first over
@@ -672,6 +697,12 @@ the port-register window comes off the internal part as well.
      - 38
      -
      - 5962
+   * - ``scan_in`` into a falling-edge head flop
+     - 5000
+     - 4000
+     - 38
+     -
+     - 962
 
 All figures are in ps. The internal part holds the buffer, the wire and the
 flop's clock to Q or setup, and the AHB response flops also one gate.
@@ -681,11 +712,22 @@ Hold and Vt
 
 Hold uses 8 ps of uncertainty at SS, TT and FF in both modes, and hold
 buffers must stay under 8% of the standard-cell area, about 600 um2 (est.),
-over all corners and modes. The falling-edge launch removes the macro write
-and read pins from that budget, and the crossings carry hold false paths,
-so what remains is mostly shift hold between chain neighbours on different
-gate branches. Flops and logic are LVT. SLVT goes to the clock tree and to
-repair where it is needed, at most 32% of cells.
+over all corners and modes. The falling-edge launch removes the write and
+read pins of the nine combining macros from that budget, and the crossings
+carry hold false paths, so what remains is mostly shift hold between chain
+neighbours on different gate branches. The order table is the exception:
+its write port is launched on the rising ``clk_link`` edge, so its 71 write
+pins need about 48 ps of hold buffering each at FF (est.). Flops and logic are LVT. SLVT goes to the clock tree and to
+repair where it is needed, at most 32% of cells. Hold buffers are the RVT
+delay cells HB1xp67 to HB4xp67, which give more delay for their area than
+LVT buffers, so fewer cells compete for routing under the reduced M7. RVT is
+kept out of synthesis and of every other repair. The hold repair aims 12 ps
+beyond zero, since freeze-3 lost 10.2 ps of hold from the last repair on
+global-route estimates to the extracted layout.
+
+Each flop holds its register's value, as the RTL does. The kit's flops have
+only an inverted output, so synthesis puts an inverter after each one and
+folds it into the logic it drives where it can.
 
 Size
 ====
@@ -724,7 +766,9 @@ the estimated shift-mode insertion of ``clk_fab`` at SS fell from 369.1 ps
 parasitics, gives 342.4 ps, within the limit of 350 ps.
 
 Run freeze-1 synthesized the frozen RTL to 46,637 cells with 6,772 um2 of
-standard cells and 2,293 um2 of macros (9,065 um2 in all). After the scan
+standard cells and 2,293 um2 of macros (9,065 um2 in all). Synthesis counts
+each macro's Liberty area (229.3 um2); the floorplan counts its layout,
+8.36 x 28 um (234.1 um2), which is the figure behind the 48.2% below. After the scan
 swap and with 3,310 tap cells the floorplan holds 10,092 um2. At 48% that needs a
 core of about 21,000 um2, which at 1.5:1 and with the 1.08 um margin on each
 side gives a 180 x 120 um outline (21,600 um2). Its core of 177.84 x 117.84

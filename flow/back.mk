@@ -51,6 +51,16 @@ POWER_LIBRARIES = '$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 POWER_RUN = $(ORFS) run RUN_SCRIPT=$(BACK_SCRIPTS)/power_ir.tcl RUN_LOG_NAME_STEM=7_power_ir \
 	CORNERS=typical TYPICAL_LIB_FILES=$(POWER_LIBRARIES) WCB_POWER_SDC=$(CURDIR)/constraints/func.sdc \
 	WCB_SAIF=$(WORKLOAD_SAIF) WCB_SAIF_SCOPE=wcb_tb/dut
+POWER_FINAL = WCB_IR_ODB=$(FLOW_RESULTS)/6_final.odb WCB_IR_SPEF=$(FLOW_RESULTS)/6_final.spef
+
+# The grid judged before routing: the tree's database with placement parasitics, and the activity
+# of a workload run on an earlier final netlist (IR_SAIF), whose register and net names mostly
+# carry over.
+IR_SAIF ?= $(WORKLOAD_SAIF)
+.PHONY: ir-place
+ir-place: cts
+	$(POWER_RUN) RUN_LOG_NAME_STEM=4_power_ir WCB_SAIF=$(IR_SAIF) WCB_IR_ODB=$(FLOW_RESULTS)/4_cts.odb WCB_IR_SPEF=
+	$(PYTHON) scripts/ir_report.py $(FLOW_WORK)/logs/asap7/wcb/base/4_power_ir.log
 
 signoff-scripts: final
 	@rm -rf $(OWN_CHECKS)
@@ -63,5 +73,5 @@ signoff-scripts: final
 	$(call own_check,xprop,$(PYTHON) scripts/xprop_sim.py $(CHECK_NETLIST))
 	$(call own_check,bench_netlist,$(PYTHON) scripts/bench_netlist.py $(CHECK_NETLIST) --work $(CURDIR)/build/bench_netlist \
 	  --saif $(WORKLOAD_SAIF))
-	$(call own_check,ir_drop,$(POWER_RUN) && $(PYTHON) scripts/ir_report.py $(FLOW_WORK)/logs/asap7/wcb/base/7_power_ir.log)
+	$(call own_check,ir_drop,$(POWER_RUN) $(POWER_FINAL) && $(PYTHON) scripts/ir_report.py $(FLOW_WORK)/logs/asap7/wcb/base/7_power_ir.log)
 	@! test -e $(OWN_CHECKS)/failed

@@ -1,12 +1,19 @@
-# Power and static drop at TT, with the activity of the workload run on the final netlist
+# Power and static drop at TT, with the activity of the workload run on a final netlist
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_db $::env(WCB_IR_ODB)
 set ::clock_tree_built 1
 source $::env(WCB_POWER_SDC)
 set_propagated_clock [all_clocks]
+
+# Before routing, the placement's estimate stands in for the extracted wires.
+if {$::env(WCB_IR_SPEF) ne ""} {
+  read_spef $::env(WCB_IR_SPEF)
+} else {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+}
 
 # Activity
 # The SAIF names the netlist's nets under the bench's instance of the design.
