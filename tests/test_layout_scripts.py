@@ -82,13 +82,19 @@ def test_odb_script_fails_on_unreadable_database(tmp_path):
 
 
 # M7 reservation
-def test_check_m7_fails_on_wire_and_strap_in_band(tmp_path):
+def test_check_m7_counts_free_tracks_around_a_strap_and_a_wire(tmp_path):
     code, output = run("check_m7.py", CASES / "m7_band_wire.def", "--out", tmp_path / "m7.csv")
-    assert code == 1, output
-    assert re.search(r"^  signal crossing on M7 at \(15\.008, 5\.008\)$", output, re.M), output
-    assert re.search(r"^  supply VDD on M7 at \(11\.744, 0\.000\)$", output, re.M), output
+    assert code == 0, output
+    assert re.search(r"^  free run of 232 tracks, x 15\.120 to 29\.904 um$", output, re.M), output
     line = verdict(output, "check_m7")
-    assert line == "check_m7: FAIL, 157 of 468 M7 tracks in x 10.00 to 20.00 um, 3 shapes on them (detailed routes)"
+    assert line == "check_m7: PASS, 456 of 468 M7 tracks free (97.4%, at least a third needed), in 3 runs (detailed routes)"
+
+
+def test_check_m7_fails_below_a_third(tmp_path):
+    code, output = run("check_m7.py", CASES / "m7_crowded.def", "--out", tmp_path / "m7.csv")
+    assert code == 1, output
+    line = verdict(output, "check_m7")
+    assert line == "check_m7: FAIL, 149 of 468 M7 tracks free (31.8%, at least a third needed), in 5 runs (detailed routes)"
 
 
 def test_check_m7_fails_without_detailed_routes(tmp_path):
@@ -98,6 +104,14 @@ def test_check_m7_fails_without_detailed_routes(tmp_path):
     code, output = run("check_m7.py", unrouted, "--out", tmp_path / "m7.csv")
     assert code == 1, output
     assert "1 nets of" in verdict(output, "check_m7") and "have no detailed route" in output, output
+
+
+# Pin map
+def test_pin_map_fails_without_database(tmp_path):
+    code, output = run("pin_map.py", tmp_path / "missing.odb", "--out-dir", tmp_path)
+    assert code == 1, output
+    assert verdict(output, "pin_map") == f"pin_map: FAIL, {tmp_path / 'missing.odb'} not found"
+    assert not (tmp_path / "pin_map.rst").exists()
 
 
 def test_ir_report_fails_over_the_limit():
@@ -120,3 +134,13 @@ def test_ir_report_fails_without_a_rail(tmp_path):
     code, output = run("ir_report.py", log)
     assert code != 0
     assert "no IR report for VSS" in output
+
+
+# Layout picture
+def test_layout_picture_draws_domains(tmp_path):
+    picture = tmp_path / "layout.png"
+    code, output = run("layout_picture.py", CASES / "clock_skew.def", "--out", picture)
+    assert code == 0, output
+    header = picture.read_bytes()[:24]
+    assert header[:8] == b"\x89PNG\r\n\x1a\n", output
+    assert int.from_bytes(header[16:20], "big") == 900, output

@@ -1,0 +1,517 @@
+==================================================
+Write-combining stash bridge: integration notes
+==================================================
+
+``wcb`` is one flat ASAP7 hard macro of 180 x 120 um. The I/O die places it
+four times without change, once beside each die-to-die link adapter. The
+fabric side (``clk_fab``, 800 MHz) enters on the south edge, the link side
+(``clk_link``, 1.125 GHz) leaves on the north edge toward the adapter, and
+scan and test pins are on the west edge. Signals use M1 to M7, M8 and M9
+carry only the supplies, and a third of the M7 tracks is left free for the
+top-level link bundle that passes over the block.
+
+Every figure below names the run that made it. For now that is freeze-3, the
+clean ``make signoff`` described in *First whole sign-off from a clean
+checkout (run freeze-3)*. That run is not signed off: hold misses by 5.3 ps
+at FF on 24 internal scan inputs, one internal scan input is 4 ps over the
+slew limit at SS, and the static IR drop of the block is 10.8% against 3%.
+The next run changes the power grid and the hold repair, so its figures will
+replace these, and the two generated tables are then written again from its
+database with
+``python3 scripts/pin_map.py build/flow/results/asap7/wcb/base/6_final.odb --run NAME``.
+
+Outline and placement
+=====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die (the abstract's size)
+     - 180 x 120 um, 21,600 um2, origin at the lower-left corner
+   * - Core
+     - inset by 1.08 um on every side
+   * - Orientation
+     - R0, the same for all four copies
+   * - Placement grid
+     - origin at a multiple of 0.192 um in x and y
+   * - Routing layers used inside
+     - M1 to M7 for signals, M8 and M9 for the supplies
+   * - Supply pins
+     - M9, VDD and VSS straps over the whole height
+
+The block is designed in R0, and the lane order of the interface
+specification (*Write-combining stash bridge: interface specification*,
+section Ports), with lane 0 at the west, holds only in R0. Mirrored about the y
+axis, the lanes would run east to west and the M5 pins would sit half a
+track off the grid, and a quarter turn would lay the block's vertical layers
+across the top level's. The 0.192 um step is the least common multiple of
+the 0.048 um pitch of M4 and M5 and the 0.064 um pitch of M6 and M7, so the
+pins and the free M7 tracks stay on a top-level grid that starts at the same
+offsets from its own origin.
+
+Pins
+====
+
+Every signal pin is listed with its centre, direction, clock domain, edge,
+layer and lane in the generated table *Pin map of wcb*. In short (run
+freeze-3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - From
+     - To
+     - Pins
+   * - south
+     - M5
+     - x 1.260
+     - x 66.684
+     - ``fab_data`` lanes 0 to 3
+   * - south
+     - M5
+     - x 69.036
+     - x 95.340
+     - ``fab_valid``, ``fab_be``, ``fab_addr``, ``fab_stream``,
+       ``fab_core``, ``fab_fence``, ``fab_ready``, ``clk_fab``,
+       ``rst_fab_n`` and the fence completion outputs
+   * - south
+     - M5
+     - x 97.692
+     - x 163.116
+     - ``fab_data`` lanes 4 to 7
+   * - south
+     - M5
+     - x 165.420
+     - x 178.812
+     - AHB-Lite slave
+   * - north
+     - M5
+     - x 1.260
+     - x 66.684
+     - ``link_data`` lanes 0 to 3
+   * - north
+     - M5
+     - x 69.132
+     - x 95.244
+     - ``link_valid``, ``link_header``, ``clk_link``, ``rst_link_n``,
+       ``link_credit``
+   * - north
+     - M5
+     - x 97.692
+     - x 163.116
+     - ``link_data`` lanes 4 to 7
+   * - west
+     - M4
+     - y 2.316
+     - y 56.556
+     - ``scan_in`` and ``scan_out`` 0 to 9, interleaved, then
+       ``scan_clk``, ``test_mode``, ``scan_en``
+   * - west
+     - M4
+     - y 89.100
+     - y 117.516
+     - ``scan_in`` and ``scan_out`` 10 to 15, interleaved
+
+The east edge has no pins. Each data lane is 64 bits, byte 8k to 8k + 7 of
+the line, and its ``link_data`` pins on the north edge stand at exactly the
+x of its ``fab_data`` pins on the south edge, 0.240 um apart, lowest bit at
+the west:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - ``fab_data`` and ``link_data`` bits
+     - x (um)
+   * - 0
+     - 63:0
+     - 1.260 to 16.380
+   * - 1
+     - 127:64
+     - 16.620 to 31.740
+   * - 2
+     - 191:128
+     - 36.204 to 51.324
+   * - 3
+     - 255:192
+     - 51.564 to 66.684
+   * - 4
+     - 319:256
+     - 97.692 to 112.812
+   * - 5
+     - 383:320
+     - 113.052 to 128.172
+   * - 6
+     - 447:384
+     - 132.636 to 147.756
+   * - 7
+     - 511:448
+     - 147.996 to 163.116
+
+M7 tracks for the link bundle
+=============================
+
+M7 runs north to south on 2,813 tracks at a 0.064 um pitch, the first at
+x = 0.016 um. A third of them is reserved for the top-level link bundle. In
+run freeze-3 that third is the band from x = 60 to 120 um (937 tracks), which
+holds no shape of any net (the run's own M7 check). Counting the layer's
+minimum spacing to the M7 part of every wire, via and pin of the block, the
+generated table *Free M7 tracks of wcb* finds 2,495 free tracks (88.7%) in
+83 runs in run freeze-3. The band lies inside one free run from x = 59.920
+to 120.656 um (950 tracks). The other free runs sit between the M7 supply
+straps of the outer thirds and the block's own M7 wires. They are not
+reserved, and a later run can take them. The project's M7 check takes the
+whole outline of every via instead of its M7 part, which is safe for a
+pass or fail, and on the same database it counts 2,397 free tracks.
+
+Note that the abstract view is written with ``write_abstract_lef
+-bloat_occupied_layers``, which puts one obstruction over the whole block on
+every layer that holds a shape. Written that way from freeze-3's database,
+the abstract has an M7 obstruction from x = 0 to 178.902 um over the full
+height, the reserved band included. A top-level router that reads it will
+therefore not use the band until the abstract's M7 obstruction is cut back
+to the block's own M7 shapes.
+
+Supplies and current
+====================
+
+The supply pins are the M9 straps of the block's mesh: 16 VDD straps and 17
+VSS straps, each 1.6 um wide and 117.7 um long (y = 1.071 to 118.809 um), at
+a 10.8 um pitch per net. The first VSS strap spans x = 2.280 to 3.880 um and
+the first VDD strap x = 5.480 to 7.080 um (run freeze-3, *Pin map of wcb*).
+The top-level grid should land on every strap.
+
+Power was computed at TT from the switching activity of the testbench's
+sustained workload on the final netlist, with the register-file macros at
+the specification's 1.5 mW each (*First whole sign-off from a clean checkout
+(run freeze-3)*, section Own checks). The current per rail is at 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Power
+     - Current per rail, one copy
+     - Four copies
+     - Run
+   * - Macros at 1.5 mW each (the planning figure)
+     - 41.1 mW
+     - 58.7 mA
+     - 235 mA
+     - freeze-3
+   * - Macros at their Liberty power (typical view, estimate)
+     - 80.2 mW
+     - 114.6 mA
+     - 458 mA
+     - freeze-3
+   * - Macros at 1.5 mW each, previous database
+     - 42.3 mW
+     - 60.4 mA
+     - 242 mA
+     - ir-f2 (freeze-2)
+
+With 58.7 mA spread over the straps, each VDD strap carries about 3.7 mA
+and each VSS strap about 3.5 mA. The static drop inside the block, fed over
+the M9 pins, is 10.78% on VDD and 10.85% on VSS at TT (run freeze-3), worst
+in the middle third, where the M7 band leaves the cells fed sideways along
+M6 (*Static drop on freeze-2's final database (run ir-f2)*). The limit is 3%
+per rail, and because the drops of the levels add, that 3% is the block's
+own share. The drop at SS and FF and the current density were not checked.
+
+Clocks
+======
+
+Each functional clock enters through a clock mux that selects ``scan_clk``
+while ``test_mode`` is high, so in shift mode both trees hang off
+``scan_clk`` from the west edge. The figures below are from the project's
+clock-tree check on freeze-3's routed database with its extracted
+parasitics. Insertion is the latest sink's arrival (the midpoint of its
+early and late arrival), the mean is over the registers, and skew includes
+the macro clock pins (9 on ``clk_fab``, 11 on ``clk_link``). All are in ps,
+and the limits are 350 ps of insertion and 80 ps of skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - ``clk_fab`` insertion
+     - ``clk_fab`` mean
+     - ``clk_fab`` skew
+     - ``clk_link`` insertion
+     - ``clk_link`` mean
+     - ``clk_link`` skew
+   * - func
+     - SS
+     - 322.1
+     - 293.3
+     - 62.0
+     - 268.4
+     - 218.3
+     - 70.0
+   * - func
+     - TT
+     - 252.4
+     - 227.9
+     - 52.9
+     - 211.9
+     - 168.1
+     - 59.9
+   * - func
+     - FF
+     - 221.3
+     - 194.4
+     - 53.5
+     - 183.5
+     - 142.4
+     - 55.5
+   * - shift
+     - SS
+     - 342.4
+     - 306.9
+     - 69.2
+     - 289.9
+     - 240.0
+     - 70.0
+   * - shift
+     - TT
+     - 267.1
+     - 240.6
+     - 55.4
+     - 231.5
+     - 187.9
+     - 59.9
+   * - shift
+     - FF
+     - 232.7
+     - 206.3
+     - 53.5
+     - 201.7
+     - 160.9
+     - 55.5
+
+For matching the neighbouring links, the registers behind the link ports
+(578 of them) see ``clk_link`` between 198.4 and 228.8 ps at SS, 152.0 and
+176.9 ps at TT and 128.0 and 150.5 ps at FF in functional mode (run
+freeze-3). Clock-pin slew is at most 48.7 ps at TT against 60 ps (sign-off
+of run freeze-3).
+
+Port budgets
+============
+
+Budgets are at SS (0.63 V, 100 C) and count from the mean clock arrival at
+the block's own port registers, so the clock latency above is already inside
+the block's part. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs see
+10 fF. The slacks are sign-off's, with extracted parasitics, 5% OCV and the
+specification's uncertainties, as the worst endpoint of each group in run
+freeze-3. For inputs, the worst endpoint whose critical path starts at a
+port of the group is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge, clock
+     - Budget outside (max / min)
+     - Setup slack, func SS
+     - Hold slack, func FF
+   * - Fabric inputs
+     - south, ``clk_fab``
+     - 560 / 0 ps
+     - +17.7 ps (``fab_stream[0]``)
+     - +8.5 ps (``fab_valid``)
+   * - Fabric outputs and fence completion
+     - south, ``clk_fab``
+     - 625 / 0 ps
+     - +388.8 ps
+     - +46.5 ps
+   * - AHB inputs
+     - south, ``clk_fab``
+     - 625 / 0 ps
+     - +135.9 ps
+     - +13.5 ps
+   * - AHB outputs
+     - south, ``clk_fab``
+     - 625 / 0 ps
+     - +436.9 ps
+     - +53.1 ps
+   * - ``link_valid``, ``link_header``, ``link_data``
+     - north, ``clk_link``
+     - 355 / 0 ps
+     - +356.5 ps
+     - +36.9 ps
+   * - ``link_credit``
+     - north, ``clk_link``
+     - 355 / 0 ps
+     - +354.6 ps
+     - +6.6 ps
+   * - Every port in shift mode
+     - ``scan_clk``
+     - 4,000 / 0 ps (40% of 10 ns)
+     - +797.9 ps (``scan_in[6]``)
+     - +0.4 ps (``fab_valid``)
+
+In functional mode the scan ports carry nothing, and their paths are bounded
+at one scan period. The resets are asynchronous and only bounded at one
+``clk_link`` period from the pin to their synchronizers, so the top level
+needs no timing relation between a reset and either clock.
+
+Resets
+======
+
+``rst_fab_n`` and ``rst_link_n`` are active low and may be asserted in any
+order, alone or together. Each is synchronized into both domains by two
+flops, so it takes effect and ends within 3 cycles of each domain's clock,
+and both clocks must run while it is low. ``rst_link_n`` should be asserted
+together with the adapter's own reset. At power-up both are held low
+together. What each reset clears and keeps is in the interface
+specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Edge
+     - Minimum low time
+     - After the rising edge
+   * - ``rst_fab_n``
+     - south
+     - 20 ns (16 ``clk_fab`` or 22.5 ``clk_link`` cycles)
+     - ``fab_ready`` high within 8 ``clk_fab`` cycles, unless a link reset
+       is in effect
+   * - ``rst_link_n``
+     - north
+     - 20 ns (16 ``clk_fab`` or 22.5 ``clk_link`` cycles)
+     - ``link_valid`` low until the order-table sweep ends, 64 to 70
+       ``clk_link`` cycles later. ``fab_ready`` high within 80 ``clk_fab``
+       cycles plus one per error completion
+
+Scan
+====
+
+In functional use ``test_mode`` and ``scan_en`` must both be held at 0, and
+``scan_clk`` should be held low. For shift, ``test_mode`` is set to 1, the
+resets are held high, ``scan_en`` is 1 and ``scan_clk`` runs at up to
+100 MHz, and the tester's side of every pin may take up to 40% of the
+period. ``test_mode`` should change only while all three clocks are
+stopped, because it selects the clock through an AO22 gate with no glitch
+protection. With ``scan_en`` at 1 the clock gates are open and every SRAM enable
+is held off, so shifting leaves the macros unchanged. Sign-off covers the
+functional and shift modes only, and capture with ``test_mode`` at 1 and
+``scan_en`` at 0 is timed by the flow alone.
+
+The 16 chains of run freeze-3 hold 12,052 flops, each chain within one
+clock domain, with its falling-edge flops first. The shift count is the
+number of ``scan_clk`` cycles from a bit entering ``scan_in`` to it leaving
+``scan_out``, which is one less than the length when the chain starts with a
+falling-edge flop. Every flop of freeze-3 keeps the inverse of its register,
+so a chain of odd length gives out the inverse of what was shifted in. The
+figures are from the flow's chain list and the project's scan shift
+simulation of the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain k (``scan_in[k]``, ``scan_out[k]``)
+     - Domain
+     - Flops
+     - Shift cycles
+     - Output inverted
+   * - 0, 1, 7, 12
+     - ``clk_fab``
+     - 768
+     - 768
+     - no
+   * - 2, 4, 5, 8, 10, 11
+     - ``clk_fab``
+     - 768
+     - 767
+     - no
+   * - 3
+     - ``clk_fab``
+     - 767
+     - 767
+     - yes
+   * - 6, 9
+     - ``clk_fab``
+     - 767
+     - 766
+     - yes
+   * - 13
+     - ``clk_link``
+     - 691
+     - 690
+     - yes
+   * - 14
+     - ``clk_link``
+     - 690
+     - 689
+     - no
+   * - 15
+     - ``clk_link``
+     - 690
+     - 690
+     - no
+
+One full load takes 768 cycles, 7.68 us at 100 MHz.
+
+Link format for partial lines
+=============================
+
+The adapter sees one flit in every ``clk_link`` cycle with ``link_valid``
+high. A full line is one flit. A partial line, with at least one byte never
+written, is two flits in consecutive cycles, the mask flit and then the data
+flit, and no other flit comes between them. Both carry the same header apart
+from the kind. The interface specification, section Link egress, is the
+reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``link_header`` bits
+     - Field
+   * - 63:62
+     - kind: 0 full line, 1 mask flit, 2 data flit, 3 not used
+   * - 61:56
+     - resolved target core
+   * - 55:50
+     - stream
+   * - 49:34
+     - stash sequence number of the line within its stream
+   * - 33:0
+     - line address (``fab_addr[39:6]``)
+
+In the mask flit ``link_data[63:0]`` holds the byte-valid mask (bit i for
+byte i) and bits 511:64 are zero. In the data flit byte i of the line is in
+bits 8i + 7 to 8i where valid, and every invalid byte is zero. For example, a
+line of which only bytes 0 to 7 were written leaves as a mask flit with
+``link_data`` = 0xFF, then a data flit with those eight bytes in bits 63:0
+and zeros above.
+
+The adapter has a 16-flit buffer, and the bridge holds 16 credits after a
+link reset. A full line takes one credit
+and a partial line two, and the bridge grants a line only with all of its
+credits in hand. Every cycle with ``link_credit`` high returns one credit,
+usable by a grant within 2 cycles, so the adapter must return each credit
+within 11 cycles of taking the flit to keep one flit per cycle. The adapter
+must never return more credits than flits it has taken.
+
+Estimates
+=========
+
+The register-file macros have a typical view only, which the constraints
+derate by 10% each way. These figures rest on it and are estimates:
+
+- Every timing path into or out of a macro, at every corner. Among them are
+  the worst setup paths of freeze-3 at TT and FF, from the read address
+  registers into the macros. The worst setup path at SS and every port path
+  above do not touch a macro.
+- The clock skew and insertion figures, as far as the macro clock pins load
+  the trees.
+- The 80.2 mW power figure, which uses the macros' own Liberty power, and
+  the currents derived from it. The 41.1 mW figure and the static drop use
+  the specification's 1.5 mW per macro instead.

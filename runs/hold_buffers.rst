@@ -1,0 +1,137 @@
+Hold-buffer area by run
+=======================
+
+The flow repairs hold after the clock tree at the slow and fast corners, with the flow's SDC
+timing functional and shift paths together, so one repair covers both modes. Every buffer that
+the resizer inserts for hold is named ``hold<N>``, and ``scripts/hold_buffers.py`` counts those
+instances on a database and gives their area as a share of the standard-cell area (taps, fillers
+and macros excluded). The specification's limit is 8%. The table has one row for every run that
+reached the clock tree or went further. Hold slacks are in ps, and the sign-off columns are with
+extracted parasitics, 5% OCV and 8 ps of hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - hold buffers
+     - area (um2)
+     - share (limit 8%)
+     - cell types
+     - flow's worst hold after repair
+     - SS func
+     - TT func
+     - FF func
+     - SS shift
+     - TT shift
+     - FF shift
+   * - full-1
+     - clock tree, then stopped
+     - 6,591
+     - 480.5
+     - 5.5% of 8,733 um2
+     - BUFx2
+     - +4.57 (SS and FF)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - freeze-1
+     - detailed routing, stopped
+     - 6,365 at the tree
+     - \-
+     - 5.3% at the tree
+     - \-
+     - +3.61 at the tree, +4.88 at global route
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - freeze-2
+     - final database
+     - 8,026 (7,509 at the tree)
+     - 585.1
+     - 6.63% of 8,827.3 um2 (6.2% at the tree)
+     - \-
+     - +4.43 at the tree, -3.18 extracted (FF)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - cts-3
+     - clock tree only, on freeze-2's placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - +4.43
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - signoff-f2
+     - sign-off of freeze-2's final database
+     - as freeze-2
+     - as freeze-2
+     - as freeze-2
+     - \-
+     - -3.18 extracted (FF), before and after the swap ECO
+     - \-
+     - \-
+     - -1.10
+     - -60.5 (reset input)
+     - \-
+     - \-
+   * - freeze-3
+     - final database, GDS and whole sign-off
+     - 6,431
+     - 468.8
+     - 5.36% of 8,738.7 um2
+     - BUFx2_ASAP7_75t_L (6,431)
+     - +4.90 at the tree, -5.31 extracted (FF)
+     - +8.5
+     - +5.5
+     - -5.3
+     - +8.5
+     - +5.6
+     - -5.3
+
+Dashes mark figures that the runs did not record (the area and cell types of the hold buffers
+before freeze-3, except the area of full-1 and freeze-2, the count of cts-3, and every hold
+slack per corner and mode before freeze-3 apart from the two failures that signoff-f2 lists),
+and they cannot be measured now because the databases of those runs are gone.
+
+Sources
+-------
+
+- full-1: the record *Clock tree on the frozen outline, clock muxes at the west edge (run
+  full-1)*, with the resizer's own lines.
+- freeze-1 and freeze-2 at the tree, and cts-3: the record *Clock trees of the frozen RTL (runs
+  freeze-1 and freeze-2)* and the runs table. freeze-1's global-route figure is from the runs
+  table.
+- freeze-2, final: the record *Detailed routing of the frozen design (run freeze-2)*, with
+  ``scripts/hold_buffers.py`` on the final database and the flow's extracted report at both
+  corners.
+- signoff-f2: the record *Whole sign-off on freeze-2's final database (run signoff-f2)*. The
+  shift-mode miss at SS runs from ``rst_link_n`` into a synchronizer's D pin, which shift never
+  captures, and ``shift.sdc`` has had a hold false path from the resets since then. No hold
+  buffer is involved.
+- freeze-3: the count, the area, the share and the cell types are from
+  ``python3 scripts/hold_buffers.py`` on the run's ``6_final.odb``, whose per-master lines give
+  the types (every hold buffer is the LVT ``BUFx2``). The sign-off columns are the hold items of
+  sign-off's report for that database (``hold/func/SS`` and so on). The flow's figures are from
+  the record *First whole sign-off from a clean checkout (run freeze-3)*.
+
+The freeze-3 misses at FF (-5.3 ps in both modes) are 24 scan inputs, worst
+``u_flush_select.fq_record[48]`` into ``u_slots.free[10]/SI``. The hold buffers on those paths
+are LVT already, and the final stage's swap ECO moves cells only between LVT and SLVT, since RVT
+has no layout in the database, so it had no slower cell to offer. The buffer share leaves room for more
+repair margin: 8% of freeze-3's standard-cell area is 699 um2, against 469 um2 used.

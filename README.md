@@ -8,7 +8,7 @@ credit flow control and ordering fences. A tenth macro holds the per-stream orde
 is a 32-bit AHB-Lite slave. The specification is in `doc/` (`plan.rst`, `interface.rst`,
 `design_review.rst`).
 
-![Routed design: nine combining macros in a row, the order table north, the M7 band in the middle third free of wires, the M8/M9 mesh](doc/images/routed.png)
+![Routed standard cells of run freeze-3 (build/flow/results/asap7/wcb/base/6_final.odb) by clock domain, clk_link north and clk_fab south, with the ten macros, the free M7 tracks and the pins on the die edge](doc/images/layout.png)
 
 Routed design of run freeze-3 at the frozen 180 x 120 um outline (standard cells grey, macros
 dark, the reserved M7 band hatched red, M7 straps and signal wires green, only in the outer
