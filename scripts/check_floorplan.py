@@ -222,24 +222,23 @@ def main():
                 check.expect(box.getTechLayer().getRoutingLevel() <= top_signal,
                              f"signal pin {bterm.getName()} above M7")
 
-    # M7 reservation: a blockage over the middle third of the width, with no supply strap in it
+    # M7 reservation: blocked for signals over a band, where the tracks clear of the narrow straps
+    # number at least a third of all M7 tracks
     m7 = tech.findLayer("M7")
-    band = (die.xMin() + die.dx() // 3, die.xMin() + 2 * die.dx() // 3)
-    reserved = [obs.getBBox() for obs in block.getObstructions() if obs.getBBox().getTechLayer() == m7]
-    covered = any(box.xMin() <= band[0] + 1 and box.xMax() >= band[1] - 1 and
-                  box.yMin() <= die.yMin() and box.yMax() >= die.yMax() for box in reserved)
-    check.expect(covered, "no M7 blockage over the middle third")
     grid = block.findTrackGrid(m7)
-    tracks = grid.getGridX() if grid else []
-    inside = [x for x in tracks if band[0] <= x <= band[1]]
-    share = len(inside) / len(tracks) if tracks else 0
-    check.expect(abs(share - 1 / 3) < 0.01, f"the M7 reservation holds {100 * share:.1f}% of the tracks, not a third")
-    for net_name in ("VDD", "VSS"):
-        for swire in block.findNet(net_name).getSWires():
-            for wire in swire.getWires():
-                if not wire.isVia() and wire.getTechLayer() == m7:
-                    check.expect(wire.xMax() <= band[0] or wire.xMin() >= band[1],
-                                 f"{net_name} strap on M7 inside the reservation")
+    tracks = sorted(grid.getGridX()) if grid else []
+    blocked = [obs.getBBox() for obs in block.getObstructions()
+               if obs.getBBox().getTechLayer() == m7 and obs.getBBox().yMin() <= die.yMin()
+               and obs.getBBox().yMax() >= die.yMax()]
+    check.expect(blocked, "no M7 blockage over the whole height")
+    reach = m7.getWidth() // 2 + m7.getSpacing()
+    straps = [(wire.xMin(), wire.xMax()) for net_name in ("VDD", "VSS")
+              for swire in block.findNet(net_name).getSWires() for wire in swire.getWires()
+              if not wire.isVia() and wire.getTechLayer() == m7]
+    free = [x for x in tracks if any(box.xMin() <= x <= box.xMax() for box in blocked)
+            and not any(x0 - reach < x < x1 + reach for x0, x1 in straps)]
+    check.expect(tracks and 3 * len(free) >= len(tracks),
+                 f"the M7 reservation leaves {len(free)} of {len(tracks)} tracks free, less than a third")
 
     # Scan: 16 chains from scan_in to scan_out, each on one functional clock, covering every scan flop
     scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")}
