@@ -7,26 +7,35 @@ VIEWS = $(CURDIR)/build/views
 
 # Hand-off views
 # Each Liberty view is written in a session of its own, one corner each, and from the
-# functional mode.
+# functional mode. The constraints of each mode are resolved at both corners of the flow, so
+# that their reference registers sit near the mean clock arrival at each.
 VIEW_RUN = $(ORFS) run VIEWS_DIR=$(VIEWS)
+VIEW_SDC = $(CURDIR)/constraints/func.sdc
 TYPICAL_LIBRARIES = '$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+VIEW_CHECKS = $(CURDIR)/build/views_check
 
 views: final
 	mkdir -p $(VIEWS)
 	$(VIEW_RUN) RUN_SCRIPT=$(BACK_SCRIPTS)/final_view_lef.tcl RUN_LOG_NAME_STEM=7_view_lef
 	$(VIEW_RUN) RUN_SCRIPT=$(BACK_SCRIPTS)/final_view_liberty.tcl RUN_LOG_NAME_STEM=7_view_ss \
-	  CORNERS=slow VIEW_NAME=ss VIEW_SDC=$(CURDIR)/constraints/func.sdc
+	  CORNERS=slow VIEW_NAME=ss VIEW_SDC=$(VIEW_SDC)
 	$(VIEW_RUN) RUN_SCRIPT=$(BACK_SCRIPTS)/final_view_liberty.tcl RUN_LOG_NAME_STEM=7_view_tt \
-	  CORNERS=typical TYPICAL_LIB_FILES=$(TYPICAL_LIBRARIES) VIEW_NAME=tt VIEW_SDC=$(CURDIR)/constraints/func.sdc
+	  CORNERS=typical TYPICAL_LIB_FILES=$(TYPICAL_LIBRARIES) VIEW_NAME=tt VIEW_SDC=$(VIEW_SDC)
 	$(VIEW_RUN) RUN_SCRIPT=$(BACK_SCRIPTS)/final_view_liberty.tcl RUN_LOG_NAME_STEM=7_view_ff \
-	  CORNERS=fast VIEW_NAME=ff VIEW_SDC=$(CURDIR)/constraints/func.sdc
+	  CORNERS=fast VIEW_NAME=ff VIEW_SDC=$(VIEW_SDC)
 	$(VIEW_RUN) RUN_SCRIPT=$(BACK_SCRIPTS)/final_view_sdc.tcl RUN_LOG_NAME_STEM=7_view_func \
-	  CORNERS=slow VIEW_NAME=func VIEW_SDC=$(CURDIR)/constraints/func.sdc
+	  VIEW_NAME=func VIEW_SDC=$(VIEW_SDC)
 	$(VIEW_RUN) RUN_SCRIPT=$(BACK_SCRIPTS)/final_view_sdc.tcl RUN_LOG_NAME_STEM=7_view_shift \
-	  CORNERS=slow VIEW_NAME=shift VIEW_SDC=$(CURDIR)/constraints/shift.sdc
+	  VIEW_NAME=shift VIEW_SDC=$(CURDIR)/constraints/shift.sdc
+	cp $(FLOW_RESULTS)/6_final.odb $(VIEWS)/wcb.odb
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/wcb.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/wcb.v
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/wcb.spef
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/wcb.gds
+
+# Read back
+	$(PYTHON) scripts/check_views.py $(VIEWS)/wcb.odb --lef $(VIEWS)/wcb.lef --gds $(VIEWS)/wcb.gds \
+	  --liberty $(VIEWS)/wcb_ss.lib $(VIEWS)/wcb_tt.lib $(VIEWS)/wcb_ff.lib --netlist $(VIEWS)/wcb.v \
+	  --spef $(VIEWS)/wcb.spef --sdc $(VIEWS)/wcb_func.sdc $(VIEWS)/wcb_shift.sdc --work $(VIEW_CHECKS)
 
 # The project's own checks of what signoff does not measure
 # Every check runs and keeps its log. A miss that stands in signoff/pending is reported as open,

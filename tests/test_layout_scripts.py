@@ -1,5 +1,6 @@
 """The layout checks must fail on the bad layouts in tests/cases, for the reason that each was built for."""
 
+import os
 import re
 import shutil
 import subprocess
@@ -8,6 +9,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests/cases"
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
 
 
 def run(script, *arguments, timeout=300):
@@ -112,6 +114,38 @@ def test_pin_map_fails_without_database(tmp_path):
     assert code == 1, output
     assert verdict(output, "pin_map") == f"pin_map: FAIL, {tmp_path / 'missing.odb'} not found"
     assert not (tmp_path / "pin_map.rst").exists()
+
+
+# Hand-off views
+def test_check_views_fails_on_m7_covered_as_a_whole(tmp_path):
+    case = tmp_path / "m7_band_wire.def"
+    supply_pin = ("PINS 1 ;\n    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER\n"
+                  "      + PORT + LAYER M9 ( -800 -4000 ) ( 800 4000 ) + FIXED ( 3000 5000 ) N ;\nEND PINS\n")
+    case.write_text((CASES / "m7_band_wire.def").read_text().replace("SPECIALNETS", supply_pin + "SPECIALNETS", 1))
+    database = tmp_path / "6_final.odb"
+    lefs = " ".join(str(PLATFORM / "lef" / name)
+                    for name in ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef"))
+    convert = tmp_path / "convert.tcl"
+    convert.write_text(f"foreach lef {{{lefs}}} {{ read_lef $lef }}\nread_def {case}\nwrite_db {database}\n")
+    subprocess.run(["openroad", "-no_splash", "-exit", str(convert)], check=True, capture_output=True, timeout=300)
+
+    # The abstract as the views target writes it follows the strap and the wire on M7
+    environment = dict(os.environ, RESULTS_DIR=str(tmp_path), VIEWS_DIR=str(tmp_path), DESIGN_NAME="m7_band_wire")
+    subprocess.run(["openroad", "-no_splash", "-exit", str(ROOT / "flow/scripts/final_view_lef.tcl")],
+                   env=environment, check=True, capture_output=True, timeout=300)
+    lef = tmp_path / "m7_band_wire.lef"
+    code, output = run("check_views.py", database, "--lef", lef)
+    assert code == 0, output
+
+    covered = tmp_path / "covered.lef"
+    covered.write_text(re.sub(r"(    LAYER M7 ;\n)(     RECT .*\n)+", r"\1     RECT  0 0 30 10 ;\n", lef.read_text()))
+    code, output = run("check_views.py", database, "--lef", covered)
+    assert code == 1, output
+    assert re.search(r"^  LEF: 1 pin, M7 band x 10\.00 to 20\.00 um with 157 tracks, 157 under an obstruction, "
+                     r"12 under metal; 468 and 12 of 468 over the die$", output, re.M), output
+    line = verdict(output, "check_views")
+    assert line == ("check_views: FAIL, 1 fault, first: 456 M7 tracks obstructed in the LEF have no metal in the "
+                    "database, first at x 0.016"), line
 
 
 def test_ir_report_fails_over_the_limit():
