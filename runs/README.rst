@@ -4,7 +4,9 @@ Runs
 One row per run that decided something. Stage is the last stage reached. Timing is at SS with
 5% OCV and the specification's uncertainties, in ps (WNS, and TNS in ns), for clk_link / clk_fab.
 Area is standard-cell area in um2 (macros excluded). Hold is the worst hold slack at SS and FF,
-in ps. A dash means the stage did not report it.
+in ps. Hold buffers are their share of the standard-cell area over all corners and modes
+(``runs/hold_buffers.rst`` has the counts, cell types and hold per corner). A dash means the
+stage did not report it.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +21,7 @@ in ps. A dash means the stage did not report it.
      - overflow
      - DRC
      - area
+     - hold buffers (limit 8%)
      - record
    * - synth-48-noabc
      - synthesis
@@ -30,6 +33,7 @@ in ps. A dash means the stage did not report it.
      - \-
      - \-
      - 8,823
+     - \-
      - `synthesis size <synth-size.rst>`_
    * - synth-48
      - synthesis
@@ -41,6 +45,7 @@ in ps. A dash means the stage did not report it.
      - \-
      - \-
      - 8,559
+     - \-
      - `synthesis size <synth-size.rst>`_
    * - synth-32
      - synthesis
@@ -52,10 +57,12 @@ in ps. A dash means the stage did not report it.
      - \-
      - \-
      - 7,011
+     - \-
      - `synthesis size <synth-size.rst>`_
    * - murphi-1
      - ``make model``
      - 32
+     - \-
      - \-
      - \-
      - \-
@@ -74,6 +81,7 @@ in ps. A dash means the stage did not report it.
      - \-
      - \-
      - \-
+     - \-
      - `function checks <function-tb3.rst>`_
    * - ci-1
      - placement (CI on a clean clone)
@@ -85,6 +93,7 @@ in ps. A dash means the stage did not report it.
      - \-
      - \-
      - 6,747 (synthesis)
+     - \-
      - `placement of ci-1 <place-ci1.rst>`_
    * - ci-2
      - placement (CI on a clean clone)
@@ -96,10 +105,12 @@ in ps. A dash means the stage did not report it.
      - \-
      - \-
      - 6,747 (synthesis)
+     - \-
      - `placement of ci-1 <place-ci1.rst>`_ (same figures)
    * - tb5
      - bench, coverage, mutants
      - 32
+     - \-
      - \-
      - \-
      - \-
@@ -118,6 +129,7 @@ in ps. A dash means the stage did not report it.
      - \-
      - \-
      - 8,733 (tree)
+     - 5.5% (tree)
      - `clock tree of full-1 <cts-full1.rst>`_
    * - freeze-1
      - detailed routing (stopped)
@@ -129,6 +141,7 @@ in ps. A dash means the stage did not report it.
      - 0
      - 2,052 after three router passes
      - 8,734 (tree)
+     - 5.3% (tree)
      - `clock trees of the frozen RTL <cts-freeze.rst>`_
    * - freeze-2
      - final database (no GDS)
@@ -140,6 +153,7 @@ in ps. A dash means the stage did not report it.
      - 0
      - 0 router markers
      - 8,827 (final)
+     - 6.63%
      - `clock trees <cts-freeze.rst>`_, `detailed routing <route-freeze2.rst>`_
    * - cts-3
      - clock tree only (freeze-2 placement)
@@ -148,6 +162,7 @@ in ps. A dash means the stage did not report it.
      - -0.84 (all groups)
      - \-
      - +4.43
+     - \-
      - \-
      - \-
      - \-
@@ -162,10 +177,12 @@ in ps. A dash means the stage did not report it.
      - \-
      - \-
      - \-
+     - \-
      - ``.ci/run`` passes in 35 minutes: 47 script and model tests, lock, design, bench, coverage, mutants, early sign-off, floorplan check (48.7% placed utilization, 12,052 flops in chains)
    * - tb7
      - bench, coverage, mutants (per-lane write gates)
      - 32
+     - \-
      - \-
      - \-
      - \-
@@ -184,10 +201,12 @@ in ps. A dash means the stage did not report it.
      - \-
      - drc passes
      - 8,827
+     - \-
      - `sign-off on freeze-2 <signoff-f2.rst>`_
    * - ir-f2
      - own power and static-drop analysis on freeze-2's final database
      - 32
+     - \-
      - \-
      - \-
      - \-
@@ -206,6 +225,7 @@ in ps. A dash means the stage did not report it.
      - 0
      - 0 (sign-off drc and routing)
      - 8,739
+     - 5.36%
      - `first whole sign-off <freeze3.rst>`_, ``runs/signoff.csv``
    * - ci-6
      - placement (CI on a clean clone of e059a50)
@@ -217,4 +237,53 @@ in ps. A dash means the stage did not report it.
      - \-
      - \-
      - \-
+     - \-
      - ``.ci/run`` passes in 28 minutes: 52 script and model tests, lock, design, bench, coverage, mutants, early sign-off, floorplan check (48.6% placed utilization, 12,052 flops in chains)
+   * - rtl-probe
+     - synthesis, sign-off ``rtl`` only
+     - 32
+     - 46,454 and 51,608 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `register polarity <rtl-probe.rst>`_: rtl fails with the inverter on D, passes with it after QN
+   * - ir-grid
+     - freeze-3's tree with the new grid, drop at TT
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `M7 across the band <ir-grid.rst>`_: 1.70% VDD, 2.31% VSS, against 3%
+   * - views-f3
+     - hand-off views of freeze-3, read back
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `views <views-f3.rst>`_: ``check_views`` passes
+   * - ci-7
+     - placement (CI on a clean clone of e1cd931)
+     - 32
+     - 51,608 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``.ci/run`` passes in 22 minutes, bench and flow side by side, beside a flow run
