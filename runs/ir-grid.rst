@@ -43,6 +43,15 @@ Worst node in 20 um tiles, percent of 0.7 V, north at the top:
           0.2  0.2  0.3  0.4  0.4  0.5  0.3  0.2  0.2
 
 Both rails are within the 2.5% aimed at before routing. A variant with extra M6 straps in the
-macro grids left the macros' supply pins unconnected (PSM-0069) and was dropped. The script of
-this analysis ran from a scratch folder and is not committed. The flow's own check on the final
-database is ``flow/scripts/power_ir.tcl``.
+macro grids left the macros' supply pins unconnected (PSM-0069) and was dropped. The regridding of
+freeze-3's database was a one-off step in a scratch session. On freeze-4, whose floorplan builds
+the new grid itself, the committed ``flow/scripts/power_ir.tcl`` ran on the placed database
+(``3_place.odb``) with placement parasitics and the same activity file::
+
+    Total power      : 5.42e-02 W
+    Net VDD  Percentage drop  : 1.90 %
+    Net VSS  Percentage drop  : 1.71 %
+
+Power is higher there because the placed design has no clock tree and its new inverters have no
+activity in freeze-3's file, so they take the default. ``make ir-place`` runs the same analysis
+on the database after the clock tree.
