@@ -1,0 +1,57 @@
+Closure run on the new grid, flop map and hold cells (run freeze-4)
+===================================================================
+
+freeze-4 is ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` in a clean worktree with an empty
+``build/``, on the frozen RTL, with the flow of commit f86ee51: the power grid with M7 straps
+across the reserved band (runs ir-grid), flops that keep the RTL's polarity (run rtl-probe),
+hold repaired with RVT delay cells at a 12 ps margin, chain steps over 40 um buffered, and a 10%
+slew margin in repair. Its first clock-tree step was stopped, and the run went on from the tree
+with the two-pass hold repair of commit 3c806c8.
+
+Synthesis and placement
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - freeze-3
+     - freeze-4
+   * - synthesized cells
+     - 46,454
+     - 51,608
+   * - synthesized area, macros included
+     - 9,049 um2
+     - 9,199 um2
+   * - floorplan area, taps and macros included
+     - 10,077 um2 (48%)
+     - 10,226 um2 (49%)
+   * - setup after the tree, before repair (SS, estimated)
+     - -23.1 ps, TNS -0.47 ns
+     - -36.6 ps, TNS -0.30 ns
+   * - hold after the tree, before repair (estimated)
+     - -58.7 ps
+     - -68.8 ps
+   * - chain steps over 40 um, buffered
+     - none
+     - 10
+
+The inverters after QN add 5,154 cells and 150 um2, and one point of starting utilization, at
+the same outline. The floorplan's grid script placed the band at x = 56.864 to 123.136 um with
+954 of 2,813 M7 tracks free (``FLW-0930``), and the placed database drops 1.90% on VDD and 1.71%
+on VSS (run ir-grid).
+
+First clock-tree step: RVT delay cells alone
+--------------------------------------------
+
+With HB1xp67 to HB4xp67 as the only hold cells, the repair found 6,012 endpoints under the 12 ps
+margin and took hold TNS from -4.4 ns to -0.13 ns in 2,570 iterations, with 2,365 cells (+2.2%
+area). It then stalled: the worst endpoint stayed at -25.9 ps (``u_fence.fab_fence_seq[3]/D``, fed
+from the fence-completion FIFO's read data), TNS stopped falling, and an iteration took 16 s. The
+step was stopped after 70 minutes::
+
+    2570 |       0 |    2365 |            0 |    +2.2% | -25.912 | -204.370 | u_fence.fab_fence_seq[3]$_SDFF_PP0_/D
+    2980 |       0 |    2740 |            0 |    +2.5% | -25.912 | -132.737 | u_fence.fab_fence_seq[3]$_SDFF_PP0_/D
+
+The hold repair now stops the HB pass after 2,500 iterations and lets the flow's LVT buffers,
+whose steps are finer, mend what is left.

@@ -10,22 +10,27 @@ is a 32-bit AHB-Lite slave. The specification is in `doc/` (`plan.rst`, `interfa
 
 ![Routed standard cells of run freeze-3 (build/flow/results/asap7/wcb/base/6_final.odb) by clock domain, clk_link north and clk_fab south, with the ten macros, the free M7 tracks and the pins on the die edge](doc/images/layout.png)
 
-Routed design of run freeze-3 at the frozen 180 x 120 um outline (standard cells grey, macros
-dark, the reserved M7 band hatched red, M7 straps and signal wires green, only in the outer
-thirds, M8/M9 mesh); the placed picture is `doc/images/placed.png`. Drawn by `scripts/layout_picture.py`.
+Routed standard cells of run freeze-3 coloured by the clock domain of the flops they feed,
+the ten macros, the free M7 tracks and the pins by interface. The power grid is drawn apart in
+`doc/images/power_grid.png`. Both by `scripts/layout_picture.py`.
 
-**Status: not signed off.** One `make signoff` from a clean checkout ran from synthesis to GDS,
-the whole sign-off in both modes at every corner and the project's own checks (run freeze-3).
-Its first sign-off showed that the final stage's ECO had dropped the router's patch wires, so
-that stage and the sign-off were run again once it was mended (`runs/freeze3.rst`). Sign-off's
-verdict is SIGNOFF OPEN: 21 checks pass, and gatesim, rtl, power, ir, slack and electrical are
-open. Placement, routing, DRC, LVS, the power grid, crossings, equivalence, extraction, the
-bench, coverage and mutants pass, setup is met at every corner, and the clock trees meet
-insertion and skew in both modes. Open are 5.3 ps of hold at FF into scan inputs, one scan
-input 4 ps over the slew limit at SS, the comparison with the RTL, and static IR drop, which
-the project's own analysis puts at 10.8% against 3%. Sign-off's gate-level simulation, power
-and IR cannot run, because Verilator 5.046 miscompiles the netlist that they build (see
-below). Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off, and no release yet.** The last whole `make signoff` from a clean
+checkout is run freeze-3 (`runs/freeze3.rst`): SIGNOFF OPEN, with 21 checks passing and
+gatesim, rtl, power, ir, slack and electrical open, and the project's own drop analysis at 10.8%
+against 3%. The flow has changed since at the cause of each miss, and run freeze-4 of the new
+flow (`runs/freeze4.rst`) has not reached detailed routing yet:
+
+- the power grid carries M7 straps across the reserved band, which is widened so that a third of
+  the M7 tracks stays free: the drop on the placed design is 1.9% (run ir-grid);
+- each flop holds its register's value (the inverter follows QN): sign-off's comparison with the
+  RTL, which failed on freeze-3, passes on the new synthesis (run rtl-probe);
+- hold is repaired with a 12 ps margin, taken from freeze-3's 10.2 ps step from global-route
+  estimates to extraction, with RVT delay cells first, and the final ECO can swap to RVT;
+- chain steps over 40 um get a buffer of their own, and repair keeps slews 10% under the limit;
+- the bench drives the bridge's inputs from clocked processes, which avoids a Verilator 5.046
+  fault (reduced in `tests/cases/verilator_dfg`): gatesim passes on freeze-3's netlist with it.
+
+Every open item stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -68,34 +73,35 @@ uncertainties. tb7 is `signoff run --only lock,design,bench,coverage,mutants` on
 | skew per domain, macro clock pins included | 80 ps | 70.0 ps (`clk_link`, SS) | freeze-3 | met |
 | port registers from the mean arrival | 44 / 62 ps | 19.9 ps off the mean (own check); sign-off clocks passes | freeze-3 | met |
 | clock-pin slew at TT | 60 ps | 48.7 ps (sign-off clocks) | freeze-3 | met |
-| routing on M1 to M7 with the middle third of M7 kept free | clean | sign-off routing, DRC and LVS pass; M7 band free (own check: no shape on its 937 tracks) | freeze-3 | met |
-| static IR drop per rail, 1.5 mW per macro | 3% | 10.78% (VDD) and 10.85% (VSS) at TT, 41.1 mW, own analysis from the workload activity (10.9% on freeze-2) | freeze-3, ir-f2 | open |
+| routing on M1 to M7 with a third of the M7 tracks free | clean, 938 of 2,813 tracks | sign-off routing, DRC and LVS pass; the middle third free of every shape (937 tracks, the old rule). The new grid leaves 954 tracks free by design (`FLW-0930`) | freeze-3, freeze-4 | met on freeze-3 |
+| static IR drop per rail, 1.5 mW per macro | 3% | 10.78% (VDD) and 10.85% (VSS) at TT, 41.1 mW, own analysis from the workload activity; with the new grid 1.90% and 1.71% on freeze-4's placed design | freeze-3, ir-grid | open until routed |
 | hold buffers, routed | 8% | 5.36% (6,431 buffers, 469 um2 of 8,739 um2) | freeze-3 | met |
 | SLVT share, utilization | 32% | 8.5% of 56,313 cells; 48.1% at the floorplan, 53.4% final | freeze-3 | met |
 | scan shift and four-state simulations of the final netlist | pass | pass (16 chains, 12,052 flops; no control output unknown after reset) | freeze-3 | met |
 | bench on the final netlist | pass | 48 of 48 runs (12 runs from the all-ones and three random starts), Verilator with its DFG pass off | freeze-3 | met |
 | Murphi models | pass | 12 of 12 checks | murphi-1 | met |
+| comparison with the RTL (sign-off rtl) | pass | fails on freeze-3 (flops held the inverse); passes on the new synthesis | freeze-3, rtl-probe | open until routed |
+| gate-level bench (sign-off gatesim) | pass | fails on freeze-3 for a Verilator fault; 24 of 24 items pass on freeze-3's netlist with the current bench | freeze-3 | open until run |
 | whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass, and gatesim, rtl, power, ir, slack and electrical are open | freeze-3 | open |
 
 Flat timing across a hierarchy does not apply: the block is flat.
 
-## Where the sign-off command cannot serve
+## The Verilator fault behind gatesim
 
-Sign-off's gate-level simulation (`gatesim`) fails on the synthesized and on the final netlist,
-and `power` and `ir` fail with it because they take their activity from the workload run on the
-final netlist. The fault is in Verilator 5.046: its DFG pass hoists six terms that depend only
-on the bench's `fab_stream` into start-up code, where they keep their time-zero value, so the
-ingress picks the wrong target core. The cells of the flattened netlist match their Liberty
-functions, and the same build with `-fno-dfg` passes every run that failed
-(`runs/signoff-f2.rst`). These rows stay open with reasons that begin with `tool:`, and two
-checks of the project's own stand in, both run by `make signoff`:
-
-- `scripts/bench_netlist.py` runs every bench run on the final netlist in Verilator with the DFG
-  pass off, with the kit's Verilog for logic cells and models of the flops, scan flops and clock
-  gates written from the kit's cell functions;
-- `flow/scripts/power_ir.tcl` and `scripts/ir_report.py` compute power and static drop at TT
-  from the switching activity of that workload run (SAIF), with 1.5 mW for each macro, fed over
-  the block's M9 pins.
+On freeze-3, sign-off's gate-level simulation failed on both netlists, and power and IR with it,
+because they take their activity from the workload run on the final netlist. Verilator 5.046
+computes logic that reads only variables written by the bench's driver classes through the
+virtual interface once, at time zero, when the clock's delay is set at run time. On the wcb
+netlist its DFG pass gathers six `fab_stream` decodes into such logic, and the ingress picks the
+wrong core. `tests/cases/verilator_dfg` holds an 18-cell netlist and bench that fail with the
+installed Verilator and pass with `-fno-dfg`, and `run.sh` shows both. The bench now loads the
+bridge's inputs in clocked processes at the falling edge, with the same stimulus at the same
+edges and the same checks, and gatesim passes all 24 items on freeze-3's netlist with default
+flags (bench 17 of 17, coverage 99.6% and 98.8%, mutants 29 of 30 and 20 of 20, as before). The
+project's own stand-ins remain in `make signoff` until a whole run shows sign-off's power and IR:
+`scripts/bench_netlist.py` (the bench on the final netlist, DFG pass off) and
+`flow/scripts/power_ir.tcl` with `scripts/ir_report.py` (power and static drop at TT from that
+workload's activity, 1.5 mW for each macro, fed over the M9 pins).
 
 ## Running it
 
@@ -110,10 +116,14 @@ Verilog, KLayout, Python 3 with pytest, and rumur for the Murphi models.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages to the final database and GDS; a stage is cleaned first when the content of its hook scripts, settings or constraints changes (ORFS itself follows the RTL and its settings file by date) |
 | `make signoff` | rebuilds to GDS, runs the whole `signoff run` in both modes at every corner, then the project's own checks: clock tree (insertion, skew, port-register windows, slew), hold-buffer share, SLVT share and utilization, M7 reservation, scan shift simulation, four-state simulation, the bench on the final netlist, and power with static drop. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make signoff-scripts` | the project's own checks alone, on the final database; a miss that stands in `signoff/pending` is reported as open |
+| `make ir-place` | the static drop on the database after the clock tree, with placement parasitics and the activity of an earlier final netlist's workload (`IR_SAIF`), to judge the grid before routing |
+| `make views` | the hand-off views in `build/views`: database, GDS, LEF abstract with the free M7 tracks open, Liberty at SS, TT and FF (func), netlist, SPEF and both modes' SDC, then `scripts/check_views.py` reads them back against the database (`runs/views-f3.rst`) |
 
 From a clean checkout on 12 threads (run freeze-3), synthesis to global routing takes 45
 minutes, detailed routing 103 minutes, the final stage 7 minutes, sign-off about 25 minutes and
-the project's own checks about 20. Detailed routing needs about 28 GB. `build/` holds every
+the project's own checks about 20. With the RVT hold cells the clock-tree step of freeze-4 took
+well over an hour. CI (`.ci/run`) runs the bench checks and the flow through placement side by
+side, 22 minutes on a clean clone (run ci-7). Detailed routing needs about 28 GB. `build/` holds every
 result and is not committed.
 
 ## What is closed and what is open
@@ -129,15 +139,19 @@ hung on the register trees; routing to a final database and GDS that pass sign-o
 routing, DRC and LVS; the swap ECO in the final stage; the project's own scripts, each seen to
 fail on a bad input in `tests/`.
 
+Also closed: the integration notes (`doc/integration.rst`) with a generated pin map and list of
+free M7 tracks (`scripts/pin_map.py`), the hold-buffer area report per run
+(`runs/hold_buffers.rst`), and the hand-off views with their read-back (`make views`, run
+views-f3 on freeze-3's database).
+
 Open, each with its figure in `signoff/pending`:
-- hold at FF into 24 scan inputs, 5.3 ps at worst. The swap ECO cannot slow those paths, as
-  their hold buffers are LVT already and RVT has no layout in the database, so the next run
-  repairs hold with more margin than 5 ps;
-- one scan input at 0.3239 ns of slew against 0.32 ns at SS;
-- static IR drop, 10.8% in the middle third, where the free M7 band leaves the cells fed
-  sideways along M6 (`runs/ir-f2.rst`, `runs/freeze3.rst`). The grid needs stronger M6 there, from the floorplan on;
-- the comparison with the RTL, which finds almost every register different while equivalence
-  with the synthesized netlist and the bench on the final netlist pass, not diagnosed;
-- sign-off's gatesim, power and IR, for the Verilator fault above;
+- freeze-4, the first run of the changed flow, has not been routed, so the whole sign-off of the
+  current flow is still to come; until then the hold, slew, IR, rtl, gatesim, power and ir rows
+  give freeze-3's figures with the fix that the flow now carries;
+- release 1.0 needs one `make signoff` from a clean checkout of the release commit, which this
+  flow has not had;
+- the Liberty views keep only the latest output arcs, so the earliest clock-to-output is up to
+  20.6 ps later than in flat timing (`runs/views-f3.rst`); the top level must keep that margin on
+  hold from the block's outputs or time them flat;
 - the one surviving mutant (the order-table read enable stuck at 1) only adds macro reads whose
   data nothing uses, so no test at the pins can catch it.
