@@ -15,6 +15,8 @@ clean ``make signoff`` described in *First whole sign-off from a clean
 checkout (run freeze-3)*. That run is not signed off: hold misses by 5.3 ps
 at FF on 24 internal scan inputs, one internal scan input is 4 ps over the
 slew limit at SS, and the static IR drop of the block is 10.8% against 3%.
+The current flow changes the power grid and the M7 band (see below), and its
+first run, freeze-4, has not been routed yet.
 The next run changes the power grid and the hold repair, so its figures will
 replace these, and the two generated tables are then written again from its
 database with
@@ -156,25 +158,27 @@ M7 tracks for the link bundle
 =============================
 
 M7 runs north to south on 2,813 tracks at a 0.064 um pitch, the first at
-x = 0.016 um. A third of them is reserved for the top-level link bundle. In
-run freeze-3 that third is the band from x = 60 to 120 um (937 tracks), which
-holds no shape of any net (the run's own M7 check). Counting the layer's
-minimum spacing to the M7 part of every wire, via and pin of the block, the
-generated table *Free M7 tracks of wcb* finds 2,495 free tracks (88.7%) in
-83 runs in run freeze-3. The band lies inside one free run from x = 59.920
-to 120.656 um (950 tracks). The other free runs sit between the M7 supply
-straps of the outer thirds and the block's own M7 wires. They are not
-reserved, and a later run can take them. The project's M7 check takes the
-whole outline of every via instead of its M7 part, which is safe for a
-pass or fail, and on the same database it counts 2,397 free tracks.
+x = 0.016 um. At least a third of them (938) is kept free for the top-level
+link bundle, in a band across the middle of the block where signal routing
+is blocked. The current grid carries pairs of narrow VDD and VSS straps
+across the band, 0.288 um wide at a 10.8 um pitch, so the band is wider than
+a third of the width. The floorplan's grid script places it at x = 56.864 to
+123.136 um, with six strap pairs inside and 954 tracks free between them, in
+runs of about 150 tracks (run freeze-4, from its floorplan). A bundle must
+keep off the straps, whose positions follow from the pitch: the pairs start
+at x = 2.08 + 10.8 k um, each VDD strap followed by its VSS strap after a
+gap of one strap width.
 
-Note that the abstract view is written with ``write_abstract_lef
--bloat_occupied_layers``, which puts one obstruction over the whole block on
-every layer that holds a shape. Written that way from freeze-3's database,
-the abstract has an M7 obstruction from x = 0 to 178.902 um over the full
-height, the reserved band included. A top-level router that reads it will
-therefore not use the band until the abstract's M7 obstruction is cut back
-to the block's own M7 shapes.
+The generated table *Free M7 tracks of wcb* was written from freeze-3's
+routed database, whose grid had no straps in the middle third: there the band
+was x = 60 to 120 um (937 tracks) with no shape of any net, inside one free
+run from x = 59.920 to 120.656 um. It will be written again from the first
+routed database of the current grid. Free tracks outside the band are not
+reserved, and a later run can take them.
+
+The abstract view (``make views``) obstructs M1 to M6, M8 and M9 over the
+whole block, and M7 only where the block has M7 metal, so the free tracks of
+the band stay open to a top-level router (*Hand-off views of freeze-3 (run views-f3)*).
 
 Supplies and current
 ====================
@@ -218,8 +222,11 @@ With 58.7 mA spread over the straps, each VDD strap carries about 3.7 mA
 and each VSS strap about 3.5 mA. The static drop inside the block, fed over
 the M9 pins, is 10.78% on VDD and 10.85% on VSS at TT (run freeze-3), worst
 in the middle third, where the M7 band leaves the cells fed sideways along
-M6 (*Static drop on freeze-2's final database (run ir-f2)*). The limit is 3%
-per rail, and because the drops of the levels add, that 3% is the block's
+M6 (*Static drop on freeze-2's final database (run ir-f2)*). The current
+grid carries M7 across that third, and on freeze-4's placed design the drop
+is 1.90% on VDD and 1.71% on VSS (*Static drop with M7 straps across the
+band (run ir-grid)*), to be confirmed on its routed database. The limit is
+3% per rail, and because the drops of the levels add, that 3% is the block's
 own share. The drop at SS and FF and the current density were not checked.
 
 Clocks
