@@ -13,9 +13,9 @@ export WCB_SDC = $(SDC_FILE)
 
 # Libraries
 # LVT comes first, so flops and most logic are LVT, and SLVT serves the clock tree, repair and
-# ABC's fastest gates. RVT is loaded for the hold cells and the ports' driving cell only, and
-# the flow's dont-use list keeps it out of synthesis and every repair but hold. Every corner reads
-# the register file's typical view, the only one it has.
+# ABC's fastest gates. RVT is loaded for the final stage's hold swaps and the ports' driving cell
+# only, and the flow's dont-use list keeps it out of synthesis and repair. Every corner reads the
+# register file's typical view, the only one it has.
 export ASAP7_USE_VT = LVT SLVT RVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
@@ -78,9 +78,10 @@ export POST_DETAIL_PLACE_TCL = $(WCB_SCRIPTS)/post_place.tcl
 # The tree is built with large SLVT buffers, which keep insertion within budget: about 260 ps of
 # buffers, 40 ps of clock mux and 30 ps of clock gate against 350 ps. Timing is repaired in
 # POST_CTS_TCL, once the SDC has been read again, so that port budgets count from the registers'
-# mean clock arrival. Hold is repaired at the slow and fast corners with RVT delay cells. Its
-# margin covers the step from the estimated parasitics of the last repair (global route) to
-# extracted ones, which was 10.2 ps on freeze-3 (+4.9 ps after repair, -5.3 ps extracted).
+# mean clock arrival. Hold is repaired at the slow and fast corners with LVT buffers. Its margin
+# covers the step from the estimated parasitics of the last repair (global route) to extracted
+# ones, which was 10.2 ps on freeze-3 (+4.9 ps after repair, -5.3 ps extracted). RVT delay cells
+# as hold buffers stalled the repair on freeze-4's tree (runs/freeze4.rst).
 export PRE_CTS_TCL = $(WCB_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(WCB_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

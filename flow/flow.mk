@@ -8,8 +8,8 @@ FLOW_THREADS = 12
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
 # The platform sets its own dont-use list, so ours goes on the command line. DFFHQx4 and
-# DFFLQx4 have no scan twin. RVT stays out of synthesis and setup repair, and the hooks release
-# its hold cells (HB1xp67 to HB4xp67) for hold repair alone.
+# DFFLQx4 have no scan twin. RVT stays out of synthesis and repair, and serves the final stage's
+# swaps for hold.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* *_ASAP7_75t_R
 
 # ORFS's own rules are serial: some results are written as a side effect of another rule.
@@ -28,8 +28,8 @@ FLOORPLAN_INPUTS = flow/config.mk flow/scripts/scan_swap.tcl flow/scripts/floorp
 	flow/scripts/tapcell.tcl flow/scripts/pdn.tcl flow/scripts/pdn_post.tcl flow/scripts/layer_rc.tcl
 PLACE_INPUTS = flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/clock_mux.tcl \
 	flow/scripts/post_place.tcl
-CTS_INPUTS = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/hold_repair.tcl
-ROUTE_INPUTS = flow/scripts/route_global_pre.tcl flow/scripts/route_detail_pre.tcl flow/scripts/hold_repair.tcl
+CTS_INPUTS = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+ROUTE_INPUTS = flow/scripts/route_global_pre.tcl flow/scripts/route_detail_pre.tcl
 FINAL_INPUTS = flow/scripts/final_pre.tcl flow/scripts/final_post.tcl flow/scripts/route_global_pre.tcl
 STAMPS = $(FLOW_WORK)/stamps
 

@@ -110,7 +110,6 @@ report_wns
 report_worst_slack -min
 
 # Setup and hold repair at both corners
-source [file join [file dirname [info script]] hold_repair.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -9,6 +9,3 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.20
-
-# The repair after global routing takes its hold cells from RVT as well.
-source [file join [file dirname [info script]] hold_repair.tcl]
