@@ -718,12 +718,14 @@ carry hold false paths, so what remains is mostly shift hold between chain
 neighbours on different gate branches. The order table is the exception:
 its write port is launched on the rising ``clk_link`` edge, so its 71 write
 pins need about 48 ps of hold buffering each at FF (est.). Flops and logic are LVT. SLVT goes to the clock tree and to
-repair where it is needed, at most 32% of cells. Hold buffers are the RVT
-delay cells HB1xp67 to HB4xp67, which give more delay for their area than
-LVT buffers, so fewer cells compete for routing under the reduced M7. RVT is
-kept out of synthesis and of every other repair. The hold repair aims 12 ps
-beyond zero, since freeze-3 lost 10.2 ps of hold from the last repair on
-global-route estimates to the extracted layout.
+repair where it is needed, at most 32% of cells. Hold buffers are LVT. The
+hold repair aims 12 ps beyond zero, since freeze-3 lost 10.2 ps of hold from
+the last repair on global-route estimates to the extracted layout. RVT is
+loaded but kept out of synthesis and repair. The final stage's ECO swaps
+cells on a failing hold path, hold buffers among them, from LVT to RVT where
+setup allows, which needs no new wiring. The RVT delay cells (HB1xp67 to
+HB4xp67) give more delay for their area, but as the only hold cells they
+stalled the repair on freeze-4's tree with hold still 26 ps short.
 
 Each flop holds its register's value, as the RTL does. The kit's flops have
 only an inverted output, so synthesis puts an inverter after each one and

@@ -5,8 +5,9 @@ freeze-4 is ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` in a clean worktre
 ``build/``, on the frozen RTL, with the flow of commit f86ee51: the power grid with M7 straps
 across the reserved band (runs ir-grid), flops that keep the RTL's polarity (run rtl-probe),
 hold repaired with RVT delay cells at a 12 ps margin, chain steps over 40 um buffered, and a 10%
-slew margin in repair. Its first clock-tree step was stopped, and the run went on from the tree
-with the two-pass hold repair of commit 3c806c8.
+slew margin in repair. Its first two clock-tree steps, with RVT delay cells as hold buffers,
+stalled and were stopped. The run was then started again from the floorplan with LVT hold
+buffers (commit 707ec43).
 
 Synthesis and placement
 -----------------------
@@ -53,5 +54,12 @@ step was stopped after 70 minutes::
     2570 |       0 |    2365 |            0 |    +2.2% | -25.912 | -204.370 | u_fence.fab_fence_seq[3]$_SDFF_PP0_/D
     2980 |       0 |    2740 |            0 |    +2.5% | -25.912 | -132.737 | u_fence.fab_fence_seq[3]$_SDFF_PP0_/D
 
-The hold repair now stops the HB pass after 2,500 iterations and lets the flow's LVT buffers,
-whose steps are finer, mend what is left.
+A second tree step (commit 3c806c8) capped the HB pass at 2,500 iterations with
+``-max_iterations``, to let the flow's LVT buffers mend the rest. The cap did not bind the hold
+repair: the pass went through the same states and passed iteration 2,700 with the same stuck
+endpoint, and was stopped too. The LVT buffers alone reach the same endpoint at -58.5 ps before
+repair, so the endpoint itself is not what the HB cells could not mend; the HB pass spends its
+time on endpoints where no HB step fits beside the setup margin. Hold is now repaired with LVT
+buffers, as on freeze-3, at the 12 ps margin, and RVT serves the final ECO's hold swaps. The run
+started again from the floorplan, because the settings file's comments changed with it (commit
+707ec43).

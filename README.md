@@ -25,7 +25,8 @@ flow (`runs/freeze4.rst`) has not reached detailed routing yet:
 - each flop holds its register's value (the inverter follows QN): sign-off's comparison with the
   RTL, which failed on freeze-3, passes on the new synthesis (run rtl-probe);
 - hold is repaired with a 12 ps margin, taken from freeze-3's 10.2 ps step from global-route
-  estimates to extraction, with RVT delay cells first, and the final ECO can swap to RVT;
+  estimates to extraction, and the final ECO can swap cells on a failing hold path to RVT. RVT
+  delay cells as hold buffers stalled the repair on freeze-4's tree, so the buffers stay LVT;
 - chain steps over 40 um get a buffer of their own, and repair keeps slews 10% under the limit;
 - the bench drives the bridge's inputs from clocked processes, which avoids a Verilator 5.046
   fault (reduced in `tests/cases/verilator_dfg`): gatesim passes on freeze-3's netlist with it.
