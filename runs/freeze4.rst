@@ -57,9 +57,14 @@ step was stopped after 70 minutes::
 A second tree step (commit 3c806c8) capped the HB pass at 2,500 iterations with
 ``-max_iterations``, to let the flow's LVT buffers mend the rest. The cap did not bind the hold
 repair: the pass went through the same states and passed iteration 2,700 with the same stuck
-endpoint, and was stopped too. The LVT buffers alone reach the same endpoint at -58.5 ps before
-repair, so the endpoint itself is not what the HB cells could not mend; the HB pass spends its
-time on endpoints where no HB step fits beside the setup margin. Hold is now repaired with LVT
-buffers, as on freeze-3, at the 12 ps margin, and RVT serves the final ECO's hold swaps. The run
-started again from the floorplan, because the settings file's comments changed with it (commit
-707ec43).
+endpoint, and was stopped too. Hold is now repaired with LVT buffers, as on freeze-3, at the
+12 ps margin, and RVT serves the final ECO's hold swaps (commit 707ec43).
+
+The stuck endpoint is a path that neither sign-off mode times. The flow's SDC leaves
+``scan_en`` and ``test_mode`` free, so that shift paths get hold repair, and so it also times
+functional D inputs on ``scan_clk``. There ``u_fence_completion.storage[7][19]``, on the link
+side of the tree, reaches ``u_fence.fab_fence_seq[3]/D`` on the fabric side through the FIFO's
+read mux, 100 ps earlier than that flop's clock at FF. A hold buffer at that D pin would also
+delay the fabric-side read path from ``rd_pointer``, so the repair finds no fix. In sign-off's
+shift mode ``scan_en`` is 1 and the D input is not selected, and in functional mode ``scan_clk``
+does not run, so the path is only a cost to the flow's repair time.
