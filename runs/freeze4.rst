@@ -64,7 +64,7 @@ The stuck endpoint is a path that neither sign-off mode times. The flow's SDC le
 ``scan_en`` and ``test_mode`` free, so that shift paths get hold repair, and so it also times
 functional D inputs on ``scan_clk``. There ``u_fence_completion.storage[7][19]``, on the link
 side of the tree, reaches ``u_fence.fab_fence_seq[3]/D`` on the fabric side through the FIFO's
-read mux, 100 ps earlier than that flop's clock at FF. A hold buffer at that D pin would also
+read mux and misses hold by 58.5 ps at FF. A hold buffer at that D pin would also
 delay the fabric-side read path from ``rd_pointer``, so the repair finds no fix. In sign-off's
 shift mode ``scan_en`` is 1 and the D input is not selected, and in functional mode ``scan_clk``
 does not run, so the path is only a cost to the flow's repair time.
