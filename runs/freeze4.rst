@@ -68,3 +68,51 @@ read mux and misses hold by 58.5 ps at FF. A hold buffer at that D pin would als
 delay the fabric-side read path from ``rd_pointer``, so the repair finds no fix. In sign-off's
 shift mode ``scan_en`` is 1 and the D input is not selected, and in functional mode ``scan_clk``
 does not run, so the path is only a cost to the flow's repair time.
+
+Third clock-tree step: LVT buffers, and the capture paths
+---------------------------------------------------------
+
+The tree step with LVT hold buffers at 12 ps ran on freeze-4's placement (on 4 threads, beside
+the stopped run). It met the same endpoint as the worst, at -58.5 ps, and the same slowdown:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - hold buffers
+     - area
+     - hold TNS
+   * - 0
+     - 0
+     - \-
+     - -45.9 ns (6,012 endpoints under 12 ps)
+   * - 1,490
+     - 3,542
+     - +2.3%
+     - -12.1 ns
+   * - 2,720
+     - 4,903
+     - +3.2%
+     - -6.07 ns
+   * - 4,100
+     - 6,215
+     - +4.1%
+     - -5.93 ns
+
+From about 2,500 iterations on, buffers were added with hardly any gain in TNS, so the share
+of hold buffers would have passed freeze-3's 5.4% without mending the rest. A trial at freeze-3's
+5 ps margin stalled on the same endpoint (3,663 endpoints, TNS -11.3 ns after 1,580 iterations).
+
+A fourth trial of the tree step cut hold into the scan flops' D inputs on ``scan_clk`` after the
+SDC was read. The capture endpoint left the list, 5,900 endpoints remained (TNS -31.6 ns against
+-45.9 ns), and the first 740 iterations took 6 minutes instead of 25. The flow's SDC now holds
+that cut, with its reason: shift selects SI in every scan flop, and no mode captures on
+``scan_clk``. Whether the repair then converges within the buffer budget was not seen before the
+session's end; at 1,080 iterations the trial had 2,335 buffers (+1.5%), TNS -10.8 ns, and its
+worst endpoint, a scan input (``u_flush_queue.storage[11][19]/SI``, -43.5 ps), had not moved.
+
+What was not reached
+--------------------
+
+freeze-4 stopped at the clock tree: no global or detailed route, final database, sign-off or
+own check ran on it. The next run starts from synthesis, because the flow's SDC changed.
