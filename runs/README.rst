@@ -287,3 +287,27 @@ stage did not report it.
      - \-
      - \-
      - ``.ci/run`` passes in 22 minutes, bench and flow side by side, beside a flow run
+   * - freeze-4
+     - clock tree, stopped in hold repair (three tree steps)
+     - 32
+     - 51,608 synthesized
+     - -36.6 after the tree, -1.3 after setup repair (estimated)
+     - -0.30 before repair
+     - -58.5 (a capture path on scan_clk), repair stalled
+     - \-
+     - \-
+     - \-
+     - +4.1% of cell area at the stop
+     - `closure run <freeze4.rst>`_: new grid 1.90% / 1.71% at placement; hold repair stalls on capture paths
+   * - ci-8
+     - placement (CI on a clean clone of ca1913b)
+     - 32
+     - 51,608 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``.ci/run`` passes in 21 minutes

@@ -103,6 +103,19 @@ extracted parasitics, 5% OCV and 8 ps of hold uncertainty.
      - +8.5
      - +5.6
      - -5.3
+   * - freeze-4
+     - clock tree, stopped in hold repair
+     - 2,740 HB (first step), 6,215 LVT (third step)
+     - \-
+     - +2.5% and +4.1% of cell area at the tree
+     - HB1xp67 to HB4xp67 RVT; BUFx2_ASAP7_75t_L
+     - -25.9 (HB) and -58.5 (LVT), both stalled
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Dashes mark figures that the runs did not record (the area and cell types of the hold buffers
 before freeze-3, except the area of full-1 and freeze-2, the count of cts-3, and every hold
@@ -135,3 +148,9 @@ The freeze-3 misses at FF (-5.3 ps in both modes) are 24 scan inputs, worst
 are LVT already, and the final stage's swap ECO moves cells only between LVT and SLVT, since RVT
 has no layout in the database, so it had no slower cell to offer. The buffer share leaves room for more
 repair margin: 8% of freeze-3's standard-cell area is 699 um2, against 469 um2 used.
+
+- freeze-4: the counts and the area increase are the resizer's own progress lines in the tree
+  step's log, at the point where each step was stopped (*Closure run on the new grid, flop map and
+  hold cells (run freeze-4)*). No database was written, so the share of the standard-cell area
+  was not measured by the script.
+
