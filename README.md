@@ -17,8 +17,10 @@ the ten macros, the free M7 tracks and the pins by interface. The power grid is 
 **Status: not signed off, and no release yet.** The last whole `make signoff` from a clean
 checkout is run freeze-3 (`runs/freeze3.rst`): SIGNOFF OPEN, with 21 checks passing and
 gatesim, rtl, power, ir, slack and electrical open, and the project's own drop analysis at 10.8%
-against 3%. The flow has changed since at the cause of each miss, and run freeze-4 of the new
-flow (`runs/freeze4.rst`) has not reached detailed routing yet:
+against 3%. The flow has changed since at the cause of each miss. Run freeze-4 of the new flow
+(`runs/freeze4.rst`) placed the design and stopped at the clock tree, where the hold repair
+stalled on capture paths on `scan_clk` that no mode uses; the flow's SDC now cuts hold into
+the scan flops' D inputs on `scan_clk`, and the next run starts from synthesis:
 
 - the power grid carries M7 straps across the reserved band, which is widened so that a third of
   the M7 tracks stays free: the drop on the placed design is 1.9% (run ir-grid);
@@ -122,8 +124,8 @@ Verilog, KLayout, Python 3 with pytest, and rumur for the Murphi models.
 
 From a clean checkout on 12 threads (run freeze-3), synthesis to global routing takes 45
 minutes, detailed routing 103 minutes, the final stage 7 minutes, sign-off about 25 minutes and
-the project's own checks about 20. With the RVT hold cells the clock-tree step of freeze-4 took
-well over an hour. CI (`.ci/run`) runs the bench checks and the flow through placement side by
+the project's own checks about 20. On freeze-4's new netlist the clock-tree step's hold repair
+ran for over an hour without converging (`runs/freeze4.rst`). CI (`.ci/run`) runs the bench checks and the flow through placement side by
 side, 22 minutes on a clean clone (run ci-7). Detailed routing needs about 28 GB. `build/` holds every
 result and is not committed.
 
@@ -146,9 +148,11 @@ free M7 tracks (`scripts/pin_map.py`), the hold-buffer area report per run
 views-f3 on freeze-3's database).
 
 Open, each with its figure in `signoff/pending`:
-- freeze-4, the first run of the changed flow, has not been routed, so the whole sign-off of the
-  current flow is still to come; until then the hold, slew, IR, rtl, gatesim, power and ir rows
-  give freeze-3's figures with the fix that the flow now carries;
+- freeze-4, the first run of the changed flow, stopped at the clock tree, so the whole sign-off
+  of the current flow is still to come; until then the hold, slew, IR, rtl, gatesim, power and ir
+  rows give freeze-3's figures with the fix that the flow now carries;
+- the tree's hold repair on the new netlist: with the capture paths cut it started four times
+  faster, but whether it converges within the 8% budget has not been seen;
 - release 1.0 needs one `make signoff` from a clean checkout of the release commit, which this
   flow has not had;
 - the Liberty views keep only the latest output arcs, so the earliest clock-to-output is up to
