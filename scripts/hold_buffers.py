@@ -5,7 +5,6 @@ import argparse
 import csv
 import os
 import re
-import subprocess
 import sys
 from pathlib import Path
 
@@ -24,32 +23,11 @@ BUFFER_MASTER = re.compile(r"^(BUF|HB)")
 CELL_TYPES = {"CORE", "CORE_TIEHIGH", "CORE_TIELOW"}
 
 
-def rerun_in_openroad(name):
-    """Run this script again under openroad -python, and turn a crash into a FAIL line."""
-    command = ["openroad", "-python", "-exit", "-no_splash", __file__, *sys.argv[1:]]
-    try:
-        child = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    except OSError as error:
-        sys.exit(f"{name}: FAIL, can't start openroad ({error})")
-    verdict = None
-    for line in child.stdout:
-        if "ORD-0039" in line:
-            continue
-        print(line, end="", flush=True)
-        if line.startswith(f"{name}: "):
-            verdict = line
-    code = child.wait()
-    if code == 0 and verdict and verdict.startswith(f"{name}: PASS"):
-        sys.exit(0)
-    if verdict is None or code not in (0, 1):
-        print(f"{name}: FAIL, openroad stopped with code {code} before a result")
-    sys.exit(1)
-
-
 try:
     import odb
 except ImportError:
-    rerun_in_openroad("hold_buffers")
+    from openroad_rerun import rerun_in_openroad
+    rerun_in_openroad("hold_buffers", __file__)
 
 
 def load_block(path):
