@@ -311,3 +311,15 @@ stage did not report it.
      - \-
      - \-
      - ``.ci/run`` passes in 21 minutes
+   * - ci-9
+     - placement (CI on a clean clone of the capture-cut commit)
+     - 32
+     - 51,608 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``.ci/run`` passes in 21 minutes with the flow SDC's capture cut
