@@ -62,12 +62,12 @@ uncertainties. tb7 is `signoff run --only lock,design,bench,coverage,mutants` on
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | size: placed instances (estimate) | about 50,000 | 51,195 placed at freeze-2; 56,313 cells after the trees, repair and routing, taps and macros included (sign-off) | freeze-2, freeze-3 | met |
-| synthesized cells (sign-off ceiling 1.5 x 100,000) | 150,000 | 46,444 | freeze-3 | met |
+| synthesized cells (sign-off ceiling 1.5 x 100,000) | 150,000 | 46,444; 51,608 with the inverters after QN | freeze-3, freeze-4 | met |
 | fabric acceptance, sustained workload | 100% | 100% over 20,480 `clk_fab` cycles | freeze-3 | met |
 | partial-line acceptance (link-bound, a figure only) | none | 70.6% | freeze-3 | reported |
 | coverage, lines and branches | 90% | 99.6%, 98.8% | freeze-3 | met |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | freeze-3 | met |
-| starting utilization | 48% | 48.2% (180 x 120 um) | freeze-1 | met |
+| starting utilization | 48% | 48.2% (180 x 120 um); 49% with an inverter after each flop, at the same outline | freeze-1, freeze-4 | met at freeze; 1 point over since the flop map |
 | setup, SS/TT/FF, func | 0 | +17.7 / +131.6 / +193.4 ps | freeze-3 | met |
 | setup, SS/TT/FF, shift | 0 | +797.9 / +836.8 / +858.8 ps | freeze-3 | met |
 | hold, SS/TT/FF, both modes | 0 | +8.5 / +5.5 / -5.3 ps (24 scan inputs at FF) | freeze-3 | open |
