@@ -297,7 +297,7 @@ stage did not report it.
      - \-
      - \-
      - \-
-     - +4.1% of cell area at the stop
+     - +6.3% of cell area at the end of the session, still in repair
      - `closure run <freeze4.rst>`_: new grid 1.90% / 1.71% at placement; hold repair stalls on capture paths
    * - ci-8
      - placement (CI on a clean clone of ca1913b)
@@ -323,3 +323,15 @@ stage did not report it.
      - \-
      - \-
      - ``.ci/run`` passes in 21 minutes with the flow SDC's capture cut
+   * - ci-10
+     - placement (CI on a clean clone of de06bcb)
+     - 32
+     - 51,608 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``.ci/run`` passes, with the shared OpenROAD restart of the database scripts

@@ -99,8 +99,14 @@ the stopped run). It met the same endpoint as the worst, at -58.5 ps, and the sa
      - +4.1%
      - -5.93 ns
 
-From about 2,500 iterations on, buffers were added with hardly any gain in TNS, so the share
-of hold buffers would have passed freeze-3's 5.4% without mending the rest. A trial at freeze-3's
+   * - 6,760
+     - 9,576
+     - +6.3%
+     - -0.58 ns, worst -29.8 ps
+
+Between about 2,500 and 4,100 iterations buffers were added with hardly any gain in TNS, and
+then TNS fell again. At the session's end, after 6,760 iterations and about two hours, the step
+had added 6.3% to the cell area, more than freeze-3's whole 5.4% share, and was still running. A trial at freeze-3's
 5 ps margin stalled on the same endpoint (3,663 endpoints, TNS -11.3 ns after 1,580 iterations).
 
 A fourth trial of the tree step cut hold into the scan flops' D inputs on ``scan_clk`` after the
@@ -108,8 +114,9 @@ SDC was read. The capture endpoint left the list, 5,900 endpoints remained (TNS 
 -45.9 ns), and the first 740 iterations took 6 minutes instead of 25. The flow's SDC now holds
 that cut, with its reason: shift selects SI in every scan flop, and no mode captures on
 ``scan_clk``. Whether the repair then converges within the buffer budget was not seen before the
-session's end; at 1,080 iterations the trial had 2,335 buffers (+1.5%), TNS -10.8 ns, and its
-worst endpoint, a scan input (``u_flush_queue.storage[11][19]/SI``, -43.5 ps), had not moved.
+session's end. At 3,010 iterations, after about 75 minutes, the trial had 4,279 buffers (+2.8%),
+TNS -4.5 ns, and its worst endpoint, a scan input (``u_flush_queue.storage[11][19]/SI``,
+-43.5 ps), had not moved.
 
 What was not reached
 --------------------
