@@ -32,13 +32,7 @@ set_input_delay {*}[at_mean_arrival scan_clk] -max 4000 [get_ports {test_mode sc
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {test_mode scan_en}]
 
 # Capture on scan_clk
-# Shift is the only test mode, and in it scan_en selects SI in every scan flop, so no D input is
-# ever captured on scan_clk (the scan shift simulation shifts every chain with scan_en at 1).
-# Hold into D on scan_clk is cut: the flow would otherwise repair capture paths between the two
-# trees that no mode uses, and on freeze-4 some of them could not be mended and stalled the
-# repair. The scan flops exist from the floorplan on, so the cut applies once they do.
-set capture_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] \
-    -filter "lib_pin_name == D"]
-if {[llength $capture_pins]} {
-  set_false_path -hold -from [get_clocks scan_clk] -to $capture_pins
-}
+# No mode captures D on scan_clk (shift holds scan_en at 1), so hold on the paths between the two
+# trees on scan_clk guards nothing, and the flow repairs them at a few buffers each (77 endpoints
+# on freeze-5's tree). A cut of hold into every scan flop's D pin made each hold-repair step about
+# three times slower, since it names over 12,000 pins (runs/freeze5.rst), and is not used.

@@ -81,7 +81,8 @@ export POST_DETAIL_PLACE_TCL = $(WCB_SCRIPTS)/post_place.tcl
 # mean clock arrival. Hold is repaired at the slow and fast corners with LVT buffers. Its margin
 # covers the step from the estimated parasitics of the last repair (global route) to extracted
 # ones, which was 10.2 ps on freeze-3 (+4.9 ps after repair, -5.3 ps extracted). RVT delay cells
-# as hold buffers stalled the repair on freeze-4's tree (runs/freeze4.rst).
+# as hold buffers stalled the repair on freeze-4's tree (runs/freeze4.rst). Setup and hold are
+# repaired in separate calls (repair_split.tcl, runs/freeze5.rst).
 export PRE_CTS_TCL = $(WCB_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(WCB_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -109,7 +109,8 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# Setup and hold repair at both corners
+# Setup and hold repair at both corners, in two calls
+source [file join [file dirname [info script]] repair_split.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -9,3 +9,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.20
+
+# The repair after global routing repairs setup and hold in two calls, as the tree step does
+source [file join [file dirname [info script]] repair_split.tcl]
