@@ -726,6 +726,20 @@ cells on a failing hold path, hold buffers among them, from LVT to RVT where
 setup allows, which needs no new wiring. The RVT delay cells (HB1xp67 to
 HB4xp67) give more delay for their area, but as the only hold cells they
 stalled the repair on freeze-4's tree with hold still 26 ps short.
+Most hold misses after the tree are scan inputs fed straight from the
+previous flop of a chain on an earlier leaf. A pass of the flow's own gives
+each such SI pin a chain of small LVT buffers long enough for the margin at
+both corners, since the resizer, one endpoint an iteration, slowed to a few
+dozen a minute with thousands of them left on freeze-5's tree; the resizer
+then mends the rest.
+Setup and hold are repaired in two calls, setup first: in one call, as
+ORFS makes it, the repair left a scan input 43.5 ps short on freeze-5's
+first tree, which a call for hold alone mended at once. Capture paths
+between the two trees on ``scan_clk`` are repaired like any other, since
+a cut naming every scan flop's D pin made each repair step three times
+slower; the few whose setup leaves no room stay short in the flow's
+reports, and sign-off does not time them, because the flop's D hold check
+holds only with SE low.
 
 Each flop holds its register's value, as the RTL does. The kit's flops have
 only an inverted output, so synthesis puts an inverter after each one and

@@ -15,8 +15,9 @@ LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7
 LIMIT_PCT = 8.0
 
 # The resizer names every buffer that it inserts for hold hold<N>, whichever corner or mode
-# needed it. A later resize keeps the name, so a hold buffer can be any buffer size.
-HOLD_BUFFER = re.compile(r"^hold\d+$")
+# needed it, and the tree step's pass on the scan inputs (flow/scripts/scan_hold.tcl) names its
+# own hold_scan<N>. A later resize keeps the name, so a hold buffer can be any buffer size.
+HOLD_BUFFER = re.compile(r"^hold(_scan)?\d+$")
 BUFFER_MASTER = re.compile(r"^(BUF|HB)")
 
 # Standard cells: logic, flops, buffers and ties, but no taps, filler, decap or macros
@@ -77,7 +78,7 @@ def main():
     if cell_area == 0:
         raise SystemExit(f"hold_buffers: FAIL, no standard cells in {args.database}")
 
-    # A hold<N> instance that is no buffer means the naming has changed under us, and the
+    # A hold<N> or hold_scan<N> instance that is no buffer means the naming has changed under us, and the
     # share would count the wrong cells.
     share = 100 * hold_area / cell_area
     passed = share <= LIMIT_PCT and not strangers
@@ -93,7 +94,7 @@ def main():
     for stranger in strangers[:10]:
         print(f"  {stranger} is named as a hold buffer but is no buffer")
     if hold_count == 0:
-        print("  no instance is named hold<N>: either no hold repair ran or the resizer's naming has changed")
+        print("  no instance is named hold<N> or hold_scan<N>: either no hold repair ran or the resizer's naming has changed")
     verdict = "PASS" if passed else "FAIL"
     print(f"hold_buffers: {verdict}, {hold_count} hold buffers of {hold_area:.1f} um2, {share:.2f}% of "
           f"{cell_area:.1f} um2 of standard cells (limit {LIMIT_PCT:.0f}%)")

@@ -68,6 +68,14 @@ def test_hold_buffers_fails_over_budget(tmp_path):
     assert line.startswith("hold_buffers: FAIL, 3 hold buffers of 0.2 um2, 10.34% of 2.1 um2"), line
 
 
+def test_hold_buffers_counts_scan_pass_buffers(tmp_path):
+    # Two of the three buffers carry the scan pass's names (hold_scan<N>), and still count.
+    code, output = run("hold_buffers.py", CASES / "scan_hold_over_budget.def", "--out", tmp_path / "hold.csv")
+    assert code == 1, output
+    line = verdict(output, "hold_buffers")
+    assert line.startswith("hold_buffers: FAIL, 3 hold buffers of 0.2 um2, 10.34% of 2.1 um2"), line
+
+
 def test_vt_share_fails_over_budget(tmp_path):
     code, output = run("vt_share.py", CASES / "cells_over_budget.def", "--floorplan", CASES / "cells_over_budget.def",
                        "--out", tmp_path / "vt.csv")

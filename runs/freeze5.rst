@@ -1,0 +1,55 @@
+Closure run with hold repaired in its own call (run freeze-5)
+=============================================================
+
+freeze-5 is ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` in a clean worktree with an empty
+``build/``, on the frozen RTL. It started at commit 4ee91db, whose flow's SDC cut hold into every
+scan flop's D pin on ``scan_clk``. Its clock-tree step stalled as freeze-4's had, and was stopped
+after 52 minutes. The flow was changed at the cause (commit b1590ce) and the same worktree and
+``build/`` were taken to that commit; the changed SDC restarted the run from synthesis, and every
+later stage was rebuilt from it.
+
+The stalled tree step at 4ee91db
+--------------------------------
+
+The tree step repairs setup and then hold with ORFS's single ``repair_timing`` call, at margins of
+10 ps (setup) and 12 ps (hold). It found 5,900 endpoints under the hold margin. Within 20
+iterations the worst of them, the path from ``scan_in[12]`` into its chain's first flop
+(``u_flush_queue.storage[11][19]/SI``), went from -63.7 to -43.5 ps, and it stayed there: after
+2,110 iterations and 3,458 buffers (+2.3% area) TNS was -5.2 ns, falling ever slower. The log
+matched run x3's trial of the same step line for line, so the step is deterministic and the
+figures repeat.
+
+The tree database was written by the same step with the repair left out, and three analyses
+were run on it with the flow's libraries, SDC and layer parasitics, on 3 or 4 threads beside
+other work:
+
+.. list-table::
+   :header-rows: 1
+
+   * - analysis
+     - result
+   * - the path to ``u_flush_queue.storage[11][19]/SI`` before repair
+     - -63.7 ps at FF, -62.5 ps at SS. The input delay counts from the mean clock arrival of
+       ``scan_clk`` (188 ps at FF), while the chain's first flop is clocked at 263 ps, from a
+       leaf buffer 69 ps behind its driver
+   * - ``repair_timing -hold`` alone, margin 0
+     - the endpoint passed zero within its first 20 iterations; worst -8.1 ps and TNS -2.8 ns
+       after 1,650 iterations, 1,276 buffers (+1.2%), and still converging when stopped
+   * - ``repair_timing -hold`` alone, margin 12, with and without the SDC's cut of hold into
+       the scan flops' D pins
+     - 5,987 endpoints with the cut and 6,064 without; in the same time, 100 and 200 iterations,
+       then 170 and 340, so the cut (one exception naming over 12,000 pins) made each step
+       about three times slower
+   * - the same without the SDC's cut, to 1,260 iterations
+     - 1,303 buffers (+1.2%), TNS -6.4 ns; the worst endpoint stuck at -25.9 ps on
+       ``u_fence.fab_fence_seq[3]/D``, a capture path between the two trees on ``scan_clk``
+       that freeze-4 also could not mend. The D pin's hold check holds only with SE low, so
+       sign-off's shift mode, with ``scan_en`` at 1, does not time it
+   * - the same with RVT loaded and not loaded
+     - equal iteration rates (180 iterations in 105 s each), so the RVT libraries do not slow
+       the repair
+
+The flow now repairs setup and hold in two calls, in the tree step and after global routing
+(``flow/scripts/repair_split.tcl``), and the SDC no longer cuts hold into the D pins. The 77
+endpoints that the cut removed are capture paths between the trees on ``scan_clk``; the repair
+buffers those it can, and leaves those whose setup does not allow it.
