@@ -53,3 +53,31 @@ The flow now repairs setup and hold in two calls, in the tree step and after glo
 (``flow/scripts/repair_split.tcl``), and the SDC no longer cuts hold into the D pins. The 77
 endpoints that the cut removed are capture paths between the trees on ``scan_clk``; the repair
 buffers those it can, and leaves those whose setup does not allow it.
+
+The second stop: the hold repair's rate
+---------------------------------------
+
+With the two calls (commit b1590ce) the tree step's hold call found 6,012 endpoints under the
+margin. It went through the first 1,410 iterations in about 9 minutes, with 3,408 buffers
+(+2.3%), then slowed: 1,760 iterations at 17 minutes and 1,860 at 23, 18 iterations a minute,
+with TNS at -9.3 ns and the worst endpoint the capture path above at -58.5 ps. The step was
+stopped there.
+
+Most of the endpoints are scan inputs fed straight from the previous flop of a chain, or from a
+``scan_in`` port, on a leaf that is clocked earlier. A pass of the flow's own
+(``flow/scripts/scan_hold.tcl``) now gives each SI pin under the margin a chain of ``BUFx2``
+LVT buffers, as many as the corner that needs the most of them calls for at 10 ps a buffer at FF
+and 19 ps at SS, before the resizer's hold call. On the same tree database (8 threads beside the
+flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - the pass
+     - 4,224 of 12,052 scan inputs under 12 ps, 6,898 buffers, 17 s; the ``scan_in[12]`` path
+       from -60.8 ps to +21.5 ps at FF with eight buffers (10.3 ps each)
+   * - the resizer's hold call after it
+     - 1,844 endpoints under the margin, mostly D pins; 1,316 buffers in 52 s; worst hold
+       +12.0 ps, TNS 0

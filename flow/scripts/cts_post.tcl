@@ -109,12 +109,11 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# Setup repair, hold buffers on the scan inputs, then hold repair, at both corners
-# A small LVT buffer adds about 10 ps at FF and 19 ps at SS on a scan input (freeze-5's tree).
+# Setup repair, hold delay on the scan inputs, then hold repair, at both corners
 source [file join [file dirname [info script]] repair_split.tcl]
 source [file join [file dirname [info script]] scan_hold.tcl]
 ::orfs_repair_timing_helper -setup
-::wcb_scan_hold_buffers $::env(HOLD_SLACK_MARGIN) BUFx2_ASAP7_75t_L {fast 10 slow 19} 8
+::wcb_scan_hold_buffers $::env(HOLD_SLACK_MARGIN) 4
 detailed_placement
 estimate_parasitics -placement
 ::orfs_repair_timing_helper -hold
