@@ -65,19 +65,38 @@ stopped there.
 
 Most of the endpoints are scan inputs fed straight from the previous flop of a chain, or from a
 ``scan_in`` port, on a leaf that is clocked earlier. A pass of the flow's own
-(``flow/scripts/scan_hold.tcl``) now gives each SI pin under the margin a chain of ``BUFx2``
-LVT buffers, as many as the corner that needs the most of them calls for at 10 ps a buffer at FF
-and 19 ps at SS, before the resizer's hold call. On the same tree database (8 threads beside the
-flow):
+(``flow/scripts/scan_hold.tcl``) now puts a chain of delay cells in front of each SI pin under
+the margin before the resizer's hold call. Its first form (commit 5311399) used LVT ``BUFx2``,
+as many as the corner that needs most calls for at 10 ps a buffer at FF and 19 ps at SS.
+
+The analyses above, and a first trial of this pass on the same tree database (8 threads beside
+the flow), read the libraries without the flow's dont-use list, so their resizer could take the
+RVT hold cells and any Vt. The iteration rates compare like with like; the buffer counts of the
+resizer in them do not stand for the flow's. The flow's own tree step then gave:
 
 .. list-table::
    :header-rows: 1
 
-   * - step
+   * - step (run freeze-5 at commit 5311399, tree step 11 minutes)
      - result
+   * - setup repair
+     - 8 buffers, 58 cells resized, 121 s
    * - the pass
-     - 4,224 of 12,052 scan inputs under 12 ps, 6,898 buffers, 17 s; the ``scan_in[12]`` path
-       from -60.8 ps to +21.5 ps at FF with eight buffers (10.3 ps each)
-   * - the resizer's hold call after it
-     - 1,844 endpoints under the margin, mostly D pins; 1,316 buffers in 52 s; worst hold
-       +12.0 ps, TNS 0
+     - 4,223 of 12,052 scan inputs under 12 ps, 6,897 ``BUFx2`` (the ``scan_in[12]`` path from
+       -60.8 to +21.5 ps at FF with eight of them, 10.3 ps each, in the trial)
+   * - the resizer's hold call
+     - 1,793 endpoints under the margin, 4,248 buffers in 126 s, worst hold +12.0 ps; most of
+       its buffers sit on the input-port paths into ``u_ingress`` (``fab_data`` into
+       ``skid_data``), whose registers are clocked up to 62 ps after the mean arrival that the
+       port budgets count from
+   * - hold buffers at the tree (``scripts/hold_buffers.py`` on ``4_1_cts.odb``)
+     - 11,145 ``BUFx2``, 812.5 um2, 8.67% of 9,374.3 um2: over the 8% limit
+   * - global route (setup then hold, in two calls)
+     - no overflow; setup 171 endpoints, 42 buffers, 351 s; hold 552 endpoints, 561 buffers,
+       427 s
+
+The pass now uses the kit's RVT hold cells. In front of the same scan input they add, in ps at
+FF and SS: ``HB4xp67`` 49.5 and 104, ``HB3xp67`` 27.3 and 54.4, ``HB2xp67`` 20.3 and 37.8,
+``HB1xp67`` 12.1 and 23.5, against 10.0 and 17 for ``BUFx2``; ``HB4xp67`` gives about 3.5 times
+the delay of ``BUFx2`` for its area (0.102 against 0.073 um2). The platform bars every ``*xp*``
+cell from synthesis and repair, to ease congestion; the pass names them itself.
