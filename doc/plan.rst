@@ -718,28 +718,26 @@ carry hold false paths, so what remains is mostly shift hold between chain
 neighbours on different gate branches. The order table is the exception:
 its write port is launched on the rising ``clk_link`` edge, so its 71 write
 pins need about 48 ps of hold buffering each at FF (est.). Flops and logic are LVT. SLVT goes to the clock tree and to
-repair where it is needed, at most 32% of cells. Hold buffers are LVT. The
-hold repair aims 12 ps beyond zero, since freeze-3 lost 10.2 ps of hold from
+repair where it is needed, at most 32% of cells. The resizer's hold
+buffers are LVT. The hold repair aims 12 ps beyond zero, since freeze-3 lost 10.2 ps of hold from
 the last repair on global-route estimates to the extracted layout. RVT is
 loaded but kept out of synthesis and repair. The final stage's ECO swaps
 cells on a failing hold path, hold buffers among them, from LVT to RVT where
 setup allows, which needs no new wiring. The RVT delay cells (HB1xp67 to
-HB4xp67) give more delay for their area, but as the only hold cells they
-stalled the repair on freeze-4's tree with hold still 26 ps short.
+HB4xp67) give more delay for their area, but as the resizer's only hold
+cells they stalled the repair on freeze-4's tree with hold still 26 ps short.
 Most hold misses after the tree are scan inputs fed straight from the
-previous flop of a chain on an earlier leaf. A pass of the flow's own gives
-each such SI pin a chain of small LVT buffers long enough for the margin at
-both corners, since the resizer, one endpoint an iteration, slowed to a few
-dozen a minute with thousands of them left on freeze-5's tree; the resizer
-then mends the rest.
-Setup and hold are repaired in two calls, setup first: in one call, as
-ORFS makes it, the repair left a scan input 43.5 ps short on freeze-5's
-first tree, which a call for hold alone mended at once. Capture paths
-between the two trees on ``scan_clk`` are repaired like any other, since
-a cut naming every scan flop's D pin made each repair step three times
-slower; the few whose setup leaves no room stay short in the flow's
-reports, and sign-off does not time them, because the flop's D hold check
-holds only with SE low.
+previous flop of a chain on an earlier leaf. A pass of the flow's own puts
+a chain of the kit's RVT hold cells (HB1xp67 to HB4xp67) in front of each
+such SI pin, enough for the margin at both corners, between the setup and
+the hold repair: the resizer alone, one endpoint an iteration, slowed to 18
+a minute with thousands of them left on freeze-5's tree, and small LVT
+buffers in their place took the hold buffers to 8.67% of the cell area.
+HB4xp67 gives about 3.5 times the delay of BUFx2 for its area. The resizer
+then mends the rest with LVT buffers. Capture paths between the two trees
+on ``scan_clk`` are repaired like any other, since a cut naming every scan
+flop's D pin made each repair step three times slower; sign-off does not
+time them, because the flop's D hold check holds only with SE low.
 
 Each flop holds its register's value, as the RTL does. The kit's flops have
 only an inverted output, so synthesis puts an inverter after each one and
