@@ -335,3 +335,15 @@ stage did not report it.
      - \-
      - \-
      - ``.ci/run`` passes, with the shared OpenROAD restart of the database scripts
+   * - freeze-5
+     - global route; stopped at detailed route for freeze-6 (two tree steps stopped before)
+     - 32
+     - 51,608 synthesized
+     - -36.6 after the tree; +10.1 after repair at global route (estimated)
+     - 0 after repair (estimated)
+     - +12.0 after repair at global route (estimated)
+     - 0
+     - \-
+     - \-
+     - 8.67% at the tree (11,145 LVT buffers), over the limit; 561 more at global route
+     - `closure run <freeze5.rst>`_: the resizer alone slowed to 18 hold iterations a minute; a scan-input pass takes most of the work

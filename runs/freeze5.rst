@@ -100,3 +100,7 @@ FF and SS: ``HB4xp67`` 49.5 and 104, ``HB3xp67`` 27.3 and 54.4, ``HB2xp67`` 20.3
 ``HB1xp67`` 12.1 and 23.5, against 10.0 and 17 for ``BUFx2``; ``HB4xp67`` gives about 3.5 times
 the delay of ``BUFx2`` for its area (0.102 against 0.073 um2). The platform bars every ``*xp*``
 cell from synthesis and repair, to ease congestion; the pass names them itself.
+
+The run at commit 5311399 went on through global routing, with no overflow, and was stopped as
+detailed routing began, once the tree step of the next commit had shown 6.55% of hold cells
+(run freeze-6, which took over this run's synthesis, floorplan and placement).
