@@ -116,6 +116,19 @@ extracted parasitics, 5% OCV and 8 ps of hold uncertainty.
      - \-
      - \-
      - \-
+   * - freeze-5
+     - clock tree (LVT scan pass), then global route; stopped at detailed route
+     - 11,145 at the tree; 561 more at global route
+     - 812.5 at the tree
+     - 8.67% of 9,374.3 um2 at the tree: over the limit
+     - BUFx2 (LVT)
+     - +12.0 (SS and FF, estimated, after global route)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Dashes mark figures that the runs did not record (the area and cell types of the hold buffers
 before freeze-3, except the area of full-1 and freeze-2, the count of cts-3, and every hold
@@ -154,3 +167,8 @@ repair margin: 8% of freeze-3's standard-cell area is 699 um2, against 469 um2 u
   hold cells (run freeze-4)*). No database was written, so the share of the standard-cell area
   was not measured by the script.
 
+
+- freeze-5: ``scripts/hold_buffers.py`` on the tree step's ``4_1_cts.odb`` of the run at commit
+  5311399, and the resizer's lines at global route (*Closure run with hold repaired in its own
+  call (run freeze-5)*). The run was stopped before detailed routing, so there is no sign-off
+  figure.

@@ -1,0 +1,31 @@
+Closure run with the scan-input hold pass on RVT hold cells (run freeze-6)
+=========================================================================
+
+freeze-6 is the flow of commit 39c2308 in its own worktree. Its ``build/`` took freeze-5's
+synthesis, floorplan and placement (files and stage checksums, from commit 5311399, whose inputs
+to those stages are the same), and ``make cts`` then rebuilt the clock tree, since its inputs had
+changed. ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` went on from there: global route,
+detailed route, the final stage with its swap ECO, the whole sign-off run in both modes and the
+project's own checks.
+
+Clock tree
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (tree step 12 minutes, 12 threads)
+     - result
+   * - before repair (estimated)
+     - setup -36.6 ps, TNS -0.30 ns; hold -68.8 ps
+   * - setup repair
+     - 8 buffers, 121 s
+   * - scan-input hold pass
+     - 4,223 of 12,052 scan inputs under 12 ps; 4,270 RVT hold cells: 2,732 ``HB1xp67``, 755
+       ``HB2xp67``, 364 ``HB3xp67``, 419 ``HB4xp67``
+   * - the resizer's hold call
+     - 1,809 endpoints under the margin, 4,262 LVT ``BUFx2`` in 128 s; worst hold +11.7 ps
+       after the last legalisation
+   * - hold buffers (``scripts/hold_buffers.py`` on ``4_cts.odb``)
+     - 8,532 cells, 599.7 um2, 6.55% of 9,161.5 um2 (limit 8%), against 8.67% with LVT
+       buffers in the pass (freeze-5)
