@@ -1,5 +1,5 @@
 Closure run with the scan-input hold pass on RVT hold cells (run freeze-6)
-=========================================================================
+==========================================================================
 
 freeze-6 is the flow of commit 39c2308 in its own worktree. Its ``build/`` took freeze-5's
 synthesis, floorplan and placement (files and stage checksums, from commit 5311399, whose inputs
