@@ -29,3 +29,12 @@ Clock tree
    * - hold buffers (``scripts/hold_buffers.py`` on ``4_cts.odb``)
      - 8,532 cells, 599.7 um2, 6.55% of 9,161.5 um2 (limit 8%), against 8.67% with LVT
        buffers in the pass (freeze-5)
+
+Global route
+------------
+
+No overflow (25.6% of the resources used, M2 45%, M3 43%, M7 1.8%). The repair after it, in two
+calls, on global-route parasitics: setup 133 endpoints under the 10 ps margin, 42 buffers and 89
+cells resized in 311 s, worst +10.1 ps; hold 509 endpoints, 455 LVT buffers in 301 s, worst
++12.0 ps. Hold buffers on ``5_1_grt.odb``: 8,987 cells, 632.8 um2, 6.88% of 9,198.7 um2.
+Detailed routing started at 12:22 on 12 threads.
