@@ -347,3 +347,15 @@ stage did not report it.
      - \-
      - 8.67% at the tree (11,145 LVT buffers), over the limit; 561 more at global route
      - `closure run <freeze5.rst>`_: the resizer alone slowed to 18 hold iterations a minute; a scan-input pass takes most of the work
+   * - ci-11
+     - placement (CI on a clean clone of 959aefe)
+     - 32
+     - 51,608 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``.ci/run`` passes in 27 minutes beside freeze-6's global route, with the flow SDC without the capture cut and the hold-buffer test for the scan pass's names
