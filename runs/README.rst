@@ -359,3 +359,15 @@ stage did not report it.
      - \-
      - \-
      - ``.ci/run`` passes in 27 minutes beside freeze-6's global route, with the flow SDC without the capture cut and the hold-buffer test for the scan pass's names
+   * - tree-bd40
+     - clock tree from freeze-6's placement, before repair
+     - 32
+     - \-
+     - -36.6 (estimated)
+     - \-
+     - -61.8 before repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - `tree with buffers every 40 um <tree-bd40.rst>`_: shift SS insertion 356.4 -> 334.6 ps, skew 70.6 -> 65.8 ps
