@@ -346,7 +346,7 @@ stage did not report it.
      - \-
      - \-
      - 8.67% at the tree (11,145 LVT buffers), over the limit; 561 more at global route
-     - `closure run <freeze5.rst>`_: the resizer alone slowed to 18 hold iterations a minute; a scan-input pass takes most of the work
+     - `hold repair in its own call <freeze5.rst>`_: the resizer alone slowed to 18 hold iterations a minute; a scan-input pass takes most of the work
    * - ci-11
      - placement (CI on a clean clone of 959aefe)
      - 32
