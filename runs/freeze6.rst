@@ -38,3 +38,10 @@ calls, on global-route parasitics: setup 133 endpoints under the 10 ps margin, 4
 cells resized in 311 s, worst +10.1 ps; hold 509 endpoints, 455 LVT buffers in 301 s, worst
 +12.0 ps. Hold buffers on ``5_1_grt.odb``: 8,987 cells, 632.8 um2, 6.88% of 9,198.7 um2.
 Detailed routing started at 12:22 on 12 threads.
+
+Detailed route
+--------------
+
+85 minutes on 12 threads, 28.8 GB at the peak: 0 violations after the last iteration (12,489
+after the first, 2,180, 1,727, then 73), no antenna violation, 381,227 um of wire and 632,237
+vias.
