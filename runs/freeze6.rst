@@ -45,3 +45,73 @@ Detailed route
 85 minutes on 12 threads, 28.8 GB at the peak: 0 violations after the last iteration (12,489
 after the first, 2,180, 1,727, then 73), no antenna violation, 381,227 um of wire and 632,237
 vias.
+
+Final stage
+-----------
+
+The swap ECO on the extracted database (``6_report.log``)::
+
+    Extracted, before the ECO: setup -18.75 ps, hold 6.57 ps
+    Setup round 0: 3 cells made SLVT, setup -1.62 ps
+    Setup round 1: 2 cells made SLVT, setup -0.12 ps
+    Setup round 2: 1 cells made SLVT, setup 4.75 ps
+    Extracted, after the ECO: setup 4.75 ps, hold 6.57 ps, 6 cells swapped
+
+Setup lost 28.9 ps from the last estimate at global route (+10.1 ps) to extraction, and hold
+5.5 ps of its 12 ps margin, against 10.2 ps on freeze-3.
+
+Sign-off
+--------
+
+``signoff run`` of ``make signoff`` (``--record``) at commit 39c2308::
+
+    SIGNOFF FAIL wcb (not signed off): 21 passed; failed: gatesim, rtl, power, ir, slack, electrical;
+    not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Each of the six failed on its pending row alone, with every item of its own passing::
+
+    FAIL  slack        36 of 37 items passed, 162 s
+            fail pending/*: nothing fails under the pending row wcb:slack: remove the row
+
+The rows were removed from ``signoff/pending`` (commit ac8f138, which changes no input of the
+flow). The lock check is not applicable in a worktree outside the project's folder, where the
+locked copies it compares against are not found. The figures, all from sign-off's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup, func (ps)
+     - +4.7
+     - +172.1
+     - +227.4
+   * - hold, func (ps)
+     - +25.2
+     - +15.3
+     - +6.6
+   * - setup, shift (ps)
+     - +754.3
+     - +804.2
+     - +833.2
+   * - hold, shift (ps)
+     - +25.2
+     - +15.3
+     - +6.1 (output ``link_data[470]``)
+   * - worst slew (ns, limit 0.32)
+     - 0.2575
+     - 0.1793
+     - 0.1737
+   * - worst capacitance (fF, limit 23.04)
+     - 15.55
+     - 16.41
+     - 17.73
+
+Other figures: port-register skew 32.1 ps on ``clk_fab`` (limit 62.5) and 9.3 ps on
+``clk_link`` (limit 44.4) at SS, clock-pin slew 52.2 ps at TT (limit 60), static drop 1.72% on
+VDD and 2.31% on VSS (limit 3%) with the macros at their Liberty power, 97.0 mW in all (69.1 mW of
+it in the ten macros), 64,732 placed cells, 9,198.7 um2 of standard cells, 55.6% utilization,
+381,228 um of wire, no DRC marker and LVS clean. gatesim, rtl, equiv, bench, coverage (99.6%
+of lines, 98.8% of branches) and mutants (29 of 30, 20 of 20) pass.
