@@ -115,3 +115,29 @@ VDD and 2.31% on VSS (limit 3%) with the macros at their Liberty power, 97.0 mW 
 it in the ten macros), 64,732 placed cells, 9,198.7 um2 of standard cells, 55.6% utilization,
 381,228 um of wire, no DRC marker and LVS clean. gatesim, rtl, equiv, bench, coverage (99.6%
 of lines, 98.8% of branches) and mutants (29 of 30, 20 of 20) pass.
+
+Own checks
+----------
+
+In the same ``make signoff``, on the final database, netlist and SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``clock_tree``
+     - PASS: insertion 334.5 ps (``clk_fab``, shift, SS; 328.8 ps in func), skew 62.2 ps, port
+       registers at most 36.2 ps off their group's mean (``fab``, FF)
+   * - ``hold_buffers``
+     - PASS: 8,987 cells, 632.8 um2, 6.88% of 9,198.7 um2
+   * - ``slvt_share``
+     - PASS: SLVT 7.8% of 64,732 cells (LVT 55,405, RVT 4,270); utilization 48.9% at the
+       floorplan, 55.6% final
+   * - ``m7_reservation``
+     - PASS: 2,416 of 2,813 M7 tracks free, in 55 runs
+   * - ``scan_shift``
+     - PASS: 16 chains of 690 to 768 flops (12,052), 1,600 shift cycles, every bit out as shifted
+       in and every flop in its place
+   * - ``xprop``
+     - PASS: none of the 5 control outputs unknown from 3 cycles after the reset pins rise
