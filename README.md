@@ -57,8 +57,8 @@ own checks ran in the same `make signoff`.
 | static IR drop per rail | 3% | 1.72% (VDD) and 2.31% (VSS), sign-off's, with the macros at their Liberty power (69.1 mW of 97.0 mW) | freeze-6 | met |
 | hold buffers, routed | 8% | 6.88% (8,987 cells, 632.8 um2 of 9,198.7 um2) | freeze-6 | met |
 | SLVT share | 32% | 7.8% of 64,732 cells | freeze-6 | met |
-| scan shift and four-state simulations of the final netlist | pass | SCAN_LINE | freeze-6 | SCAN_STATE |
-| bench on the final netlist | pass | BENCH_LINE | freeze-6 | BENCH_STATE |
+| scan shift and four-state simulations of the final netlist | pass | pass (16 chains, 12,052 flops, every bit out as shifted in; no control output unknown 3 cycles after reset) | freeze-6 | met |
+| bench on the final netlist | pass | 48 of 48 runs (12 runs from the all-ones and three random starts), Verilator with its DFG pass off | freeze-6 | met |
 | gate-level bench (sign-off gatesim) | pass | 24 of 24 items | freeze-6 | met |
 | comparison with the RTL (sign-off rtl) | pass | 6 of 6 items | freeze-6 | met |
 | Murphi models | pass | 12 of 12 checks | murphi-1 | met |
