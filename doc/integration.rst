@@ -10,16 +10,17 @@ scan and test pins are on the west edge. Signals use M1 to M7, M8 and M9
 carry only the supplies, and a third of the M7 tracks is left free for the
 top-level link bundle that passes over the block.
 
-Every figure below names the run that made it. For now that is freeze-3, the
-clean ``make signoff`` described in *First whole sign-off from a clean
-checkout (run freeze-3)*. That run is not signed off: hold misses by 5.3 ps
-at FF on 24 internal scan inputs, one internal scan input is 4 ps over the
-slew limit at SS, and the static IR drop of the block is 10.8% against 3%.
-The current flow changes the power grid and the M7 band (see below), and its
-first run, freeze-4, has not been routed yet.
-The next run changes the power grid and the hold repair, so its figures will
-replace these, and the two generated tables are then written again from its
-database with
+Every figure below names the run that made it. For now that is freeze-6, the
+complete run from synthesis to GDS with sign-off and the project's own checks,
+described in *Closure run with the scan-input hold pass on RVT hold cells
+(run freeze-6)*. That run is not signed off, because sign-off's verdict is
+FAIL. Six of its checks (gatesim, rtl, power, ir, slack and electrical) fail
+on one item each. In every case that item is a row of the project's list of
+pending misses under which nothing fails any more, and sign-off asks for the
+row to be removed. Every other item of those six checks passes, as does every
+one of the project's own checks. Hold, slew and the static drop, which missed
+their limits on freeze-3, now meet them.
+The two generated tables are written from a run's final database with
 ``python3 scripts/pin_map.py build/flow/results/asap7/wcb/base/6_final.odb --run NAME``.
 
 Outline and placement
@@ -58,7 +59,7 @@ Pins
 
 Every signal pin is listed with its centre, direction, clock domain, edge,
 layer and lane in the generated table *Pin map of wcb*. In short (run
-freeze-3):
+freeze-6):
 
 .. list-table::
    :header-rows: 1
@@ -160,21 +161,23 @@ M7 tracks for the link bundle
 M7 runs north to south on 2,813 tracks at a 0.064 um pitch, the first at
 x = 0.016 um. At least a third of them (938) is kept free for the top-level
 link bundle, in a band across the middle of the block where signal routing
-is blocked. The current grid carries pairs of narrow VDD and VSS straps
-across the band, 0.288 um wide at a 10.8 um pitch, so the band is wider than
-a third of the width. The floorplan's grid script places it at x = 56.864 to
-123.136 um, with six strap pairs inside and 954 tracks free between them, in
-runs of about 150 tracks (run freeze-4, from its floorplan). A bundle must
-keep off the straps, whose positions follow from the pitch: the pairs start
-at x = 2.08 + 10.8 k um, each VDD strap followed by its VSS strap after a
-gap of one strap width.
+is blocked. The grid carries pairs of narrow VSS and VDD straps across the
+band, 0.288 um wide at a 10.8 um pitch, so the band is wider than a third of
+the width. The floorplan's grid script places it at x = 56.864 to 123.136 um
+(1,035 tracks), with six narrow strap pairs inside and, at its west end, the
+0.544 um VDD strap of the nearest wide pair (run freeze-6).
 
-The generated table *Free M7 tracks of wcb* was written from freeze-3's
-routed database, whose grid had no straps in the middle third: there the band
-was x = 60 to 120 um (937 tracks) with no shape of any net, inside one free
-run from x = 59.920 to 120.656 um. It will be written again from the first
-routed database of the current grid. Free tracks outside the band are not
-reserved, and a later run can take them.
+In freeze-6's routed database the band holds no signal metal, and 956 of its
+1,035 tracks are free (*Free M7 tracks of wcb*). Of these, 937 lie in runs
+between the straps: 144 tracks west of the first narrow pair, 154 between
+neighbouring pairs and 23 from the last pair to the east end of the band. The
+other 19 lie in groups of 3 or 4 in the gap between the two straps of a pair.
+A bundle must keep off the straps, whose positions follow from the pitch.
+Each pair's VSS strap is centred at x = 2.08 + 10.8 k um and its VDD strap
+follows after a gap of one strap width, so inside the band (k = 6 to 11) the
+VSS straps span x = 1.936 + 10.8 k to 2.224 + 10.8 k um and the VDD straps
+x = 2.512 + 10.8 k to 2.800 + 10.8 k um (run freeze-6). Free tracks outside
+the band are not reserved, and a later run can take them.
 
 The abstract view (``make views``) obstructs M1 to M6, M8 and M9 over the
 whole block, and M7 only where the block has M7 metal, so the free tracks of
@@ -186,13 +189,13 @@ Supplies and current
 The supply pins are the M9 straps of the block's mesh: 16 VDD straps and 17
 VSS straps, each 1.6 um wide and 117.7 um long (y = 1.071 to 118.809 um), at
 a 10.8 um pitch per net. The first VSS strap spans x = 2.280 to 3.880 um and
-the first VDD strap x = 5.480 to 7.080 um (run freeze-3, *Pin map of wcb*).
+the first VDD strap x = 5.480 to 7.080 um (run freeze-6, *Pin map of wcb*).
 The top-level grid should land on every strap.
 
 Power was computed at TT from the switching activity of the testbench's
 sustained workload on the final netlist, with the register-file macros at
-the specification's 1.5 mW each (*First whole sign-off from a clean checkout
-(run freeze-3)*, section Own checks). The current per rail is at 0.7 V.
+the specification's 1.5 mW each (*Closure run with the scan-input hold pass
+on RVT hold cells (run freeze-6)*). The current per rail is at 0.7 V.
 
 .. list-table::
    :header-rows: 1
@@ -203,31 +206,27 @@ the specification's 1.5 mW each (*First whole sign-off from a clean checkout
      - Four copies
      - Run
    * - Macros at 1.5 mW each (the planning figure)
-     - 41.1 mW
-     - 58.7 mA
-     - 235 mA
-     - freeze-3
+     - 42.2 mW
+     - 60.3 mA
+     - 241 mA
+     - freeze-6
    * - Macros at their Liberty power (typical view, estimate)
-     - 80.2 mW
-     - 114.6 mA
-     - 458 mA
-     - freeze-3
-   * - Macros at 1.5 mW each, previous database
+     - 81.2 mW
+     - 116.0 mA
+     - 464 mA
+     - freeze-6
+   * - Macros at 1.5 mW each, freeze-2's database
      - 42.3 mW
      - 60.4 mA
      - 242 mA
      - ir-f2 (freeze-2)
 
-With 58.7 mA spread over the straps, each VDD strap carries about 3.7 mA
+With 60.3 mA spread over the straps, each VDD strap carries about 3.8 mA
 and each VSS strap about 3.5 mA. The static drop inside the block, fed over
-the M9 pins, is 10.78% on VDD and 10.85% on VSS at TT (run freeze-3), worst
-in the middle third, where the M7 band leaves the cells fed sideways along
-M6 (*Static drop on freeze-2's final database (run ir-f2)*). The current
-grid carries M7 across that third, and on freeze-4's placed design the drop
-is 1.90% on VDD and 1.71% on VSS (*Static drop with M7 straps across the
-band (run ir-grid)*), to be confirmed on its routed database. The limit is
-3% per rail, and because the drops of the levels add, that 3% is the block's
-own share. The drop at SS and FF and the current density were not checked.
+the M9 pins, is 1.69% on VDD and 2.31% on VSS at TT (run freeze-6). The
+limit is 3% per rail, and because the drops of the levels add, that 3% is
+the block's own share. The drop at SS and FF and the current density were
+not checked.
 
 Clocks
 ======
@@ -235,7 +234,7 @@ Clocks
 Each functional clock enters through a clock mux that selects ``scan_clk``
 while ``test_mode`` is high, so in shift mode both trees hang off
 ``scan_clk`` from the west edge. The figures below are from the project's
-clock-tree check on freeze-3's routed database with its extracted
+clock-tree check on freeze-6's routed database with its extracted
 parasitics. Insertion is the latest sink's arrival (the midpoint of its
 early and late arrival), the mean is over the registers, and skew includes
 the macro clock pins (9 on ``clk_fab``, 11 on ``clk_link``). All are in ps,
@@ -254,58 +253,58 @@ and the limits are 350 ps of insertion and 80 ps of skew.
      - ``clk_link`` skew
    * - func
      - SS
-     - 322.1
-     - 293.3
-     - 62.0
-     - 268.4
-     - 218.3
-     - 70.0
+     - 328.8
+     - 296.3
+     - 62.2
+     - 243.1
+     - 207.8
+     - 49.4
    * - func
      - TT
-     - 252.4
-     - 227.9
-     - 52.9
-     - 211.9
-     - 168.1
-     - 59.9
+     - 264.7
+     - 230.7
+     - 58.9
+     - 189.8
+     - 160.0
+     - 41.9
    * - func
      - FF
-     - 221.3
-     - 194.4
-     - 53.5
-     - 183.5
-     - 142.4
-     - 55.5
+     - 233.4
+     - 196.9
+     - 59.2
+     - 162.5
+     - 135.7
+     - 38.0
    * - shift
      - SS
-     - 342.4
-     - 306.9
-     - 69.2
-     - 289.9
-     - 240.0
-     - 70.0
+     - 334.5
+     - 302.3
+     - 62.2
+     - 257.7
+     - 222.5
+     - 49.4
    * - shift
      - TT
-     - 267.1
-     - 240.6
-     - 55.4
-     - 231.5
-     - 187.9
-     - 59.9
+     - 269.6
+     - 235.9
+     - 58.9
+     - 203.0
+     - 173.4
+     - 41.9
    * - shift
      - FF
-     - 232.7
-     - 206.3
-     - 53.5
-     - 201.7
-     - 160.9
-     - 55.5
+     - 237.7
+     - 201.5
+     - 59.1
+     - 174.7
+     - 148.0
+     - 38.0
 
 For matching the neighbouring links, the registers behind the link ports
-(578 of them) see ``clk_link`` between 198.4 and 228.8 ps at SS, 152.0 and
-176.9 ps at TT and 128.0 and 150.5 ps at FF in functional mode (run
-freeze-3). Clock-pin slew is at most 48.7 ps at TT against 60 ps (sign-off
-of run freeze-3).
+(578 of them) see ``clk_link`` between 198.5 and 215.5 ps at SS, 152.3 and
+167.0 ps at TT and 128.5 and 142.4 ps at FF in functional mode (run
+freeze-6). Clock-pin slew is at most 52.2 ps at TT against 60 ps (sign-off
+of run freeze-6).
 
 Port budgets
 ============
@@ -315,7 +314,7 @@ the block's own port registers, so the clock latency above is already inside
 the block's part. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs see
 10 fF. The slacks are sign-off's, with extracted parasitics, 5% OCV and the
 specification's uncertainties, as the worst endpoint of each group in run
-freeze-3. For inputs, the worst endpoint whose critical path starts at a
+freeze-6. For inputs, the worst endpoint whose critical path starts at a
 port of the group is taken.
 
 .. list-table::
@@ -329,38 +328,38 @@ port of the group is taken.
    * - Fabric inputs
      - south, ``clk_fab``
      - 560 / 0 ps
-     - +17.7 ps (``fab_stream[0]``)
-     - +8.5 ps (``fab_valid``)
+     - +37.2 ps (``fab_stream[2]``)
+     - +19.3 ps (``fab_core[2]``)
    * - Fabric outputs and fence completion
      - south, ``clk_fab``
      - 625 / 0 ps
-     - +388.8 ps
-     - +46.5 ps
+     - +291.4 ps
+     - +63.8 ps
    * - AHB inputs
      - south, ``clk_fab``
      - 625 / 0 ps
-     - +135.9 ps
-     - +13.5 ps
+     - +193.4 ps
+     - +24.3 ps
    * - AHB outputs
      - south, ``clk_fab``
      - 625 / 0 ps
-     - +436.9 ps
-     - +53.1 ps
+     - +429.5 ps
+     - +53.7 ps
    * - ``link_valid``, ``link_header``, ``link_data``
      - north, ``clk_link``
      - 355 / 0 ps
-     - +356.5 ps
-     - +36.9 ps
+     - +310.9 ps
+     - +47.2 ps
    * - ``link_credit``
      - north, ``clk_link``
      - 355 / 0 ps
-     - +354.6 ps
-     - +6.6 ps
+     - +321.3 ps
+     - +20.0 ps
    * - Every port in shift mode
      - ``scan_clk``
      - 4,000 / 0 ps (40% of 10 ns)
-     - +797.9 ps (``scan_in[6]``)
-     - +0.4 ps (``fab_valid``)
+     - +754.3 ps (``scan_in[13]``)
+     - +6.1 ps (``link_data[470]``)
 
 In functional mode the scan ports carry nothing, and their paths are bounded
 at one scan period. The resets are asynchronous and only bounded at one
@@ -411,14 +410,16 @@ is held off, so shifting leaves the macros unchanged. Sign-off covers the
 functional and shift modes only, and capture with ``test_mode`` at 1 and
 ``scan_en`` at 0 is timed by the flow alone.
 
-The 16 chains of run freeze-3 hold 12,052 flops, each chain within one
+The 16 chains of run freeze-6 hold 12,052 flops, each chain within one
 clock domain, with its falling-edge flops first. The shift count is the
 number of ``scan_clk`` cycles from a bit entering ``scan_in`` to it leaving
 ``scan_out``, which is one less than the length when the chain starts with a
-falling-edge flop. Every flop of freeze-3 keeps the inverse of its register,
-so a chain of odd length gives out the inverse of what was shifted in. The
-figures are from the flow's chain list and the project's scan shift
-simulation of the final netlist.
+falling-edge flop. In freeze-6 every flop holds the value of its register,
+and the inverter that restores the polarity sits after QN, off the chain.
+Each chain step still runs from QN to the next SI, so the bit is inverted
+once per flop, and a chain of odd length gives out the inverse of what was
+shifted in. The figures are from the flow's chain list and the project's
+scan shift simulation of the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -428,22 +429,17 @@ simulation of the final netlist.
      - Flops
      - Shift cycles
      - Output inverted
-   * - 0, 1, 7, 12
+   * - 2, 12
      - ``clk_fab``
      - 768
      - 768
      - no
-   * - 2, 4, 5, 8, 10, 11
+   * - 0, 1, 4, 5, 7, 8, 10, 11
      - ``clk_fab``
      - 768
      - 767
      - no
-   * - 3
-     - ``clk_fab``
-     - 767
-     - 767
-     - yes
-   * - 6, 9
+   * - 3, 6, 9
      - ``clk_fab``
      - 767
      - 766
@@ -453,15 +449,10 @@ simulation of the final netlist.
      - 691
      - 690
      - yes
-   * - 14
+   * - 14, 15
      - ``clk_link``
      - 690
      - 689
-     - no
-   * - 15
-     - ``clk_link``
-     - 690
-     - 690
      - no
 
 One full load takes 768 cycles, 7.68 us at 100 MHz.
@@ -514,11 +505,11 @@ The register-file macros have a typical view only, which the constraints
 derate by 10% each way. These figures rest on it and are estimates:
 
 - Every timing path into or out of a macro, at every corner. Among them are
-  the worst setup paths of freeze-3 at TT and FF, from the read address
+  the worst setup paths of freeze-6 at TT and FF, from the read address
   registers into the macros. The worst setup path at SS and every port path
   above do not touch a macro.
 - The clock skew and insertion figures, as far as the macro clock pins load
   the trees.
-- The 80.2 mW power figure, which uses the macros' own Liberty power, and
-  the currents derived from it. The 41.1 mW figure and the static drop use
+- The 81.2 mW power figure, which uses the macros' own Liberty power, and
+  the currents derived from it. The 42.2 mW figure and the static drop use
   the specification's 1.5 mW per macro instead.
