@@ -141,3 +141,9 @@ In the same ``make signoff``, on the final database, netlist and SPEF:
        in and every flop in its place
    * - ``xprop``
      - PASS: none of the 5 control outputs unknown from 3 cycles after the reset pins rise
+   * - ``bench_netlist``
+     - PASS: 48 of 48 runs on the final netlist (12 runs from 4 start states)
+   * - ``ir_drop``
+     - PASS: 1.69% on VDD and 2.31% on VSS at TT, with the macros at 1.5 mW each
+
+``make signoff`` ended with status 1, from sign-off's verdict alone; every own check passed.
