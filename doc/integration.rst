@@ -10,16 +10,11 @@ scan and test pins are on the west edge. Signals use M1 to M7, M8 and M9
 carry only the supplies, and a third of the M7 tracks is left free for the
 top-level link bundle that passes over the block.
 
-Every figure below names the run that made it. For now that is freeze-6, the
-complete run from synthesis to GDS with sign-off and the project's own checks,
-described in *Closure run with the scan-input hold pass on RVT hold cells
-(run freeze-6)*. That run is not signed off, because sign-off's verdict is
-FAIL. Six of its checks (gatesim, rtl, power, ir, slack and electrical) fail
-on one item each. In every case that item is a row of the project's list of
-pending misses under which nothing fails any more, and sign-off asks for the
-row to be removed. Every other item of those six checks passes, as does every
-one of the project's own checks. Hold, slew and the static drop, which missed
-their limits on freeze-3, now meet them.
+Every figure below names the run that made it, which is freeze-6, the
+database of release 1.0 (*Closure run with the scan-input hold pass on RVT
+hold cells (run freeze-6)*). Sign-off run with ``--release`` on it gave
+SIGNOFF PASS, with every check in both modes at every corner, and every one
+of the project's own checks passes.
 The two generated tables are written from a run's final database with
 ``python3 scripts/pin_map.py build/flow/results/asap7/wcb/base/6_final.odb --run NAME``.
 
@@ -181,7 +176,7 @@ the band are not reserved, and a later run can take them.
 
 The abstract view (``make views``) obstructs M1 to M6, M8 and M9 over the
 whole block, and M7 only where the block has M7 metal, so the free tracks of
-the band stay open to a top-level router (*Hand-off views of freeze-3 (run views-f3)*).
+the band stay open to a top-level router (*Hand-off views of freeze-6 (run views-f6)*).
 
 Supplies and current
 ====================
@@ -195,7 +190,8 @@ The top-level grid should land on every strap.
 Power was computed at TT from the switching activity of the testbench's
 sustained workload on the final netlist, with the register-file macros at
 the specification's 1.5 mW each (*Closure run with the scan-input hold pass
-on RVT hold cells (run freeze-6)*). The current per rail is at 0.7 V.
+on RVT hold cells (run freeze-6)*, section Own checks). The current per rail
+is at 0.7 V.
 
 .. list-table::
    :header-rows: 1

@@ -371,3 +371,39 @@ stage did not report it.
      - \-
      - \-
      - `tree with buffers every 40 um <tree-bd40.rst>`_: shift SS insertion 356.4 -> 334.6 ps, skew 70.6 -> 65.8 ps
+   * - freeze-6
+     - sign-off (from freeze-5's placement)
+     - 32
+     - 64,732 placed, 51,598 synthesized
+     - +4.7 (sign-off, SS func)
+     - 0
+     - +25.2 SS, +6.1 FF (sign-off)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 9,199
+     - 6.88%
+     - `scan-input hold pass <freeze6.rst>`_: SIGNOFF FAIL on six stale pending rows only; every own check passes
+   * - views-f6
+     - views of freeze-6
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `views of freeze-6 <views-f6.rst>`_: ``check_views`` passes, 7 views read
+   * - release-1.0
+     - ``signoff run --release`` on freeze-6 at ac8f138
+     - 32
+     - 64,732 placed
+     - +4.7
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 9,199
+     - 6.88%
+     - `release run <freeze6.rst>`_: SIGNOFF PASS, 28 checks

@@ -111,8 +111,8 @@ locked copies it compares against are not found. The figures, all from sign-off'
 
 Other figures: port-register skew 32.1 ps on ``clk_fab`` (limit 62.5) and 9.3 ps on
 ``clk_link`` (limit 44.4) at SS, clock-pin slew 52.2 ps at TT (limit 60), static drop 1.72% on
-VDD and 2.31% on VSS (limit 3%) with the macros at their Liberty power, 97.0 mW in all (69.1 mW of
-it in the ten macros), 64,732 placed cells, 9,198.7 um2 of standard cells, 55.6% utilization,
+VDD and 2.31% on VSS (limit 3%) with 1.5 mW for each macro, 97.0 mW of power in all with the
+macros at their Liberty power (69.1 mW of it in the ten macros), 64,732 placed cells, 9,198.7 um2 of standard cells, 55.6% utilization,
 381,228 um of wire, no DRC marker and LVS clean. gatesim, rtl, equiv, bench, coverage (99.6%
 of lines, 98.8% of branches) and mutants (29 of 30, 20 of 20) pass.
 
@@ -147,3 +147,22 @@ In the same ``make signoff``, on the final database, netlist and SPEF:
      - PASS: 1.69% on VDD and 2.31% on VSS at TT, with the macros at 1.5 mW each
 
 ``make signoff`` ended with status 1, from sign-off's verdict alone; every own check passed.
+
+Release run
+-----------
+
+``signoff run signoff/wcb.toml --release --out build/signoff/release -j 8`` on freeze-6's database,
+in a second worktree at commit ac8f138 whose build folder held a copy of freeze-6's (run
+release-1.0, 24 minutes)::
+
+    PASS  slack        36 of 36 items passed, 175 s
+    PASS  gatesim      24 of 24 items passed, 927 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS wcb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check is not applicable outside the project's folder; run from it,
+``signoff run signoff/wcb.toml --only lock`` passes 2 of 2 items.
+
+What was not done: the run did not start from an empty ``build/`` (see the top), so no single
+``make signoff`` from a clean checkout has shown these figures end to end; freeze-3 is the last
+run that did.

@@ -23,7 +23,14 @@ views-f6), and the integration notes are `doc/integration.rst`.
 freeze-6's `make signoff THREADS=12 SIGNOFF_ARGS=--record` passed every check of its own on
 every item, in both modes at every corner, and reported SIGNOFF FAIL only because six rows of
 `signoff/pending` (gatesim, rtl, power, ir, slack, electrical) no longer had a miss under them.
-Those rows were removed in commit ac8f138, which changes no input of the flow. RELEASE_LINE
+Those rows were removed in commit ac8f138, which changes no input of the flow.
+`signoff run signoff/wcb.toml --release` on the same database at that commit gave
+**SIGNOFF PASS wcb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults**
+(24 minutes on 8 threads, run release-1.0 in `runs/freeze6.rst`), and every one of the project's
+own checks passed in freeze-6's `make signoff`. The block is signed off at release 1.0. The lock
+check is not applicable there, because that run's worktree stood outside the project's folder
+where the locked copies are found; `signoff run signoff/wcb.toml --only lock` from the project's
+folder passes (2 of 2 items).
 
 freeze-6 did not start from an empty `build/`: its synthesis, floorplan and placement are those of
 run freeze-5 (commit 5311399), whose inputs to those stages are the same, and the flow rebuilt
@@ -54,7 +61,7 @@ own checks ran in the same `make signoff`.
 | port registers from the mean arrival | 44 / 62 ps | 36.2 ps off their group's mean (own check); sign-off clocks 32.1 ps on `clk_fab`, 9.3 ps on `clk_link` | freeze-6 | met |
 | clock-pin slew at TT | 60 ps | 52.2 ps (sign-off clocks) | freeze-6 | met |
 | routing on M1 to M7 with a third of the M7 tracks free | clean, 938 of 2,813 tracks | sign-off routing, DRC and LVS pass; 2,416 M7 tracks free, and the band x = 56.864 to 123.136 um keeps 954 free between its narrow straps | freeze-6 | met |
-| static IR drop per rail | 3% | 1.72% (VDD) and 2.31% (VSS), sign-off's, with the macros at their Liberty power (69.1 mW of 97.0 mW) | freeze-6 | met |
+| static IR drop per rail, 1.5 mW per macro | 3% | 1.72% (VDD) and 2.31% (VSS), sign-off's; the own analysis gives 1.69% and 2.31% | freeze-6 | met |
 | hold buffers, routed | 8% | 6.88% (8,987 cells, 632.8 um2 of 9,198.7 um2) | freeze-6 | met |
 | SLVT share | 32% | 7.8% of 64,732 cells | freeze-6 | met |
 | scan shift and four-state simulations of the final netlist | pass | pass (16 chains, 12,052 flops, every bit out as shifted in; no control output unknown 3 cycles after reset) | freeze-6 | met |
@@ -62,7 +69,7 @@ own checks ran in the same `make signoff`.
 | gate-level bench (sign-off gatesim) | pass | 24 of 24 items | freeze-6 | met |
 | comparison with the RTL (sign-off rtl) | pass | 6 of 6 items | freeze-6 | met |
 | Murphi models | pass | 12 of 12 checks | murphi-1 | met |
-| whole sign-off | SIGNOFF PASS | WHOLE_LINE | freeze-6, release-1.0 | WHOLE_STATE |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (28 checks pass); `make signoff` itself gave SIGNOFF FAIL on six stale pending rows only | release-1.0, freeze-6 | met |
 
 Flat timing across a hierarchy does not apply: the block is flat.
 
@@ -137,7 +144,6 @@ the integration notes (`doc/integration.rst`) with a generated pin map and list 
 tracks (`scripts/pin_map.py`).
 
 Open or weak:
-OPEN_LIST
 - The one surviving mutant (the order-table read enable stuck at 1) only adds macro reads whose
   data nothing uses, so no test at the pins can catch it.
 - The Liberty views give the latest clock-to-output for the earliest too, so hold at the top on
