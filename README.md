@@ -44,7 +44,7 @@ own checks ran in the same `make signoff`.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| size: placed instances (estimate) | about 50,000 | 64,732 placed cells after the trees, repair and routing, taps and macros included; 51,598 synthesized | freeze-6 | met (the estimate counted no hold or tap cells) |
+| size: placed instances (estimate) | about 50,000 | 64,732 placed cells after the trees, repair and routing (8,987 hold cells, taps and macros included); 48,757 logic cells by sign-off's count | freeze-6 | 29% over the estimate at `OPEN_LINES` 32, the lowest allowed; sign-off size passes |
 | synthesized cells (sign-off ceiling 1.5 x 100,000) | 150,000 | 51,598 | freeze-6 | met |
 | fabric acceptance, sustained workload | 100% | 100% over 20,480 `clk_fab` cycles | freeze-6 | met |
 | partial-line acceptance (link-bound, a figure only) | none | 70.6% | freeze-6 | reported |
