@@ -165,4 +165,8 @@ The lock check is not applicable outside the project's folder; run from it,
 
 What was not done: the run did not start from an empty ``build/`` (see the top), so no single
 ``make signoff`` from a clean checkout has shown these figures end to end; freeze-3 is the last
-run that did.
+run that did. What the reuse stands on: CI run ci-11 built synthesis to placement from an empty
+``build/`` in a clean clone of commit 959aefe, and its placed database equals the one freeze-6
+took over, in every instance's name, master, location and orientation and in every net's pins
+(56,890 instances and 54,934 nets, the same digest of both lists). Its synthesized netlist
+equals freeze-6's but for the source paths that Yosys writes into it.

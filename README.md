@@ -34,7 +34,9 @@ folder passes (2 of 2 items).
 
 freeze-6 did not start from an empty `build/`: its synthesis, floorplan and placement are those of
 run freeze-5 (commit 5311399), whose inputs to those stages are the same, and the flow rebuilt
-everything from the clock tree on. The last whole run from an empty `build/` is freeze-3.
+everything from the clock tree on. CI run ci-11, from an empty `build/` in a clean clone, placed
+the same database, instance for instance and net for net. The last whole run from an empty
+`build/` is freeze-3.
 
 ## Targets against results
 
