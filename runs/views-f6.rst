@@ -19,10 +19,10 @@ What ``scripts/check_views.py`` read, and how:
    * - ``wcb.lef``
      - OpenROAD, against the database
      - 1,376 pins; M7 obstructed on 339 of the 2,813 tracks over the die, exactly those under the
-       block's M7 metal. The check still measures the band of freeze-3's grid (x = 60 to 120 um,
-       937 tracks), of which 58 lie under the narrow straps that the current grid runs across the
-       band; the band of the current grid (x = 56.864 to 123.136 um, 954 free tracks) is not the
-       check's
+       block's M7 metal, which is the check's rule. Its band figure is still the middle third
+       (x = 60 to 120 um, 937 tracks), of which 58 lie under the narrow straps that the current
+       grid runs across the band; the grid script's band (x = 56.864 to 123.136 um) is not
+       reported
    * - ``wcb.gds``
      - KLayout
      - top cell ``wcb``, 180 x 120 um, 1,376 labels and 1,407 pin shapes on the ports
@@ -43,4 +43,5 @@ What ``scripts/check_views.py`` read, and how:
 Open, as for freeze-3's views (*Hand-off views of freeze-3 (run views-f3)*): the Liberty models
 give the latest clock-to-output for the earliest too, so hold at the top on the block's outputs
 is optimistic by the spread between them (up to 20.6 ps on freeze-3); the models carry no OCV;
-no top-level router has read the LEF. The check's M7 band should follow the grid script's band.
+no top-level router has read the LEF. The check's band figure should follow the grid script's
+band.

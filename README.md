@@ -151,7 +151,8 @@ Open or weak:
 - The Liberty views give the latest clock-to-output for the earliest too, so hold at the top on
   the block's outputs is optimistic by the spread between them (up to 20.6 ps on freeze-3, run
   views-f3); the top level must keep that margin or time those paths flat. `scripts/check_views.py`
-  still measures the M7 band of freeze-3's grid (x = 60 to 120 um).
+  judges the LEF's M7 obstructions against the metal over the whole width, but its band figure is
+  still the middle third (x = 60 to 120 um), not the grid script's band.
 - The tree's insertion on estimated parasitics was 356.4 ps in shift mode at SS (334.5 ps once
   routed). A tree with buffers every 40 um reads 334.6 ps on estimates (run tree-bd40); it is
   not in the flow yet, since it takes a run from the floorplan.
