@@ -20,8 +20,8 @@ Release 1.0 is the routed database of run freeze-6 (`runs/freeze6.rst`), built b
 commit 39c2308. The hand-off views (`make views`) were built from it and read back (run
 views-f6), and the integration notes are `doc/integration.rst`.
 
-freeze-6's `make signoff THREADS=12 SIGNOFF_ARGS=--record` passed every check of its own on
-every item, in both modes at every corner, and reported SIGNOFF FAIL only because six rows of
+freeze-6's `make signoff THREADS=12 SIGNOFF_ARGS=--record` passed every item of every sign-off check,
+in both modes at every corner, and reported SIGNOFF FAIL only because six rows of
 `signoff/pending` (gatesim, rtl, power, ir, slack, electrical) no longer had a miss under them.
 Those rows were removed in commit ac8f138, which changes no input of the flow.
 `signoff run signoff/wcb.toml --release` on the same database at that commit gave
