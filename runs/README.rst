@@ -407,3 +407,15 @@ stage did not report it.
      - 9,199
      - 6.88%
      - `release run <freeze6.rst>`_: SIGNOFF PASS, 28 checks
+   * - ci-12
+     - placement (CI on a clean clone of a7f5c55)
+     - 32
+     - 51,608 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``.ci/run`` passes in 24 minutes with the pending list empty
