@@ -9,23 +9,37 @@ VIEWS = $(CURDIR)/build/views
 # Each Liberty view is written in a session of its own, one corner each, and from the
 # functional mode. The constraints of each mode are resolved at both corners of the flow, so
 # that their reference registers sit near the mean clock arrival at each.
-VIEW_RUN = $(ORFS) run VIEWS_DIR=$(VIEWS)
+# write_timing_model gives the nominal latest delay for every arc. A second session a corner
+# measures the ports' slack with and without the mode's on-chip variation, and view_ocv.py
+# writes from both a late view (wcb_CORNER.lib) and an early view (wcb_CORNER_min.lib).
+VIEW_RUN = $(ORFS) run
 VIEW_SDC = $(CURDIR)/constraints/func.sdc
+VIEW_MODELS = $(CURDIR)/build/views_models
+# The output load that the mode's constraints give every output port, at which the early and late
+# arrivals are measured
+VIEW_LOAD := $(shell sed -n 's/^set_load \([0-9.]*\) \[all_outputs\]$$/\1/p' constraints/wcb_base.sdc)
 TYPICAL_LIBRARIES = '$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 VIEW_CHECKS = $(CURDIR)/build/views_check
 
+# view_liberty,NAME,CORNER ARGUMENTS
+define view_liberty
+	$(VIEW_RUN) VIEWS_DIR=$(VIEW_MODELS) RUN_SCRIPT=$(BACK_SCRIPTS)/final_view_liberty.tcl \
+	  RUN_LOG_NAME_STEM=7_view_$(1) $(2) VIEW_NAME=$(1) VIEW_SDC=$(VIEW_SDC)
+	$(VIEW_RUN) RUN_SCRIPT=$(BACK_SCRIPTS)/final_view_ocv.tcl RUN_LOG_NAME_STEM=7_view_$(1)_ocv $(2) \
+	  VIEW_SDC=$(VIEW_SDC) VIEW_MODEL=$(VIEW_MODELS)/wcb_$(1).lib VIEW_OCV=$(VIEW_MODELS)/wcb_$(1)_ocv.csv
+	$(PYTHON) scripts/view_ocv.py $(VIEW_MODELS)/wcb_$(1).lib $(VIEW_MODELS)/wcb_$(1)_ocv.csv --load $(VIEW_LOAD) \
+	  --late $(VIEWS)/wcb_$(1).lib --early $(VIEWS)/wcb_$(1)_min.lib
+endef
+
 views: final
-	mkdir -p $(VIEWS)
-	$(VIEW_RUN) RUN_SCRIPT=$(BACK_SCRIPTS)/final_view_lef.tcl RUN_LOG_NAME_STEM=7_view_lef
-	$(VIEW_RUN) RUN_SCRIPT=$(BACK_SCRIPTS)/final_view_liberty.tcl RUN_LOG_NAME_STEM=7_view_ss \
-	  CORNERS=slow VIEW_NAME=ss VIEW_SDC=$(VIEW_SDC)
-	$(VIEW_RUN) RUN_SCRIPT=$(BACK_SCRIPTS)/final_view_liberty.tcl RUN_LOG_NAME_STEM=7_view_tt \
-	  CORNERS=typical TYPICAL_LIB_FILES=$(TYPICAL_LIBRARIES) VIEW_NAME=tt VIEW_SDC=$(VIEW_SDC)
-	$(VIEW_RUN) RUN_SCRIPT=$(BACK_SCRIPTS)/final_view_liberty.tcl RUN_LOG_NAME_STEM=7_view_ff \
-	  CORNERS=fast VIEW_NAME=ff VIEW_SDC=$(VIEW_SDC)
-	$(VIEW_RUN) RUN_SCRIPT=$(BACK_SCRIPTS)/final_view_sdc.tcl RUN_LOG_NAME_STEM=7_view_func \
+	mkdir -p $(VIEWS) $(VIEW_MODELS)
+	$(VIEW_RUN) VIEWS_DIR=$(VIEWS) RUN_SCRIPT=$(BACK_SCRIPTS)/final_view_lef.tcl RUN_LOG_NAME_STEM=7_view_lef
+	$(call view_liberty,ss,CORNERS=slow)
+	$(call view_liberty,tt,CORNERS=typical TYPICAL_LIB_FILES=$(TYPICAL_LIBRARIES))
+	$(call view_liberty,ff,CORNERS=fast)
+	$(VIEW_RUN) VIEWS_DIR=$(VIEWS) RUN_SCRIPT=$(BACK_SCRIPTS)/final_view_sdc.tcl RUN_LOG_NAME_STEM=7_view_func \
 	  VIEW_NAME=func VIEW_SDC=$(VIEW_SDC)
-	$(VIEW_RUN) RUN_SCRIPT=$(BACK_SCRIPTS)/final_view_sdc.tcl RUN_LOG_NAME_STEM=7_view_shift \
+	$(VIEW_RUN) VIEWS_DIR=$(VIEWS) RUN_SCRIPT=$(BACK_SCRIPTS)/final_view_sdc.tcl RUN_LOG_NAME_STEM=7_view_shift \
 	  VIEW_NAME=shift VIEW_SDC=$(CURDIR)/constraints/shift.sdc
 	cp $(FLOW_RESULTS)/6_final.odb $(VIEWS)/wcb.odb
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/wcb.gds
@@ -34,7 +48,8 @@ views: final
 
 # Read back
 	$(PYTHON) scripts/check_views.py $(VIEWS)/wcb.odb --lef $(VIEWS)/wcb.lef --gds $(VIEWS)/wcb.gds \
-	  --liberty $(VIEWS)/wcb_ss.lib $(VIEWS)/wcb_tt.lib $(VIEWS)/wcb_ff.lib --netlist $(VIEWS)/wcb.v \
+	  --liberty $(VIEWS)/wcb_ss.lib $(VIEWS)/wcb_tt.lib $(VIEWS)/wcb_ff.lib \
+	  --liberty-min $(VIEWS)/wcb_ss_min.lib $(VIEWS)/wcb_tt_min.lib $(VIEWS)/wcb_ff_min.lib --netlist $(VIEWS)/wcb.v \
 	  --spef $(VIEWS)/wcb.spef --sdc $(VIEWS)/wcb_func.sdc $(VIEWS)/wcb_shift.sdc --work $(VIEW_CHECKS)
 
 # The project's own checks of what signoff does not measure

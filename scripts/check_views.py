@@ -351,7 +351,8 @@ def wrapper(block, ports):
     return "\n".join(lines)
 
 
-def check_liberty(block, path, sdc, work):
+def check_liberty(block, path, sdc, work, early=None):
+    """A timing view read on a wrapper of the block; with its early view, read as the min library."""
     faults = []
     ports = {name: port for name, port in database_ports(block).items() if port["use"] not in ("POWER", "GROUND")}
     supplies = {name: port["use"].lower() for name, port in database_ports(block).items() if name not in ports}
@@ -365,8 +366,10 @@ def check_liberty(block, path, sdc, work):
 
     reported = [name for name in REPORTED_PORTS if name in ports]
     # report_lib_cell crashes OpenSTA on these models while it lists their arcs, so the pins are listed one by one.
-    script = [f"read_liberty {path}", f"set cell [lindex [get_lib_cells */{block.getName()}] 0]", "puts \"== pins\"",
-              f"foreach pin [get_lib_pins */{block.getName()}/*] {{",
+    libraries = [f"read_liberty -max {path}", f"read_liberty -min {early}"] if early else [f"read_liberty {path}"]
+    script = [*libraries, f"set cell [lindex [get_lib_cells {library_name(path)}/{block.getName()}] 0]",
+              "puts \"== pins\"",
+              f"foreach pin [get_lib_pins {library_name(path)}/{block.getName()}/*] {{",
               "  if {![$pin is_bus]} { puts \"[get_name $pin] [get_property $pin direction]\" }", "}",
               f"foreach name {{{' '.join(sorted(supplies))}}} {{",
               "  set port [$cell find_liberty_port $name]",
@@ -449,11 +452,25 @@ def check_liberty(block, path, sdc, work):
             timing.append(f"{name} setup {values['setup']:.1f} hold {values['hold']:.1f}")
         elif ports[name]["direction"] == "OUTPUT" and {"min", "max"} <= set(values):
             timing.append(f"{name} out {values['min']:.1f} to {values['max']:.1f}")
+            if values["min"] > values["max"]:
+                faults.append(f"{path.name}: {name} is out at {values['min']:.1f} ps at the earliest, after the "
+                              f"latest {values['max']:.1f} ps")
         else:
             faults.append(f"{path.name}: no setup and hold, or no output delay, found through {name}")
-    summary = (f"{path.name}: {len(pins)} pins, {len(related)} with arcs; ps at the pin from the clock edge: "
+    name = f"{path.name} with {early.name}" if early else path.name
+    summary = (f"{name}: {len(pins)} pins, {len(related)} with arcs; ps at the pin from the clock edge: "
                + ", ".join(timing))
     return faults, summary
+
+
+def library_name(path):
+    """The library name in a Liberty file's header."""
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r'\s*library\s*\(\s*"?([\w.]+)"?\s*\)', line)
+            if match:
+                return match.group(1)
+    raise ValueError(f"{path.name} has no library header")
 
 
 def check_constraints(block, netlist, spef, sdc, work):
@@ -499,7 +516,9 @@ def main():
     parser.add_argument("database", type=Path, help="the routed ODB, or DEF on the kit's LEF")
     parser.add_argument("--lef", type=Path)
     parser.add_argument("--gds", type=Path)
-    parser.add_argument("--liberty", type=Path, nargs="*", default=[])
+    parser.add_argument("--liberty", type=Path, nargs="*", default=[], help="late timing views")
+    parser.add_argument("--liberty-min", type=Path, nargs="*", default=[],
+                        help="early timing views, one for each late view and in its order")
     parser.add_argument("--netlist", type=Path)
     parser.add_argument("--spef", type=Path)
     parser.add_argument("--sdc", type=Path, nargs="*", default=[],
@@ -507,10 +526,12 @@ def main():
     parser.add_argument("--work", type=Path, help="folder for the sta scripts and logs")
     args = parser.parse_args()
 
-    views = [args.database, args.lef, args.gds, *args.liberty, args.netlist, args.spef, *args.sdc]
+    views = [args.database, args.lef, args.gds, *args.liberty, *args.liberty_min, args.netlist, args.spef, *args.sdc]
     absent = [str(path) for path in views if path is not None and not path.is_file()]
     if absent:
         raise SystemExit(f"check_views: FAIL, {absent[0]} not found")
+    if args.liberty_min and len(args.liberty_min) != len(args.liberty):
+        raise SystemExit("check_views: FAIL, each late timing view needs its early view (--liberty-min)")
     if args.liberty and not args.sdc:
         raise SystemExit("check_views: FAIL, the timing views need the constraints of their mode (--sdc)")
     if args.sdc and not (args.netlist and args.spef):
@@ -526,8 +547,8 @@ def main():
         checks.append(lambda: check_lef(block, args.lef))
     if args.gds:
         checks.append(lambda: check_gds(block, args.gds))
-    for liberty in args.liberty:
-        checks.append(lambda liberty=liberty: check_liberty(block, liberty, args.sdc[0], work))
+    for liberty, early in zip(args.liberty, args.liberty_min or [None] * len(args.liberty)):
+        checks.append(lambda liberty=liberty, early=early: check_liberty(block, liberty, args.sdc[0], work, early))
     for sdc in args.sdc:
         checks.append(lambda sdc=sdc: check_constraints(block, args.netlist, args.spef, sdc, work))
     if not checks:

@@ -156,6 +156,59 @@ def test_check_views_fails_on_m7_covered_as_a_whole(tmp_path):
                     "database, first at x 0.016"), line
 
 
+def view_ocv(tmp_path, measurements):
+    late, early = tmp_path / "late.lib", tmp_path / "early.lib"
+    code, output = run("view_ocv.py", CASES / "view_model.lib", measurements, "--load", "10",
+                       "--late", late, "--early", early)
+    return code, output, late, early
+
+
+def test_view_ocv_writes_late_and_early_views(tmp_path):
+    code, output, late, early = view_ocv(tmp_path, CASES / "view_ocv.csv")
+    assert code == 0, output
+    assert verdict(output, "view_ocv") == "view_ocv: PASS, 2 ports, 2 output tables, 4 setup and hold values"
+    # At 10 fF the late view gives the period less the derated setup slack, the early view the derated hold slack;
+    # setup and hold move by the change of the slack at the port, in both views.
+    assert 'values("268.00000,278.00000,298.00000")' in late.read_text()
+    assert 'values("230.00000,240.00000,260.00000")' in early.read_text()
+    for view in (late, early):
+        text = view.read_text()
+        assert 'values("134.00000")' in text and 'values("-45.00000")' in text, text
+        assert 'values("150.00000")' in text, "the clock-tree arc stays nominal"
+    assert "library (view_block_ff_min)" in early.read_text()
+    assert "library (view_block_ff)" in late.read_text()
+
+
+def test_view_ocv_fails_without_a_measurement(tmp_path):
+    measurements = tmp_path / "partial.csv"
+    lines = (CASES / "view_ocv.csv").read_text().splitlines(keepends=True)
+    measurements.write_text("".join(line for line in lines if not line.startswith("nominal,fab_ready,")))
+    code, output, late, early = view_ocv(tmp_path, measurements)
+    assert code == 1, output
+    assert verdict(output, "view_ocv") == "view_ocv: FAIL, fab_ready: rising_edge arc has no nominal measurement"
+    assert not late.exists() and not early.exists()
+
+
+def test_view_ocv_fails_when_the_earliest_output_is_late(tmp_path):
+    measurements = tmp_path / "crossed.csv"
+    measurements.write_text((CASES / "view_ocv.csv").read_text().replace(
+        "derated,fab_ready,output,clk_fab,clk_fab,1250.0,972.0,970.0,240.0,241.0",
+        "derated,fab_ready,output,clk_fab,clk_fab,1250.0,972.0,970.0,290.0,241.0"))
+    code, output, _, _ = view_ocv(tmp_path, measurements)
+    assert code == 1, output
+    assert verdict(output, "view_ocv") == ("view_ocv: FAIL, fab_ready cell_rise: earliest arrival 290.0 ps lies "
+                                           "after the latest 278.0 ps")
+
+
+def test_view_ocv_fails_on_an_unconstrained_port(tmp_path):
+    measurements = tmp_path / "infinite.csv"
+    measurements.write_text((CASES / "view_ocv.csv").read_text().replace(
+        "nominal,fab_valid,input,clk_fab,clk_fab,1250.0,1310.0", "nominal,fab_valid,input,clk_fab,clk_fab,1250.0,INF"))
+    code, output, _, _ = view_ocv(tmp_path, measurements)
+    assert code == 1, output
+    assert "is not finite (no constrained path)" in verdict(output, "view_ocv"), output
+
+
 def test_ir_report_fails_over_the_limit():
     code, output = run("ir_report.py", CASES / "ir_drop_over.log")
     assert code == 1, output
