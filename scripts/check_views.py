@@ -235,7 +235,17 @@ def check_lef(block, path):
     clearance = m7.getWidth() // 2 + m7.getSpacing()
     lef_taken = taken_tracks(tracks, view["obstructions"].get("M7", []), clearance)
     metal_taken = taken_tracks(tracks, m7_metal, clearance)
-    band = (die.xMin() + die.dx() // 3, die.xMin() + 2 * die.dx() // 3)
+    # The band is where the database blocks M7 for the block's own signals (the grid script's band);
+    # without such blockages, the middle third of the die.
+    blocked = [obstruction.getBBox() for obstruction in block.getObstructions()
+               if obstruction.getBBox().getTechLayer() is not None
+               and obstruction.getBBox().getTechLayer().getName() == "M7"]
+    if blocked:
+        band = (min(box.xMin() for box in blocked), max(box.xMax() for box in blocked))
+        band_source = "M7 routing blockages"
+    else:
+        band = (die.xMin() + die.dx() // 3, die.xMin() + 2 * die.dx() // 3)
+        band_source = "middle third"
     band_tracks = [x for x in tracks if band[0] <= x <= band[1]]
     extra = sorted(lef_taken - metal_taken)
     missing = sorted(metal_taken - lef_taken)
@@ -248,7 +258,7 @@ def check_lef(block, path):
     band_lef = sum(x in lef_taken for x in band_tracks)
     band_metal = sum(x in metal_taken for x in band_tracks)
     pins = f"{len(view['pins'])} pin{'s' if len(view['pins']) != 1 else ''}"
-    summary = (f"LEF: {pins}, M7 band x {band[0] / dbu:.2f} to {band[1] / dbu:.2f} um with "
+    summary = (f"LEF: {pins}, M7 band ({band_source}) x {band[0] / dbu:.3f} to {band[1] / dbu:.3f} um with "
                f"{len(band_tracks)} tracks, {band_lef} under an obstruction, {band_metal} under metal; "
                f"{len(lef_taken)} and {len(metal_taken)} of {len(tracks)} over the die")
     return faults, summary

@@ -149,7 +149,8 @@ def test_check_views_fails_on_m7_covered_as_a_whole(tmp_path):
     covered.write_text(re.sub(r"(    LAYER M7 ;\n)(     RECT .*\n)+", r"\1     RECT  0 0 30 10 ;\n", lef.read_text()))
     code, output = run("check_views.py", database, "--lef", covered)
     assert code == 1, output
-    assert re.search(r"^  LEF: 1 pin, M7 band x 10\.00 to 20\.00 um with 157 tracks, 157 under an obstruction, "
+    assert re.search(r"^  LEF: 1 pin, M7 band \(middle third\) x 10\.000 to 20\.000 um with 157 tracks, "
+                     r"157 under an obstruction, "
                      r"12 under metal; 468 and 12 of 468 over the die$", output, re.M), output
     line = verdict(output, "check_views")
     assert line == ("check_views: FAIL, 1 fault, first: 456 M7 tracks obstructed in the LEF have no metal in the "
