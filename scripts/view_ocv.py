@@ -37,9 +37,12 @@ INDEX = re.compile(r'index_1\("([^"]*)"\)')
 OUTPUT_ARCS = {"rising_edge"}
 CONSTRAINT_ARCS = {"setup_rising", "setup_falling", "hold_rising", "hold_falling"}
 NOMINAL_ARCS = {"min_clock_tree_path", "max_clock_tree_path"}
-# The model and the measurement are both OpenSTA at one corner: beyond this, the measurement does
-# not describe the arc (another edge or path) and is not used.
-MODEL_TOLERANCE = 15.0
+# The model and the nominal measurement are both OpenSTA at one corner. The model falls short of
+# the arrival at the port, by 0.5 to 15.4 ps at SS on freeze-6 (at FF, ahb_hrdata[5]'s 4.2 ps
+# matched the wire from its output buffer to the port, 5.1 ps). A difference beyond this bound
+# means that the measurement is of another edge or path (half the shortest clock period is 444 ps)
+# and is not used.
+MODEL_TOLERANCE = 50.0
 
 
 class Fault(Exception):
@@ -147,13 +150,13 @@ def convert(model, measured, load):
                                     f"{latest:.1f} ps")
                     arc_late.append(shifted(table_body, latest - model_value))
                     arc_early.append(shifted(table_body, earliest - model_value))
-                    report.append((name, group, model_value, earliest, latest))
+                    report.append((name, group, model_value, earliest, latest, nominal_late - model_value))
                 elif kind in CONSTRAINT_ARCS and group in ("rise_constraint", "fall_constraint"):
                     slack = "slack_max" if kind.startswith("setup") else "slack_min"
                     change = nominal[f"{slack}_{edge}"] - derated[f"{slack}_{edge}"]
                     arc_late.append(shifted(table_body, change))
                     arc_early.append(shifted(table_body, change))
-                    report.append((name, f"{kind} {group}", change, None, None))
+                    report.append((name, f"{kind} {group}", change, None, None, None))
                 else:
                     arc_late.append(table_body)
                     arc_early.append(table_body)
@@ -211,9 +214,11 @@ def main():
     if outputs:
         late_shift = [row[4] - row[2] for row in outputs]
         early_shift = [row[3] - row[2] for row in outputs]
+        wire = [row[5] for row in outputs]
         print(f"  outputs: late minus model {min(late_shift):+.1f} to {max(late_shift):+.1f} ps, early minus model "
               f"{min(early_shift):+.1f} to {max(early_shift):+.1f} ps; widest spread {spread[4] - spread[3]:.1f} ps "
               f"at {spread[0]} {spread[1]}")
+        print(f"  nominal arrival minus model, the wire to the port: {min(wire):+.1f} to {max(wire):+.1f} ps")
     for kind in ("setup", "hold"):
         changes = [row[2] for row in constraints if row[1].startswith(kind)]
         if changes:
