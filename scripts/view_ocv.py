@@ -218,7 +218,7 @@ def main():
         print(f"  outputs: late minus model {min(late_shift):+.1f} to {max(late_shift):+.1f} ps, early minus model "
               f"{min(early_shift):+.1f} to {max(early_shift):+.1f} ps; widest spread {spread[4] - spread[3]:.1f} ps "
               f"at {spread[0]} {spread[1]}")
-        print(f"  nominal arrival minus model, the wire to the port: {min(wire):+.1f} to {max(wire):+.1f} ps")
+        print(f"  nominal arrival at the port minus model: {min(wire):+.1f} to {max(wire):+.1f} ps")
     for kind in ("setup", "hold"):
         changes = [row[2] for row in constraints if row[1].startswith(kind)]
         if changes:
