@@ -10,11 +10,15 @@ scan and test pins are on the west edge. Signals use M1 to M7, M8 and M9
 carry only the supplies, and a third of the M7 tracks is left free for the
 top-level link bundle that passes over the block.
 
-Every figure below names the run that made it, which is freeze-6, the
-database of release 1.0 (*Closure run with the scan-input hold pass on RVT
-hold cells (run freeze-6)*). Sign-off run with ``--release`` on it gave
-SIGNOFF PASS, with every check in both modes at every corner, and every one
-of the project's own checks passes.
+Every figure below names the run that made it. The database of release 1.0
+is run freeze-7's, built by one ``make signoff`` from an empty ``build/`` at
+commit 597a2d5 (*Release run from an empty build (run freeze-7)*). Its final
+DEF, netlist and SDC are byte for byte those of run freeze-6 and its SPEF
+differs only in the date, so the figures named freeze-6 below hold for it
+unchanged (*Closure run with the scan-input hold pass on RVT hold cells (run
+freeze-6)*). Sign-off gave SIGNOFF PASS on freeze-7, with every check in
+both modes at every corner, and every one of the project's own checks
+passes.
 The two generated tables are written from a run's final database with
 ``python3 scripts/pin_map.py build/flow/results/asap7/wcb/base/6_final.odb --run NAME``.
 
@@ -176,7 +180,8 @@ the band are not reserved, and a later run can take them.
 
 The abstract view (``make views``) obstructs M1 to M6, M8 and M9 over the
 whole block, and M7 only where the block has M7 metal, so the free tracks of
-the band stay open to a top-level router (*Hand-off views of freeze-6 (run views-f6)*).
+the band stay open to a top-level router (*Hand-off views of freeze-7 with
+early and late timing views (run views-f7)*).
 
 Supplies and current
 ====================
@@ -361,6 +366,98 @@ In functional mode the scan ports carry nothing, and their paths are bounded
 at one scan period. The resets are asynchronous and only bounded at one
 ``clk_link`` period from the pin to their synchronizers, so the top level
 needs no timing relation between a reset and either clock.
+
+Timing views
+============
+
+``make views`` writes two Liberty views of the functional mode at each
+corner, each in a session with that corner alone loaded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Read at the top as
+     - What each arc gives
+   * - ``wcb_ss.lib``, ``wcb_tt.lib``, ``wcb_ff.lib`` (late views)
+     - ``read_liberty -corner CORNER -max``
+     - each output's latest clock-to-output; setup and hold of each input
+   * - ``wcb_ss_min.lib``, ``wcb_tt_min.lib``, ``wcb_ff_min.lib`` (early
+       views, libraries ``wcb_ss_min`` and so on)
+     - ``read_liberty -corner CORNER -min``
+     - each output's earliest clock-to-output; the same setup and hold
+
+Every arc counts from the edge at the block's clock port, so the clock
+insertion inside the block is part of it, and carries the block's on-chip
+variation: 5% early and late on cells and wires, 10% on the register-file
+macros, whose view is typical only. The arcs carry no clock uncertainty.
+At the top level:
+
+- Read both views of a corner, and take the block's cell out of the top's
+  own derates (``set_timing_derate -cell_delay -early 1.0 -late 1.0`` on the
+  ``wcb`` cell of each view), since its variation is already inside.
+- Apply the top's clock uncertainty once per path, as for any other cell.
+- Leave the clock-tree arcs of the clock pins (``min_clock_tree_path`` and
+  ``max_clock_tree_path``) for reference: they are nominal. Balance the
+  neighbouring links against the insertion in *Clocks* above, which is
+  sign-off's.
+
+How they are made: OpenSTA's ``write_timing_model`` writes a nominal model
+that ignores ``set_timing_derate`` and gives an output the same
+clock-to-output for its earliest path as for its latest.
+``flow/scripts/final_view_ocv.tcl`` then measures, in a second session at the
+same corner, the slack at every port with and without the derates, with port
+delays of 0 from the clock port's edge, and ``scripts/view_ocv.py`` moves
+each output table as a whole so that at the constraints' output load of
+10 fF it
+gives the measured latest (late view) or earliest (early view) arrival, and
+moves each setup and hold value by the change that the derates make to the
+slack at the port. How far the views move from the nominal model, on the
+freeze-7 database (run views-f7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Late outputs
+     - Early outputs
+     - Widest spread (``fab_fence_lines[2]``, rise)
+     - Setup
+     - Hold
+   * - SS
+     - +16.8 to +36.7 ps
+     - -51.8 to -21.9 ps
+     - 81.3 ps
+     - +2.4 to +41.3 ps
+     - +15.6 to +26.5 ps
+   * - TT
+     - +12.6 to +27.5 ps
+     - -40.1 to -16.1 ps
+     - 63.0 ps
+     - +1.7 to +30.9 ps
+     - +11.6 to +20.2 ps
+   * - FF
+     - +10.3 to +23.1 ps
+     - -34.1 to -13.3 ps
+     - 53.4 ps
+     - +1.4 to +25.3 ps
+     - +9.6 to +16.9 ps
+
+Part of the late outputs' move is the model's own shortfall: its
+clock-to-output at 10 fF lies 0.5 to 15.4 ps (SS), 0.4 to 10.4 ps (TT)
+and 0.4 to 7.7 ps (FF) before the nominal arrival at the port. The
+widest spreads are the fence-completion outputs, which several registers
+drive through logic. Read back in OpenSTA with each pair as ``-max`` and
+``-min`` libraries on a wrapper of the block (run views-f7),
+``fab_ready`` leaves between 399.0 and 471.7 ps after the clock edge at
+SS, 302.6 and 353.2 ps at TT and 249.9 and 289.7 ps at FF, where the
+nominal model gave 441.2 to 448.4 ps at SS.
+
+Limits: the move is exact at 10 fF; at other loads the tables keep the
+model's slope. The derates are the block's flat 5% and 10%, not a
+statistical variation. ``shift`` has no Liberty view, only its SDC
+(``wcb_shift.sdc``): in shift mode the scan ports run at 100 MHz against the
+budgets in *Port budgets*.
 
 Resets
 ======

@@ -419,3 +419,51 @@ stage did not report it.
      - \-
      - \-
      - ``.ci/run`` passes in 24 minutes with the pending list empty
+   * - ci-13
+     - placement (CI on a clean clone of 8329dab)
+     - 32
+     - 51,608 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``.ci/run`` passes in 25 minutes on three cores beside freeze-7's detailed route, with the view_ocv tests
+   * - freeze-7
+     - sign-off, from an empty ``build/`` at 597a2d5
+     - 32
+     - 64,732 placed, 51,598 synthesized
+     - +4.7 (sign-off, SS func)
+     - 0
+     - +25.2 SS, +6.1 FF (sign-off)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 9,199
+     - 6.88%
+     - `release run from an empty build <freeze7.rst>`_: SIGNOFF PASS, 27 checks, every own check passes; final DEF equal to freeze-6's
+   * - views-f7
+     - views of freeze-7 at acc86ca
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `early and late timing views <views-f7.rst>`_: ``check_views`` passes, 7 views read; outputs' early-to-late spread up to 81.3 ps at SS
+   * - release-f7
+     - ``signoff run --release`` on freeze-7 at 597a2d5
+     - 32
+     - 64,732 placed
+     - +4.7
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 9,199
+     - 6.88%
+     - `release run <freeze7.rst>`_: SIGNOFF PASS, 28 checks

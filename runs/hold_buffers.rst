@@ -142,6 +142,19 @@ extracted parasitics, 5% OCV and 8 ps of hold uncertainty.
      - +25.2
      - +15.3
      - +6.1
+   * - freeze-7
+     - sign-off
+     - 8,987 (4,270 of them from the scan-input pass)
+     - 632.8
+     - 6.88% of 9,198.7 um2
+     - BUFx2 LVT 4,717; HB1xp67 2,732, HB2xp67 755, HB3xp67 364, HB4xp67 419 (RVT)
+     - +12.0 (estimated, after global route); +6.57 extracted
+     - +25.2
+     - +15.3
+     - +6.6
+     - +25.2
+     - +15.3
+     - +6.1
 
 Dashes mark figures that the runs did not record (the area and cell types of the hold buffers
 before freeze-3, except the area of full-1 and freeze-2, the count of cts-3, and every hold
@@ -190,3 +203,6 @@ repair margin: 8% of freeze-3's standard-cell area is 699 um2, against 469 um2 u
   (*Closure run with the scan-input hold pass on RVT hold cells (run freeze-6)*). The share was
   6.55% at the tree and 6.88% after global route; detailed routing and the final stage added no
   hold cell, and the final ECO made no hold swap.
+- freeze-7: the same script on the run's ``6_final.odb`` in its ``make signoff`` from an empty
+  ``build/`` (*Release run from an empty build (run freeze-7)*); its final database is freeze-6's,
+  byte for byte in the DEF, and sign-off's hold items are the same.

@@ -8,70 +8,71 @@ credit flow control and ordering fences. A tenth macro holds the per-stream orde
 is a 32-bit AHB-Lite slave. The specification is in `doc/` (`plan.rst`, `interface.rst`,
 `design_review.rst`).
 
-![Routed standard cells of release 1.0 (run freeze-6) by clock domain, clk_link north and clk_fab south, with the ten macros, the free M7 tracks and the pins on the die edge](doc/images/layout.png)
+![Routed standard cells of release 1.0 (runs freeze-6 and freeze-7, the same database) by clock domain, clk_link north and clk_fab south, with the ten macros, the free M7 tracks and the pins on the die edge](doc/images/layout.png)
 
-Routed standard cells of run freeze-6 coloured by the clock domain of the flops they feed, the
-ten macros, the free M7 tracks and the pins by interface. The power grid is drawn apart in
-`doc/images/power_grid.png`. Both by `scripts/layout_picture.py` from the run's final database.
+Routed standard cells of release 1.0 coloured by the clock domain of the flops they feed, the ten
+macros, the free M7 tracks and the pins by interface, drawn from run freeze-6's final database,
+which run freeze-7 rebuilt unchanged. The power grid is drawn apart in
+`doc/images/power_grid.png`. Both by `scripts/layout_picture.py`.
 
 ## Release 1.0
 
-Release 1.0 is the routed database of run freeze-6 (`runs/freeze6.rst`), built by the flow of
-commit 39c2308. The hand-off views (`make views`) were built from it and read back (run
-views-f6), and the integration notes are `doc/integration.rst`.
+Release 1.0 is the routed database of run freeze-7 (`runs/freeze7.rst`): one
+`make signoff THREADS=12 SIGNOFF_ARGS=--record` from an empty `build/` at commit 597a2d5, which
+rebuilt synthesis, floorplan, placement, both clock trees, routing and the final stage from the
+committed files, then ran the whole sign-off in both modes at every corner and the project's own
+checks. It gave **SIGNOFF PASS wcb: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+levels, faults, record**, and every one of the project's own checks passed. `signoff run
+signoff/wcb.toml --release` on the same database gave
+**SIGNOFF PASS wcb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults** (18 minutes on 8 threads, run release-f7 in
+`runs/freeze7.rst`). The block is signed off at release 1.0. The lock check is not applicable in
+those runs, because their worktree stood outside the project's folder where the locked copies are
+found; `signoff run signoff/wcb.toml --only lock` from the project's folder passes (2 of 2 items).
 
-freeze-6's `make signoff THREADS=12 SIGNOFF_ARGS=--record` passed every item of every sign-off check,
-in both modes at every corner, and reported SIGNOFF FAIL only because six rows of
-`signoff/pending` (gatesim, rtl, power, ir, slack, electrical) no longer had a miss under them.
-Those rows were removed in commit ac8f138, which changes no input of the flow.
-`signoff run signoff/wcb.toml --release` on the same database at that commit gave
-**SIGNOFF PASS wcb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults**
-(24 minutes on 8 threads, run release-1.0 in `runs/freeze6.rst`), and every one of the project's
-own checks passed in freeze-6's `make signoff`. The block is signed off at release 1.0. The lock
-check is not applicable there, because that run's worktree stood outside the project's folder
-where the locked copies are found; `signoff run signoff/wcb.toml --only lock` from the project's
-folder passes (2 of 2 items).
+freeze-7's final DEF, netlist and SDC are byte for byte those of run freeze-6 (commit 39c2308,
+which had taken freeze-5's synthesis, floorplan and placement), its SPEF differs only in the date,
+and sign-off recorded the same figures, so the figures named freeze-6 in the records and the
+integration notes hold for release 1.0.
 
-freeze-6 did not start from an empty `build/`: its synthesis, floorplan and placement are those of
-run freeze-5 (commit 5311399), whose inputs to those stages are the same, and the flow rebuilt
-everything from the clock tree on. CI run ci-11, from an empty `build/` in a clean clone, placed
-the same database, instance for instance and net for net. The last whole run from an empty
-`build/` is freeze-3.
+The hand-off views (`make views`) were built from freeze-7's database by the target of commit
+acc86ca, which adds an early and a late Liberty view per corner and changes no input of the flow,
+and read back (run views-f7, `runs/views-f7.rst`). The integration notes are
+`doc/integration.rst`.
 
 ## Targets against results
 
 Runs are described in `runs/`, whose table names every run. The timing figures are sign-off's on
-freeze-6, with extracted parasitics, 5% OCV and the specification's uncertainties. The project's
+freeze-7, with extracted parasitics, 5% OCV and the specification's uncertainties. The project's
 own checks ran in the same `make signoff`.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| size: placed instances (estimate) | about 50,000 | 64,732 placed cells after the trees, repair and routing (8,987 hold cells, taps and macros included); 48,757 logic cells by sign-off's count | freeze-6 | 29% over the estimate at `OPEN_LINES` 32, the lowest allowed; sign-off size passes |
-| synthesized cells (sign-off ceiling 1.5 x 100,000) | 150,000 | 51,598 | freeze-6 | met |
-| fabric acceptance, sustained workload | 100% | 100% over 20,480 `clk_fab` cycles | freeze-6 | met |
-| partial-line acceptance (link-bound, a figure only) | none | 70.6% | freeze-6 | reported |
-| coverage, lines and branches | 90% | 99.6%, 98.8% | freeze-6 | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | freeze-6 | met |
-| starting utilization | 48% | 48.9% at the floorplan, 55.6% final (180 x 120 um) | freeze-6 | 0.9 points over since the flop map put an inverter after each flop (run rtl-probe) |
-| setup, SS/TT/FF, func | 0 | +4.7 / +172.1 / +227.4 ps | freeze-6 | met |
-| setup, SS/TT/FF, shift | 0 | +754.3 / +804.2 / +833.2 ps | freeze-6 | met |
-| hold, SS/TT/FF, func | 0 | +25.2 / +15.3 / +6.6 ps | freeze-6 | met |
-| hold, SS/TT/FF, shift | 0 | +25.2 / +15.3 / +6.1 ps | freeze-6 | met |
-| slew, capacitance | Liberty | 0.2575 ns against 0.32 ns, 17.7 fF against 23.0 fF | freeze-6 | met |
-| insertion per domain, SS/TT/FF, both modes | 350 ps | `clk_fab` 334.5 ps in shift and 328.8 ps in func at SS, `clk_link` 257.7 and 243.1 ps; routed, with the final SPEF | freeze-6 | met |
-| skew per domain, macro clock pins included | 80 ps | 62.2 ps (`clk_fab`, SS) | freeze-6 | met |
-| port registers from the mean arrival | 44 / 62 ps | 36.2 ps off their group's mean (own check); sign-off clocks 32.1 ps on `clk_fab`, 9.3 ps on `clk_link` | freeze-6 | met |
-| clock-pin slew at TT | 60 ps | 52.2 ps (sign-off clocks) | freeze-6 | met |
-| routing on M1 to M7 with a third of the M7 tracks free | clean, 938 of 2,813 tracks | sign-off routing, DRC and LVS pass; 2,416 M7 tracks free, and the band x = 56.864 to 123.136 um keeps 954 free between its narrow straps | freeze-6 | met |
-| static IR drop per rail, 1.5 mW per macro | 3% | 1.72% (VDD) and 2.31% (VSS), sign-off's; the own analysis gives 1.69% and 2.31% | freeze-6 | met |
-| hold buffers, routed | 8% | 6.88% (8,987 cells, 632.8 um2 of 9,198.7 um2) | freeze-6 | met |
-| SLVT share | 32% | 7.8% of 64,732 cells | freeze-6 | met |
-| scan shift and four-state simulations of the final netlist | pass | pass (16 chains, 12,052 flops, every bit out as shifted in; no control output unknown 3 cycles after reset) | freeze-6 | met |
-| bench on the final netlist | pass | 48 of 48 runs (12 runs from the all-ones and three random starts), Verilator with its DFG pass off | freeze-6 | met |
-| gate-level bench (sign-off gatesim) | pass | 24 of 24 items | freeze-6 | met |
-| comparison with the RTL (sign-off rtl) | pass | 6 of 6 items | freeze-6 | met |
+| size: placed instances (estimate) | about 50,000 | 64,732 placed cells after the trees, repair and routing (8,987 hold cells, taps and macros included); 48,757 logic cells by sign-off's count | freeze-7 | 29% over the estimate at `OPEN_LINES` 32, the lowest allowed; sign-off size passes |
+| synthesized cells (sign-off ceiling 1.5 x 100,000) | 150,000 | 51,598 | freeze-7 | met |
+| fabric acceptance, sustained workload | 100% | 100% over 20,480 `clk_fab` cycles | freeze-7 | met |
+| partial-line acceptance (link-bound, a figure only) | none | 70.6% | freeze-7 | reported |
+| coverage, lines and branches | 90% | 99.6%, 98.8% | freeze-7 | met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | freeze-7 | met |
+| starting utilization | 48% | 48.9% at the floorplan, 55.6% final (180 x 120 um) | freeze-7 | 0.9 points over since the flop map put an inverter after each flop (run rtl-probe) |
+| setup, SS/TT/FF, func | 0 | +4.7 / +172.1 / +227.4 ps | freeze-7 | met |
+| setup, SS/TT/FF, shift | 0 | +754.3 / +804.2 / +833.2 ps | freeze-7 | met |
+| hold, SS/TT/FF, func | 0 | +25.2 / +15.3 / +6.6 ps | freeze-7 | met |
+| hold, SS/TT/FF, shift | 0 | +25.2 / +15.3 / +6.1 ps | freeze-7 | met |
+| slew, capacitance | Liberty | 0.2575 ns against 0.32 ns, 17.7 fF against 23.0 fF | freeze-7 | met |
+| insertion per domain, SS/TT/FF, both modes | 350 ps | `clk_fab` 334.5 ps in shift and 328.8 ps in func at SS, `clk_link` 257.7 and 243.1 ps; routed, with the final SPEF | freeze-7 | met |
+| skew per domain, macro clock pins included | 80 ps | 62.2 ps (`clk_fab`, SS) | freeze-7 | met |
+| port registers from the mean arrival | 44 / 62 ps | 36.2 ps off their group's mean (own check); sign-off clocks 32.1 ps on `clk_fab`, 9.3 ps on `clk_link` | freeze-7 | met |
+| clock-pin slew at TT | 60 ps | 52.2 ps (sign-off clocks) | freeze-7 | met |
+| routing on M1 to M7 with a third of the M7 tracks free | clean, 938 of 2,813 tracks | sign-off routing, DRC and LVS pass; 2,416 M7 tracks free, and the band x = 56.864 to 123.136 um keeps 954 free between its narrow straps | freeze-7 | met |
+| static IR drop per rail, 1.5 mW per macro | 3% | 1.72% (VDD) and 2.31% (VSS), sign-off's; the own analysis gives 1.69% and 2.31% | freeze-7 | met |
+| hold buffers, routed | 8% | 6.88% (8,987 cells, 632.8 um2 of 9,198.7 um2) | freeze-7 | met |
+| SLVT share | 32% | 7.8% of 64,732 cells | freeze-7 | met |
+| scan shift and four-state simulations of the final netlist | pass | pass (16 chains, 12,052 flops, every bit out as shifted in; no control output unknown 3 cycles after reset) | freeze-7 | met |
+| bench on the final netlist | pass | 48 of 48 runs (12 runs from the all-ones and three random starts), Verilator with its DFG pass off | freeze-7 | met |
+| gate-level bench (sign-off gatesim) | pass | 24 of 24 items | freeze-7 | met |
+| comparison with the RTL (sign-off rtl) | pass | 6 of 6 items | freeze-7 | met |
 | Murphi models | pass | 12 of 12 checks | murphi-1 | met |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (28 checks pass); `make signoff` itself gave SIGNOFF FAIL on six stale pending rows only | release-1.0, freeze-6 | met |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` from an empty `build/` (27 checks pass) and SIGNOFF PASS (28 checks pass) with `--release` | freeze-7, release-f7 | met |
 
 Flat timing across a hierarchy does not apply: the block is flat.
 
@@ -120,12 +121,12 @@ Verilog, KLayout, Python 3 with pytest, and rumur for the Murphi models.
 | `make signoff` | rebuilds to GDS, runs the whole `signoff run` in both modes at every corner, then the project's own checks: clock tree (insertion, skew, port-register windows, slew), hold-buffer share, SLVT share and utilization, M7 reservation, scan shift simulation, four-state simulation, the bench on the final netlist, and power with static drop. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make signoff-scripts` | the project's own checks alone, on the final database; a miss that stands in `signoff/pending` is reported as open |
 | `make ir-place` | the static drop on the database after the clock tree, with placement parasitics and the activity of an earlier final netlist's workload (`IR_SAIF`), to judge the grid before routing |
-| `make views` | the hand-off views in `build/views`: database, GDS, LEF abstract with the free M7 tracks open, Liberty at SS, TT and FF (func), netlist, SPEF and both modes' SDC, then `scripts/check_views.py` reads them back against the database (`runs/views-f6.rst`) |
+| `make views` | the hand-off views in `build/views`: database, GDS, LEF abstract with the free M7 tracks open, a late and an early Liberty view at SS, TT and FF (func) with the block's on-chip variation, netlist, SPEF and both modes' SDC, then `scripts/check_views.py` reads them back against the database (`runs/views-f7.rst`) |
 
-On 12 threads, synthesis to placement takes about 22 minutes, the clock tree 12, global routing
-15, detailed routing 85 (28.8 GB at the peak), the final stage about 10, sign-off about 18 and
-the project's own checks about 20 (run freeze-6). `make views` takes 16 minutes on 2 threads (run
-views-f6). CI (`.ci/run`) runs the bench checks and the flow through placement side by side, 21
+On 12 threads, synthesis to placement takes about 22 minutes, the clock tree 15, global routing
+14, detailed routing 80 (28.8 GB at the peak), the final stage about 12, sign-off about 15 and
+the project's own checks about 21 (run freeze-7). `make views` takes 12 minutes on 2 threads
+(run views-f7). CI (`.ci/run`) runs the bench checks and the flow through placement side by side, 21
 minutes on a clean clone (run ci-10) and 27 beside a flow run (run ci-11). `build/` holds every
 result and is not committed.
 
@@ -141,22 +142,22 @@ location, negative-edge flops first, long steps buffered) and placement; both cl
 the macro clock pins hung on the register trees; hold repair with a pass of RVT hold cells on the
 scan inputs ahead of the resizer; routing to a final database and GDS; the swap ECO in the final
 stage; the project's own scripts, each seen to fail on a bad input in `tests/`; the hold-buffer
-report per run (`runs/hold_buffers.rst`); the hand-off views with their read-back (run views-f6);
+report per run (`runs/hold_buffers.rst`); the hand-off views with early and late timing views and
+their read-back (run views-f7); one `make signoff` from an empty `build/` to SIGNOFF PASS (run
+freeze-7);
 the integration notes (`doc/integration.rst`) with a generated pin map and list of free M7
 tracks (`scripts/pin_map.py`).
 
 Open or weak:
 - The one surviving mutant (the order-table read enable stuck at 1) only adds macro reads whose
   data nothing uses, so no test at the pins can catch it.
-- The Liberty views give the latest clock-to-output for the earliest too, so hold at the top on
-  the block's outputs is optimistic by the spread between them (up to 20.6 ps on freeze-3, run
-  views-f3); the top level must keep that margin or time those paths flat. `scripts/check_views.py`
-  judges the LEF's M7 obstructions against the metal over the whole width, but its band figure is
-  still the middle third (x = 60 to 120 um), not the grid script's band.
+- The timing views carry the block's flat 5% and 10% derates, not a statistical variation; their
+  output tables are exact at the 10 fF load and keep the nominal model's slope at other loads; the
+  clock-tree arcs stay nominal (run views-f7). No top-level router or timing run has read the
+  views beside other blocks.
 - The tree's insertion on estimated parasitics was 356.4 ps in shift mode at SS (334.5 ps once
   routed). A tree with buffers every 40 um reads 334.6 ps on estimates (run tree-bd40); it is
   not in the flow yet, since it takes a run from the floorplan.
 - The `fab_data` port registers of `u_ingress` are clocked up to 62 ps after the mean arrival
   that the port budgets count from, and most of the resizer's hold buffers sit on those input
   paths (`runs/freeze5.rst`).
-- freeze-6 took freeze-5's placement instead of starting from an empty `build/`.
