@@ -86,6 +86,16 @@ ir-place: cts
 	$(POWER_RUN) RUN_LOG_NAME_STEM=4_power_ir WCB_SAIF=$(IR_SAIF) WCB_IR_ODB=$(FLOW_RESULTS)/4_cts.odb WCB_IR_SPEF=
 	$(PYTHON) scripts/ir_report.py $(FLOW_WORK)/logs/asap7/wcb/base/4_power_ir.log
 
+# The static drop at SS and FF too, with the same activity and macro power, at each corner's
+# supply (0.63 V and 0.77 V, the Liberty's nominal voltages). It needs the workload's activity
+# from signoff-scripts' bench_netlist. Not part of sign-off: the limit is judged at TT.
+.PHONY: ir-corners
+ir-corners: final
+	$(POWER_RUN) $(POWER_FINAL) RUN_LOG_NAME_STEM=7_power_ir_ss CORNERS=slow WCB_SUPPLY=0.63
+	$(PYTHON) scripts/ir_report.py $(FLOW_WORK)/logs/asap7/wcb/base/7_power_ir_ss.log
+	$(POWER_RUN) $(POWER_FINAL) RUN_LOG_NAME_STEM=7_power_ir_ff CORNERS=fast WCB_SUPPLY=0.77
+	$(PYTHON) scripts/ir_report.py $(FLOW_WORK)/logs/asap7/wcb/base/7_power_ir_ff.log
+
 signoff-scripts: final
 	@rm -rf $(OWN_CHECKS)
 	$(call own_check,clock_tree,$(PYTHON) scripts/clock_tree.py $(CHECK_ODB) --spef $(FLOW_RESULTS)/6_final.spef \

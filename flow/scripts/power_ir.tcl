@@ -1,4 +1,5 @@
 # Power and static drop at TT, with the activity of the workload run on a final netlist
+# Another corner is named by CORNERS, with its supply in WCB_SUPPLY (V).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -34,6 +35,10 @@ utl::report "$macros macros at 1.5 mW"
 # Static drop
 # The supplies enter over the block's pins, which cover the M9 straps.
 set supply 0.7
+if {[info exists ::env(WCB_SUPPLY)]} {
+  set supply $::env(WCB_SUPPLY)
+}
+utl::report "supply $supply V"
 set_pdnsim_net_voltage -net VDD -voltage $supply
 analyze_power_grid -net VDD -source_type FULL -error_file $::env(REPORTS_DIR)/power_ir_VDD.rpt
 set_pdnsim_net_voltage -net VSS -voltage 0

@@ -127,7 +127,8 @@ On 12 threads, synthesis to placement takes about 22 minutes, the clock tree 15,
 14, detailed routing 80 (28.8 GB at the peak), the final stage about 12, sign-off about 15 and
 the project's own checks about 21 (run freeze-7). `make views` takes 12 minutes on 2 threads
 (run views-f7). CI (`.ci/run`) runs the bench checks and the flow through placement side by side, 21
-minutes on a clean clone (run ci-10) and 27 beside a flow run (run ci-11). `build/` holds every
+minutes on a clean clone (run ci-10), 27 beside a flow run (run ci-11) and 25 on three cores
+beside one (run ci-13). `build/` holds every
 result and is not committed.
 
 ## What is closed and what is open
@@ -144,8 +145,7 @@ scan inputs ahead of the resizer; routing to a final database and GDS; the swap 
 stage; the project's own scripts, each seen to fail on a bad input in `tests/`; the hold-buffer
 report per run (`runs/hold_buffers.rst`); the hand-off views with early and late timing views and
 their read-back (run views-f7); one `make signoff` from an empty `build/` to SIGNOFF PASS (run
-freeze-7);
-the integration notes (`doc/integration.rst`) with a generated pin map and list of free M7
+freeze-7); the integration notes (`doc/integration.rst`) with a generated pin map and list of free M7
 tracks (`scripts/pin_map.py`).
 
 Open or weak:
