@@ -226,8 +226,12 @@ With 60.3 mA spread over the straps, each VDD strap carries about 3.8 mA
 and each VSS strap about 3.5 mA. The static drop inside the block, fed over
 the M9 pins, is 1.69% on VDD and 2.31% on VSS at TT (run freeze-6). The
 limit is 3% per rail, and because the drops of the levels add, that 3% is
-the block's own share. The drop at SS and FF and the current density were
-not checked.
+the block's own share. The same analysis at SS (0.63 V) gives 2.09% on VDD
+and 2.83% on VSS, and at FF (0.77 V) 1.41% and 1.96%, with the current per
+rail at 62.9 mA (SS) and 66.5 mA (FF) for one copy, 266 mA for four at FF
+(*Static drop at SS and FF on release 1.0 (run ir-corners-f7)*). Plan the
+top-level grid for the FF current. The current density was not checked,
+since the kit gives no limits.
 
 Clocks
 ======

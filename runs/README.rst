@@ -467,3 +467,15 @@ stage did not report it.
      - 9,199
      - 6.88%
      - `release run <freeze7.rst>`_: SIGNOFF PASS, 28 checks
+   * - ir-corners-f7
+     - static drop at SS and FF on freeze-7
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `own drop analysis at SS and FF <ir-corners-f7.rst>`_: worst 2.83% (VSS, SS), 1.96% (VSS, FF), against 3%

@@ -121,6 +121,7 @@ Verilog, KLayout, Python 3 with pytest, and rumur for the Murphi models.
 | `make signoff` | rebuilds to GDS, runs the whole `signoff run` in both modes at every corner, then the project's own checks: clock tree (insertion, skew, port-register windows, slew), hold-buffer share, SLVT share and utilization, M7 reservation, scan shift simulation, four-state simulation, the bench on the final netlist, and power with static drop. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make signoff-scripts` | the project's own checks alone, on the final database; a miss that stands in `signoff/pending` is reported as open |
 | `make ir-place` | the static drop on the database after the clock tree, with placement parasitics and the activity of an earlier final netlist's workload (`IR_SAIF`), to judge the grid before routing |
+| `make ir-corners` | the own static-drop analysis at SS and FF on the final database, with the workload's activity from `make signoff-scripts` (`runs/ir-corners-f7.rst`) |
 | `make views` | the hand-off views in `build/views`: database, GDS, LEF abstract with the free M7 tracks open, a late and an early Liberty view at SS, TT and FF (func) with the block's on-chip variation, netlist, SPEF and both modes' SDC, then `scripts/check_views.py` reads them back against the database (`runs/views-f7.rst`) |
 
 On 12 threads, synthesis to placement takes about 22 minutes, the clock tree 15, global routing
