@@ -413,8 +413,7 @@ clock-to-output for its earliest path as for its latest.
 same corner, the slack at every port with and without the derates, with port
 delays of 0 from the clock port's edge, and ``scripts/view_ocv.py`` moves
 each output table as a whole so that at the constraints' output load of
-10 fF it
-gives the measured latest (late view) or earliest (early view) arrival, and
+10 fF it gives the measured latest (late view) or earliest (early view) arrival, and
 moves each setup and hold value by the change that the derates make to the
 slack at the port. How far the views move from the nominal model, on the
 freeze-7 database (run views-f7):
@@ -450,8 +449,8 @@ freeze-7 database (run views-f7):
 Part of the late outputs' move is the model's own shortfall: its
 clock-to-output at 10 fF lies 0.5 to 15.4 ps (SS), 0.4 to 10.4 ps (TT)
 and 0.4 to 7.7 ps (FF) before the nominal arrival at the port. The
-widest spreads are the fence-completion outputs, which several registers
-drive through logic. Read back in OpenSTA with each pair as ``-max`` and
+widest spreads are on the fence-completion outputs (``fab_fence_lines``
+and ``fab_fence_seq``). Read back in OpenSTA with each pair as ``-max`` and
 ``-min`` libraries on a wrapper of the block (run views-f7),
 ``fab_ready`` leaves between 399.0 and 471.7 ps after the clock edge at
 SS, 302.6 and 353.2 ps at TT and 249.9 and 289.7 ps at FF, where the
