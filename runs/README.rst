@@ -479,3 +479,15 @@ stage did not report it.
      - \-
      - \-
      - `own drop analysis at SS and FF <ir-corners-f7.rst>`_: worst 2.83% (VSS, SS), 1.96% (VSS, FF), against 3%
+   * - ci-14
+     - placement (CI on a clean clone of 2b7de9d)
+     - 32
+     - 51,608 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``.ci/run`` passes in 19 minutes on a clean clone, with the view_ocv tests and the ir-corners target

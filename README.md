@@ -128,7 +128,7 @@ On 12 threads, synthesis to placement takes about 22 minutes, the clock tree 15,
 14, detailed routing 80 (28.8 GB at the peak), the final stage about 12, sign-off about 15 and
 the project's own checks about 21 (run freeze-7). `make views` takes 12 minutes on 2 threads
 (run views-f7). CI (`.ci/run`) runs the bench checks and the flow through placement side by side, 21
-minutes on a clean clone (run ci-10), 27 beside a flow run (run ci-11) and 25 on three cores
+minutes on a clean clone (run ci-10; 19 in run ci-14), 27 beside a flow run (run ci-11) and 25 on three cores
 beside one (run ci-13). `build/` holds every
 result and is not committed.
 
