@@ -1,26 +1,13 @@
 #!/usr/bin/env python3
-"""Late and early timing views from the nominal model and the port slacks measured around it.
+"""Late and early Liberty views from the nominal timing model and the port slacks measured around it."""
 
-write_timing_model (OpenSTA) writes each arc with the nominal latest delay: it ignores
-set_timing_derate, and an output's clock-to-output is the same for the earliest path as for the
-latest. flow/scripts/final_view_ocv.tcl measures, at the same corner, the slack at every port of
-the model with the mode's on-chip variation and without it, with port delays of 0 from the clock
-port's edge and no clock uncertainty. From these this script writes two Liberty views:
-
-- the late view (read with ``read_liberty -max``): each output's clock-to-output is the latest
-  arrival with the derates, and each input's setup and hold carry the derates;
-- the early view (``read_liberty -min``): each output's clock-to-output is the earliest arrival
-  with the derates, and the same setup and hold.
-
-An output table is moved as a whole, so that at the mode's output load it gives the measured
-arrival; its slope over load and its transitions stay the model's. A setup or hold value moves by
-the change that the derates make to the slack at the port. The clock-tree arcs stay nominal.
-
-Every arc of the model must have its measurement, and the early arrival of every output must lie at
-or before its late arrival; otherwise the script fails and writes nothing.
-
-Usage: view_ocv.py MODEL.lib OCV.csv --load FF --late LATE.lib --early EARLY.lib
-"""
+# write_timing_model ignores set_timing_derate and gives an output one clock-to-output for its
+# earliest and latest paths. final_view_ocv.tcl measures the slack at every port with and without
+# the derates. We move each output table as a whole, so that at the mode's output load it gives
+# the latest arrival (late view, read as -max) or the earliest (early view, read as -min), and keep
+# its slope and transitions. Setup and hold move by the change that the derates make to the slack
+# at the port, in both views. The clock-tree arcs stay nominal. A missing measurement, or an
+# earliest arrival after the latest, fails the script before it writes anything.
 
 import argparse
 import csv
@@ -186,7 +173,7 @@ def renamed(text, old, new):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("model", type=Path)
     parser.add_argument("measurements", type=Path)
     parser.add_argument("--load", type=float, required=True, help="the mode's output load (fF)")

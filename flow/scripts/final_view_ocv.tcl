@@ -1,11 +1,9 @@
-# Early and late port timing for the timing views, at one corner, in functional mode
-#
-# write_timing_model gives each arc the nominal latest delay: it ignores set_timing_derate, and an
-# output arc carries the same clock-to-output for the earliest path as for the latest. This
-# session measures, for every port arc of the nominal model (VIEW_MODEL), the slack at the port
-# with and without the mode's on-chip variation, so that scripts/view_ocv.py can write a late view
-# and an early view. Port delays are 0 from the clock port's edge and the clocks carry no
-# uncertainty, as in the model: the top level adds its own budgets and uncertainty.
+# Port slacks with and without on-chip variation, for the early and late timing views
+
+# write_timing_model ignores set_timing_derate and gives an output one clock-to-output for its
+# earliest and latest paths, so we measure every port arc of the model (VIEW_MODEL) here and let
+# view_ocv.py move its tables. Port delays are 0 from the clock port's edge and the clocks carry
+# no uncertainty, as in the model, because the top level adds its own.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
