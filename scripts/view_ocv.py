@@ -50,8 +50,8 @@ def read_measurements(path):
     rows = {}
     with open(path, newline="") as handle:
         reader = csv.DictReader(handle)
-        needed = {"state", "port", "direction", "clock", "period", "slack_max_rise", "slack_max_fall",
-                  "slack_min_rise", "slack_min_fall"}
+        needed = {"state", "port", "direction", "clock_port", "clock", "period", "slack_max_rise",
+                  "slack_max_fall", "slack_min_rise", "slack_min_fall"}
         if not reader.fieldnames or not needed <= set(reader.fieldnames):
             raise Fault(f"{path}: header lacks {sorted(needed - set(reader.fieldnames or []))}")
         for line, row in enumerate(reader, start=2):
@@ -60,7 +60,10 @@ def read_measurements(path):
             values = {key: number(row[key], f"{path} line {line} {key}") for key in needed
                       if key.startswith("slack") or key == "period"}
             values["direction"] = row["direction"]
-            rows[(row["state"], row["port"])] = values
+            key = (row["state"], row["port"], row["clock_port"])
+            if key in rows:
+                raise Fault(f"{path} line {line}: {row['port']} measured twice against {row['clock_port']}")
+            rows[key] = values
     return rows
 
 
@@ -108,11 +111,15 @@ def convert(model, measured, load):
                 continue
             if kind not in OUTPUT_ARCS | CONSTRAINT_ARCS:
                 raise Fault(f"{name}: arc type {kind} is not handled")
+            related = re.search(r'related_pin\s*:\s*"([^"]+)"\s*;', arc)
+            if not related:
+                raise Fault(f"{name}: {kind} arc has no related pin")
             for state in ("derated", "nominal"):
-                if (state, name) not in measured:
-                    raise Fault(f"{name}: {kind} arc has no {state} measurement")
-            derated, nominal = measured[("derated", name)], measured[("nominal", name)]
-            seen.add(name)
+                if (state, name, related.group(1)) not in measured:
+                    raise Fault(f"{name}: {kind} arc has no {state} measurement against {related.group(1)}")
+            derated = measured[("derated", name, related.group(1))]
+            nominal = measured[("nominal", name, related.group(1))]
+            seen.add((name, related.group(1)))
             arc_late, arc_early = [], []
             table_cursor = 0
             for table in TABLE.finditer(arc):
@@ -157,9 +164,10 @@ def convert(model, measured, load):
         early.append("".join(pin_early))
     late.append(model[position:])
     early.append(model[position:])
-    unused = sorted({port for _, port in measured} - seen)
+    unused = sorted({(port, clock_port) for _, port, clock_port in measured} - seen)
     if unused:
-        raise Fault(f"{len(unused)} measured ports have no arc in the model, first {unused[0]}")
+        raise Fault(f"{len(unused)} measured port arcs have no arc in the model, first {unused[0][0]} "
+                    f"against {unused[0][1]}")
     if not seen:
         raise Fault("the model has no port arc")
     return "".join(late), "".join(early), report

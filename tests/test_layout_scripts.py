@@ -167,7 +167,7 @@ def view_ocv(tmp_path, measurements):
 def test_view_ocv_writes_late_and_early_views(tmp_path):
     code, output, late, early = view_ocv(tmp_path, CASES / "view_ocv.csv")
     assert code == 0, output
-    assert verdict(output, "view_ocv") == "view_ocv: PASS, 2 ports, 2 output tables, 4 setup and hold values"
+    assert verdict(output, "view_ocv") == "view_ocv: PASS, 3 ports, 2 output tables, 8 setup and hold values"
     # At 10 fF the late view gives the period less the derated setup slack, the early view the derated hold slack;
     # setup and hold move by the change of the slack at the port, in both views.
     assert 'values("268.00000,278.00000,298.00000")' in late.read_text()
@@ -176,6 +176,11 @@ def test_view_ocv_writes_late_and_early_views(tmp_path):
         text = view.read_text()
         assert 'values("134.00000")' in text and 'values("-45.00000")' in text, text
         assert 'values("150.00000")' in text, "the clock-tree arc stays nominal"
+    # A port with arcs to two clocks moves each arc by its own clock's measurement
+    for view in (late, early):
+        text = view.read_text()
+        assert 'values("-98.00000")' in text and 'values("-87.00000")' in text, text
+        assert 'values("-47.00000")' in text and 'values("-36.00000")' in text, text
     assert "library (view_block_ff_min)" in early.read_text()
     assert "library (view_block_ff)" in late.read_text()
 
@@ -186,7 +191,8 @@ def test_view_ocv_fails_without_a_measurement(tmp_path):
     measurements.write_text("".join(line for line in lines if not line.startswith("nominal,fab_ready,")))
     code, output, late, early = view_ocv(tmp_path, measurements)
     assert code == 1, output
-    assert verdict(output, "view_ocv") == "view_ocv: FAIL, fab_ready: rising_edge arc has no nominal measurement"
+    assert verdict(output, "view_ocv") == ("view_ocv: FAIL, fab_ready: rising_edge arc has no nominal measurement "
+                                           "against clk_fab")
     assert not late.exists() and not early.exists()
 
 

@@ -46,6 +46,30 @@ library (view_block_ff) {
         }
       }
     }
+    pin("rst_fab_n") {
+      direction : input;
+      capacitance : 1.0000;
+      timing() {
+        related_pin : "clk_fab";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("-100.00000");
+        }
+        fall_constraint(scalar) {
+          values("-90.00000");
+        }
+      }
+      timing() {
+        related_pin : "clk_link";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("-50.00000");
+        }
+        fall_constraint(scalar) {
+          values("-40.00000");
+        }
+      }
+    }
     pin("fab_ready") {
       direction : output;
       capacitance : 0.2000;
