@@ -12,13 +12,13 @@ top-level link bundle that passes over the block.
 
 Every figure below names the run that made it. The database of release 1.0
 is run freeze-7's, built by one ``make signoff`` from an empty ``build/`` at
-commit 597a2d5 (*Release run from an empty build (run freeze-7)*). Its final
-DEF, netlist and SDC are byte for byte those of run freeze-6 and its SPEF
+commit 597a2d5 (*Release run from an empty build (run freeze-7)*). Sign-off
+passed 27 checks on it and the other seven did not apply, the release run
+passed 28, and every one of the project's checks passes. Its final DEF,
+netlist and SDC are byte for byte those of run freeze-6 and its SPEF
 differs only in the date, so the figures named freeze-6 below hold for it
 unchanged (*Closure run with the scan-input hold pass on RVT hold cells (run
-freeze-6)*). Sign-off gave SIGNOFF PASS on freeze-7, with every check in
-both modes at every corner, and every one of the project's own checks
-passes.
+freeze-6)*).
 The two generated tables are written from a run's final database with
 ``python3 scripts/pin_map.py build/flow/results/asap7/wcb/base/6_final.odb --run NAME``.
 
@@ -192,46 +192,55 @@ a 10.8 um pitch per net. The first VSS strap spans x = 2.280 to 3.880 um and
 the first VDD strap x = 5.480 to 7.080 um (run freeze-6, *Pin map of wcb*).
 The top-level grid should land on every strap.
 
-Power was computed at TT from the switching activity of the testbench's
-sustained workload on the final netlist, with the register-file macros at
-the specification's 1.5 mW each (*Closure run with the scan-input hold pass
-on RVT hold cells (run freeze-6)*, section Own checks). The current per rail
-is at 0.7 V.
+Power is computed from the switching activity of the testbench's sustained
+workload on the final netlist, with each register-file macro at the
+specification's 1.5 mW. Currents are the power divided by the corner's
+supply (0.63 V at SS, 0.7 V at TT, 0.77 V at FF). The TT row comes from the
+project's drop check in freeze-7's ``make signoff`` (*Release run from an
+empty build (run freeze-7)*), and the SS and FF rows from the same analysis
+at those corners (*Static drop at SS and FF on release 1.0 (run
+ir-corners-f7)*).
 
 .. list-table::
    :header-rows: 1
 
-   * - Case
+   * - Corner
      - Power
      - Current per rail, one copy
      - Four copies
+     - Worst drop, VDD / VSS
      - Run
-   * - Macros at 1.5 mW each (the planning figure)
+   * - SS
+     - 39.6 mW
+     - 62.9 mA
+     - 252 mA
+     - 2.09% / 2.83%
+     - ir-corners-f7
+   * - TT
      - 42.2 mW
      - 60.3 mA
      - 241 mA
-     - freeze-6
-   * - Macros at their Liberty power (typical view, estimate)
-     - 81.2 mW
-     - 116.0 mA
-     - 464 mA
-     - freeze-6
-   * - Macros at 1.5 mW each, freeze-2's database
-     - 42.3 mW
-     - 60.4 mA
-     - 242 mA
-     - ir-f2 (freeze-2)
+     - 1.69% / 2.31%
+     - freeze-7
+   * - FF
+     - 51.2 mW
+     - 66.5 mA
+     - 266 mA
+     - 1.41% / 1.96%
+     - ir-corners-f7
 
-With 60.3 mA spread over the straps, each VDD strap carries about 3.8 mA
-and each VSS strap about 3.5 mA. The static drop inside the block, fed over
-the M9 pins, is 1.69% on VDD and 2.31% on VSS at TT (run freeze-6). The
-limit is 3% per rail, and because the drops of the levels add, that 3% is
-the block's own share. The same analysis at SS (0.63 V) gives 2.09% on VDD
-and 2.83% on VSS, and at FF (0.77 V) 1.41% and 1.96%, with the current per
-rail at 62.9 mA (SS) and 66.5 mA (FF) for one copy, 266 mA for four at FF
-(*Static drop at SS and FF on release 1.0 (run ir-corners-f7)*). Plan the
-top-level grid for the FF current. The current density was not checked,
-since the kit gives no limits.
+The top-level grid should be planned for 66.5 mA per copy, the FF figure. With 60.3 mA
+spread over the straps at TT, each VDD strap carries about 3.8 mA and each
+VSS strap about 3.5 mA. The drop is fed over the M9 pins, and its limit is
+3% per rail for the block alone, since the chip's own drop adds to it.
+Sign-off's ir check, at TT, gives 1.72% and 2.31% (run freeze-7). The
+current density was not checked, because the kit gives no limits.
+
+The macros' own Liberty power is higher than the specification's figure,
+and it is an estimate from a typical view. With it the same
+analysis gives 81.2 mW at TT (116.0 mA per rail), and sign-off's power check
+gives 97.0 mW (run freeze-7). On freeze-2's database the 1.5 mW case gave
+42.3 mW (run ir-f2).
 
 Clocks
 ======
@@ -375,7 +384,7 @@ Timing views
 ============
 
 ``make views`` writes two Liberty views of the functional mode at each
-corner, each in a session with that corner alone loaded:
+corner. Each is written in a session with that corner alone loaded.
 
 .. list-table::
    :header-rows: 1
@@ -385,38 +394,39 @@ corner, each in a session with that corner alone loaded:
      - What each arc gives
    * - ``wcb_ss.lib``, ``wcb_tt.lib``, ``wcb_ff.lib`` (late views)
      - ``read_liberty -corner CORNER -max``
-     - each output's latest clock-to-output; setup and hold of each input
+     - each output's latest clock-to-output, and setup and hold of each input
    * - ``wcb_ss_min.lib``, ``wcb_tt_min.lib``, ``wcb_ff_min.lib`` (early
        views, libraries ``wcb_ss_min`` and so on)
      - ``read_liberty -corner CORNER -min``
-     - each output's earliest clock-to-output; the same setup and hold
+     - each output's earliest clock-to-output, and the same setup and hold
 
-Every arc counts from the edge at the block's clock port, so the clock
-insertion inside the block is part of it, and carries the block's on-chip
-variation: 5% early and late on cells and wires, 10% on the register-file
-macros, whose view is typical only. The arcs carry no clock uncertainty.
-At the top level:
+The arcs count from the edge at the block's clock port, so they include the
+clock insertion inside the block. They also include the block's on-chip
+variation (5% early and late on cells and wires, 10% on the register-file
+macros, whose view is typical only), and they carry no clock uncertainty.
+At the top level, the block's instances must be taken out of the top's own
+cell derates, since their variation is already inside the arcs::
 
-- Read both views of a corner, and take the block's cell out of the top's
-  own derates (``set_timing_derate -cell_delay -early 1.0 -late 1.0`` on the
-  ``wcb`` cell of each view), since its variation is already inside.
-- Apply the top's clock uncertainty once per path, as for any other cell.
-- Leave the clock-tree arcs of the clock pins (``min_clock_tree_path`` and
-  ``max_clock_tree_path``) for reference: they are nominal. Balance the
-  neighbouring links against the insertion in *Clocks* above, which is
-  sign-off's.
+    set_timing_derate -cell_delay -early 1.0 [get_cells u_wcb*]
+    set_timing_derate -cell_delay -late 1.0 [get_cells u_wcb*]
 
-How they are made: OpenSTA's ``write_timing_model`` writes a nominal model
-that ignores ``set_timing_derate`` and gives an output the same
-clock-to-output for its earliest path as for its latest.
-``flow/scripts/final_view_ocv.tcl`` then measures, in a second session at the
-same corner, the slack at every port with and without the derates, with port
-delays of 0 from the clock port's edge, and ``scripts/view_ocv.py`` moves
-each output table as a whole so that at the constraints' output load of
-10 fF it gives the measured latest (late view) or earliest (early view) arrival, and
-moves each setup and hold value by the change that the derates make to the
-slack at the port. How far the views move from the nominal model, on the
-freeze-7 database (run views-f7):
+The top's ``set_clock_uncertainty`` then covers the paths into and out of
+the block as it does for any register. The ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the clock pins are nominal. If a top-level
+clock-tree tool reads them as the block's insertion, the insertion in
+*Clocks* above should be set instead.
+
+OpenSTA's ``write_timing_model`` ignores ``set_timing_derate`` and gives an
+output one clock-to-output for its earliest and latest paths. We therefore
+write a nominal model first. A second session at the same corner
+(``flow/scripts/final_view_ocv.tcl``) measures the slack at every port arc
+with and without the derates, with port delays of 0 from the clock port's
+edge. ``scripts/view_ocv.py`` then moves each output table as a whole, so
+that at the constraints' output load of 10 fF it gives the measured latest
+arrival (late view) or earliest arrival (early view). Each setup and hold
+value moves by the change that the derates make to the slack at the port,
+and a reset's arcs to the two clocks move separately. The table gives the
+moves from the nominal model on freeze-7's database (run views-f7).
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +434,7 @@ freeze-7 database (run views-f7):
    * - Corner
      - Late outputs
      - Early outputs
-     - Widest spread (``fab_fence_lines[2]``, rise)
+     - Widest early-to-late spread
      - Setup
      - Hold
    * - SS
@@ -446,21 +456,21 @@ freeze-7 database (run views-f7):
      - +1.4 to +25.3 ps
      - +9.6 to +16.9 ps
 
-Part of the late outputs' move is the model's own shortfall: its
-clock-to-output at 10 fF lies 0.5 to 15.4 ps (SS), 0.4 to 10.4 ps (TT)
-and 0.4 to 7.7 ps (FF) before the nominal arrival at the port. The
-widest spreads are on the fence-completion outputs (``fab_fence_lines``
-and ``fab_fence_seq``). Read back in OpenSTA with each pair as ``-max`` and
-``-min`` libraries on a wrapper of the block (run views-f7),
-``fab_ready`` leaves between 399.0 and 471.7 ps after the clock edge at
-SS, 302.6 and 353.2 ps at TT and 249.9 and 289.7 ps at FF, where the
-nominal model gave 441.2 to 448.4 ps at SS.
+Part of the late outputs' move makes up for the model itself, whose
+clock-to-output at 10 fF lies 0.5 to 15.4 ps (SS), 0.4 to 10.4 ps (TT) and
+0.4 to 7.7 ps (FF) before the nominal arrival at the port. The widest spread
+is at ``fab_fence_lines[2]`` at every corner. Read back in OpenSTA with each
+pair as ``-max`` and ``-min`` libraries on a wrapper of the block (run
+views-f7), ``fab_ready`` leaves between 399.0 and 471.7 ps after the clock
+edge at SS, 302.6 and 353.2 ps at TT, and 249.9 and 289.7 ps at FF. The
+nominal model of freeze-6 gave 441.2 ps at the earliest and 448.4 ps at the
+latest at SS (run views-f6), so a hold check at the top was up to 42 ps
+optimistic.
 
-Limits: the move is exact at 10 fF; at other loads the tables keep the
-model's slope. The derates are the block's flat 5% and 10%, not a
-statistical variation. ``shift`` has no Liberty view, only its SDC
-(``wcb_shift.sdc``): in shift mode the scan ports run at 100 MHz against the
-budgets in *Port budgets*.
+The move is exact at 10 fF. At other loads the tables keep the model's
+slope. The derates are the block's flat 5% and 10%, not a statistical
+variation. Shift mode has no Liberty view. Its SDC (``wcb_shift.sdc``)
+gives the scan ports' budgets at 100 MHz, as in *Port budgets*.
 
 Resets
 ======

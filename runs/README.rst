@@ -406,7 +406,7 @@ stage did not report it.
      - 0
      - 9,199
      - 6.88%
-     - `release run <freeze6.rst>`_: SIGNOFF PASS, 28 checks
+     - `release run <freeze6.rst>`_: SIGNOFF PASS, 28 checks (release 1.0 was later rebuilt as freeze-7)
    * - ci-12
      - placement (CI on a clean clone of a7f5c55)
      - 32
@@ -444,7 +444,7 @@ stage did not report it.
      - 6.88%
      - `release run from an empty build <freeze7.rst>`_: SIGNOFF PASS, 27 checks, every own check passes; final DEF equal to freeze-6's
    * - views-f7
-     - views of freeze-7 at acc86ca
+     - views of freeze-7 at ff97559
      - 32
      - \-
      - \-

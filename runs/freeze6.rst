@@ -1,6 +1,9 @@
 Closure run with the scan-input hold pass on RVT hold cells (run freeze-6)
 ==========================================================================
 
+Release 1.0 was later rebuilt from an empty ``build/`` as run freeze-7, whose final database equals
+this one (*Release run from an empty build (run freeze-7)*), and its release run is release-f7.
+
 freeze-6 is the flow of commit 39c2308 in its own worktree. Its ``build/`` took freeze-5's
 synthesis, floorplan and placement (files and stage checksums, from commit 5311399, whose inputs
 to those stages are the same), and ``make cts`` then rebuilt the clock tree, since its inputs had

@@ -19,7 +19,7 @@ Stages
      - result
    * - synthesis to placement
      - 22 min
-     - 51,598 synthesized cells
+     - 51,598 synthesized cells by sign-off's count
    * - clock tree
      - 15 min
      - worst hold -68.8 ps before repair; 4,262 LVT hold buffers from the resizer, worst +11.7 ps,
@@ -47,14 +47,38 @@ The same database as freeze-6
 -----------------------------
 
 The final DEF (``6_final.def``), netlist (``6_final.v``) and SDC (``6_final.sdc``) of freeze-7 are
-byte for byte those of freeze-6; the SPEF differs only in its ``*DATE`` line, and the GDS, of the
-same size, only in the date records of its library and structures (996 bytes). Sign-off's
-figures, written to ``runs/signoff.csv`` by ``--record``, are those of freeze-6 to the last digit
-(the file is unchanged). Every figure in *Closure run with the scan-input hold pass on RVT hold
-cells (run freeze-6)* therefore holds for freeze-7: setup +4.7 / +172.1 / +227.4 ps and hold
-+25.2 / +15.3 / +6.6 ps at SS / TT / FF in func; setup +754.3 / +804.2 / +833.2 ps and hold
-+25.2 / +15.3 / +6.1 ps in shift; worst slew 0.2575 ns, capacitance 17.73 fF; static drop 1.72%
-(VDD) and 2.31% (VSS).
+byte for byte those of freeze-6. The SPEF differs only in its ``*DATE`` line. The GDS has the same
+size and differs in 996 bytes, all in the date fields of its library and structure records.
+Sign-off's figures, written to ``runs/signoff.csv`` by ``--record``, are those of freeze-6 to the
+last digit, and the file is unchanged. Every figure in *Closure run with the scan-input hold pass
+on RVT hold cells (run freeze-6)* therefore holds for freeze-7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - SS
+     - TT
+     - FF
+   * - setup, func (ps)
+     - +4.7
+     - +172.1
+     - +227.4
+   * - hold, func (ps)
+     - +25.2
+     - +15.3
+     - +6.6
+   * - setup, shift (ps)
+     - +754.3
+     - +804.2
+     - +833.2
+   * - hold, shift (ps)
+     - +25.2
+     - +15.3
+     - +6.1
+
+The worst slew is 0.2575 ns, the worst capacitance 17.73 fF, and the static drop 1.72% on VDD and
+2.31% on VSS.
 
 Sign-off
 --------
@@ -67,9 +91,9 @@ Sign-off
     N/A   record       20 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS wcb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The lock check is not applicable in a worktree outside the project's folder, where the locked
-copies it compares against are not found; ``signoff run signoff/wcb.toml --only lock`` from the
-project's folder passes.
+The lock check does not apply in a worktree outside the project's folder, where the locked
+copies it compares against are not found. Run from the project's folder, ``signoff run
+signoff/wcb.toml --only lock`` passes 2 of 2 items.
 
 Own checks
 ----------
@@ -101,7 +125,7 @@ freeze-6:
      - PASS: 48 of 48 runs on the final netlist (12 runs from 4 start states)
    * - ``ir_drop``
      - PASS: 1.69% on VDD and 2.31% on VSS at TT, with the macros at 1.5 mW each (42.2 mW);
-       81.2 mW in all with the macros at their Liberty power
+       81.2 mW in all with the macros at their own Liberty power
 
 Release run
 -----------
@@ -115,6 +139,4 @@ after ``make signoff`` had ended (run release-f7, 18 minutes)::
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS wcb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The record check compared the figures with ``runs/signoff.csv`` (22 of 22 items). The lock check
-is not applicable outside the project's folder; run from it, ``signoff run signoff/wcb.toml
---only lock`` passes 2 of 2 items.
+The lock check does not apply here either, for the reason above.

@@ -1,6 +1,9 @@
 Hand-off views of freeze-6 (run views-f6)
 =========================================
 
+These views were replaced by those of run views-f7 (*Hand-off views of freeze-7 with early and
+late timing views (run views-f7)*), which add an early and a late Liberty view per corner.
+
 The views of release 1.0 were built from freeze-6's results by ``make views FLOW_THREADS=2`` in a
 second worktree of the same commit, whose build folder held a copy of freeze-6's, so that the GDS
 merge that ``final`` repeats on every call did not run under freeze-6's own checks. Make found

@@ -17,26 +17,26 @@ which run freeze-7 rebuilt unchanged. The power grid is drawn apart in
 
 ## Release 1.0
 
-Release 1.0 is the routed database of run freeze-7 (`runs/freeze7.rst`): one
+Release 1.0 is the routed database of run freeze-7 (`runs/freeze7.rst`). It was built by one
 `make signoff THREADS=12 SIGNOFF_ARGS=--record` from an empty `build/` at commit 597a2d5, which
-rebuilt synthesis, floorplan, placement, both clock trees, routing and the final stage from the
-committed files, then ran the whole sign-off in both modes at every corner and the project's own
-checks. It gave **SIGNOFF PASS wcb: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
-levels, faults, record**, and every one of the project's own checks passed. `signoff run
-signoff/wcb.toml --release` on the same database gave
-**SIGNOFF PASS wcb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults** (18 minutes on 8 threads, run release-f7 in
-`runs/freeze7.rst`). The block is signed off at release 1.0. The lock check is not applicable in
-those runs, because their worktree stood outside the project's folder where the locked copies are
-found; `signoff run signoff/wcb.toml --only lock` from the project's folder passes (2 of 2 items).
+ran every flow stage from the committed files and then the whole sign-off in both modes at every
+corner and the project's checks. Sign-off gave **SIGNOFF PASS wcb: 27 passed; not applicable:
+lock, frozen, antenna, rebuilt, levels, faults, record**, and every one of the project's checks
+passed. `signoff run signoff/wcb.toml --release` on the same database gave **SIGNOFF PASS wcb: 28
+passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults** (run release-f7, 18
+minutes on 8 threads). The block is signed off at release 1.0.
 
-freeze-7's final DEF, netlist and SDC are byte for byte those of run freeze-6 (commit 39c2308,
-which had taken freeze-5's synthesis, floorplan and placement), its SPEF differs only in the date,
-and sign-off recorded the same figures, so the figures named freeze-6 in the records and the
-integration notes hold for release 1.0.
+The lock check does not apply in those runs, because their worktree stood outside the project's
+folder where the locked copies are found. Run from the project's folder, `signoff run
+signoff/wcb.toml --only lock` passes 2 of 2 items.
 
-The hand-off views (`make views`) were built from freeze-7's database by the target of commit
-acc86ca, which adds an early and a late Liberty view per corner and changes no input of the flow,
-and read back (run views-f7, `runs/views-f7.rst`). The integration notes are
+freeze-7's final DEF, netlist and SDC are byte for byte those of run freeze-6 (commit 39c2308),
+and sign-off recorded the same figures. The records and notes that name freeze-6 therefore hold
+for release 1.0.
+
+The hand-off views were built from freeze-7's database with the `views` target as of commit
+ff97559, which adds an early and a late Liberty view per corner and changes no input of the
+flow, and read back (run views-f7, `runs/views-f7.rst`). The integration notes are
 `doc/integration.rst`.
 
 ## Targets against results
@@ -48,7 +48,7 @@ own checks ran in the same `make signoff`.
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | size: placed instances (estimate) | about 50,000 | 64,732 placed cells after the trees, repair and routing (8,987 hold cells, taps and macros included); 48,757 logic cells by sign-off's count | freeze-7 | 29% over the estimate at `OPEN_LINES` 32, the lowest allowed; sign-off size passes |
-| synthesized cells (sign-off ceiling 1.5 x 100,000) | 150,000 | 51,598 | freeze-7 | met |
+| synthesized cells (sign-off ceiling 1.5 x 100,000) | 150,000 | 51,598 by sign-off's count (51,608 by Yosys) | freeze-7 | met |
 | fabric acceptance, sustained workload | 100% | 100% over 20,480 `clk_fab` cycles | freeze-7 | met |
 | partial-line acceptance (link-bound, a figure only) | none | 70.6% | freeze-7 | reported |
 | coverage, lines and branches | 90% | 99.6%, 98.8% | freeze-7 | met |
@@ -63,7 +63,7 @@ own checks ran in the same `make signoff`.
 | skew per domain, macro clock pins included | 80 ps | 62.2 ps (`clk_fab`, SS) | freeze-7 | met |
 | port registers from the mean arrival | 44 / 62 ps | 36.2 ps off their group's mean (own check); sign-off clocks 32.1 ps on `clk_fab`, 9.3 ps on `clk_link` | freeze-7 | met |
 | clock-pin slew at TT | 60 ps | 52.2 ps (sign-off clocks) | freeze-7 | met |
-| routing on M1 to M7 with a third of the M7 tracks free | clean, 938 of 2,813 tracks | sign-off routing, DRC and LVS pass; 2,416 M7 tracks free, and the band x = 56.864 to 123.136 um keeps 954 free between its narrow straps | freeze-7 | met |
+| routing on M1 to M7 with a third of the M7 tracks free | clean, 938 of 2,813 tracks | sign-off routing, DRC and LVS pass; 2,416 M7 tracks free, and the band x = 56.864 to 123.136 um keeps 956 of its 1,035 tracks free (pin map of freeze-6, the same database) | freeze-7 | met |
 | static IR drop per rail, 1.5 mW per macro | 3% | 1.72% (VDD) and 2.31% (VSS), sign-off's; the own analysis gives 1.69% and 2.31% | freeze-7 | met |
 | hold buffers, routed | 8% | 6.88% (8,987 cells, 632.8 um2 of 9,198.7 um2) | freeze-7 | met |
 | SLVT share | 32% | 7.8% of 64,732 cells | freeze-7 | met |
@@ -126,11 +126,10 @@ Verilog, KLayout, Python 3 with pytest, and rumur for the Murphi models.
 
 On 12 threads, synthesis to placement takes about 22 minutes, the clock tree 15, global routing
 14, detailed routing 80 (28.8 GB at the peak), the final stage about 12, sign-off about 15 and
-the project's own checks about 21 (run freeze-7). `make views` takes 12 minutes on 2 threads
-(run views-f7). CI (`.ci/run`) runs the bench checks and the flow through placement side by side, 21
-minutes on a clean clone (run ci-10; 19 in run ci-14), 27 beside a flow run (run ci-11) and 25 on three cores
-beside one (run ci-13). `build/` holds every
-result and is not committed.
+the project's own checks about 21 (run freeze-7). `make views` takes 12 minutes on 3 threads
+(run views-f7). CI (`.ci/run`) runs the bench checks and the flow through placement side by side.
+It takes 19 minutes on a clean clone (run ci-14) and 27 beside a flow run (run ci-11). `build/`
+holds every result and is not committed.
 
 ## What is closed and what is open
 
@@ -152,13 +151,14 @@ tracks (`scripts/pin_map.py`).
 Open or weak:
 - The one surviving mutant (the order-table read enable stuck at 1) only adds macro reads whose
   data nothing uses, so no test at the pins can catch it.
-- The timing views carry the block's flat 5% and 10% derates, not a statistical variation; their
-  output tables are exact at the 10 fF load and keep the nominal model's slope at other loads; the
-  clock-tree arcs stay nominal (run views-f7). No top-level router or timing run has read the
+- The timing views carry the block's flat 5% and 10% derates, not a statistical variation. Their
+  output tables are exact at the 10 fF load and keep the nominal model's slope at other loads, and
+  the clock-tree arcs stay nominal (run views-f7). No top-level router or timing run has read the
   views beside other blocks.
-- The tree's insertion on estimated parasitics was 356.4 ps in shift mode at SS (334.5 ps once
-  routed). A tree with buffers every 40 um reads 334.6 ps on estimates (run tree-bd40); it is
+- freeze-6's tree read 356.4 ps of insertion on estimated parasitics in shift mode at SS (334.5 ps
+  once routed). A tree with buffers every 40 um reads 334.6 ps on estimates (run tree-bd40). It is
   not in the flow yet, since it takes a run from the floorplan.
-- The `fab_data` port registers of `u_ingress` are clocked up to 62 ps after the mean arrival
-  that the port budgets count from, and most of the resizer's hold buffers sit on those input
-  paths (`runs/freeze5.rst`).
+- The `fab` port registers spread over 61.8 ps of clock arrival at SS on freeze-7, up to 32.1 ps
+  off the mean that the port budgets count from (36.2 ps at FF). On freeze-5's tree, before
+  routing, the `fab_data` registers of `u_ingress` were clocked up to 62 ps after the mean, and
+  most of the resizer's hold buffers sat on those input paths (`runs/freeze5.rst`).
