@@ -491,3 +491,15 @@ stage did not report it.
      - \-
      - \-
      - ``.ci/run`` passes in 19 minutes on a clean clone, with the view_ocv tests and the ir-corners target
+   * - ci-15
+     - placement (CI on a clean clone of 3db05b0)
+     - 32
+     - 51,608 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``.ci/run`` passes in 20 minutes on a clean clone, with the per-clock view_ocv test
