@@ -289,8 +289,14 @@ Tree plan
 
 Insertion must stay at or below 350 ps to match the neighbouring links,
 and LVT buffers alone would take about 300 ps at this size. We therefore
-build the tree from SLVT clock buffers (BUFx12f and BUFx16f), use the same
-kind in the mux and the gates, and estimate clock wires on M5. Each clock mux
+build the tree from SLVT clock buffers and use the same kind in the mux and
+the gates. The root and the trunk are BUFx16f, with a buffer every 40 um
+along long branches, and the leaves are BUFx6f, since a leaf drives about
+11 clock pins and the BUFx16f leaves of release 1.0 drew two thirds of the
+tree's 9.8 mW at TT (run census-r10). The tree builder's dummy loads are
+left out: they made the tree 22 ps later and drew 0.4 mW more (run
+tree-leaf6). Clock wires are estimated with the resistance and capacitance
+of the layers that the routed clock nets use (run correlation-r10). Each clock mux
 is placed at the centre of the registers that it clocks, so that neither
 tree starts at an edge. The router keeps clock nets on M4 to M7: held to M5
 and M6, a gated branch of the ``clk_fab`` tree was detoured to 40 fF in a
@@ -719,8 +725,11 @@ neighbours on different gate branches. The order table is the exception:
 its write port is launched on the rising ``clk_link`` edge, so its 71 write
 pins need about 48 ps of hold buffering each at FF (est.). Flops and logic are LVT. SLVT goes to the clock tree and to
 repair where it is needed, at most 32% of cells. The resizer's hold
-buffers are LVT. The hold repair aims 12 ps beyond zero, since freeze-3 lost 10.2 ps of hold from
-the last repair on global-route estimates to the extracted layout. RVT is
+buffers are LVT. The hold repair aims 6 ps beyond zero and the setup repair
+25 ps, the step from the global-route estimate to extraction that release
+1.0 measured for hold at FF on the endpoints behind hold buffers (95th
+percentile) and for setup at SS on the 200 worst endpoints (90th
+percentile, run correlation-r10). RVT is
 loaded but kept out of synthesis and repair. The final stage's ECO swaps
 cells on a failing hold path, hold buffers among them, from LVT to RVT where
 setup allows, which needs no new wiring. The RVT delay cells (HB1xp67 to

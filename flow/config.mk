@@ -75,26 +75,34 @@ export POST_GLOBAL_PLACE_TCL = $(WCB_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(WCB_SCRIPTS)/post_place.tcl
 
 # Clock tree
-# The tree is built with large SLVT buffers, which keep insertion within budget: about 260 ps of
-# buffers, 40 ps of clock mux and 30 ps of clock gate against 350 ps. Timing is repaired in
-# POST_CTS_TCL, once the SDC has been read again, so that port budgets count from the registers'
-# mean clock arrival. Hold is repaired at the slow and fast corners with LVT buffers. Its margin
-# covers the step from the estimated parasitics of the last repair (global route) to extracted
-# ones, which was 10.2 ps on freeze-3 (+4.9 ps after repair, -5.3 ps extracted). RVT delay cells
-# as hold buffers stalled the repair on freeze-4's tree (runs/freeze4.rst). Setup and hold are
-# repaired in separate calls (repair_split.tcl, runs/freeze5.rst).
+# The tree is built with SLVT buffers: BUFx16f at the root and in the trunk, with one every 40 um
+# along long branches, and BUFx6f at the leaves, which drive about 11 clock pins each. With
+# BUFx16f leaves the tree drew 9.8 mW at TT, and the BUFx6f leaves took that to 7.5 mW. The
+# builder's dummy loads, 664 inverters that only add load to balance leaves, made the tree 22 ps
+# later and drew another 0.4 mW, so they are left out (runs tree-bd40 and tree-leaf6).
+# Timing is repaired in POST_CTS_TCL, once the
+# SDC has been read again, so that port budgets count from the registers' mean clock arrival.
+# Setup and hold are repaired in separate calls (repair_split.tcl, runs/freeze5.rst).
 export PRE_CTS_TCL = $(WCB_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(WCB_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_BUF_DISTANCE = 40
 # Left to itself, the tree builder chose clusters of up to 50 um, and a leaf of the wide data
 # register's gated branch spanned 98 um of wire, with 80 ps of slew at TT against 60.
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
-export HOLD_SLACK_MARGIN = 12
-# freeze-2 met setup at global route and missed by 12.8 ps at SS once extracted, on a clock
-# gate's enable, so repair aims 10 ps beyond zero.
-export SETUP_SLACK_MARGIN = 10
+# CTS_ARGS replaces the flow's own arguments, so the settings above are repeated in it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+	-buf_list {$(CTS_BUF_LIST)} -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_buffer BUFx6f_ASAP7_75t_SL \
+	-dont_use_dummy_load
+# The repair margins cover the step from the last estimate (global route) to extraction, measured
+# on release 1.0 (run correlation-r10): 6.1 ps for hold at FF at the 95th percentile of the
+# endpoints that hold buffers serve, and 25.3 ps for setup at SS at the 90th percentile of the
+# 200 worst endpoints.
+export HOLD_SLACK_MARGIN = 6
+export SETUP_SLACK_MARGIN = 25
 
 # Routing
 # The stage reports stop at report_metrics once the SDC's input delays name reference pins,

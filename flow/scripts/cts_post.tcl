@@ -109,10 +109,17 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# Setup repair, hold delay on the scan inputs, then hold repair, at both corners
+# Setup repair, power recovery, hold delay on the scan inputs, then hold repair, at both corners
 source [file join [file dirname [info script]] repair_split.tcl]
 source [file join [file dirname [info script]] scan_hold.tcl]
 ::orfs_repair_timing_helper -setup
+
+# Power recovery downsizes cells on paths that keep the setup margin. On release 1.0's tree, 10%
+# of the paths with slack took 263 s and gave back 18 um2 in 551 cells. All of them had given back
+# about 58 um2 after 25 minutes and had not finished, so the flow takes the 10%. The resizer
+# leaves the clock nets alone.
+repair_timing -recover_power 10 -setup_margin $::env(SETUP_SLACK_MARGIN)
+
 ::wcb_scan_hold_buffers $::env(HOLD_SLACK_MARGIN) 4
 detailed_placement
 estimate_parasitics -placement
