@@ -100,6 +100,8 @@ signoff-scripts: final
 	@rm -rf $(OWN_CHECKS)
 	$(call own_check,clock_tree,$(PYTHON) scripts/clock_tree.py $(CHECK_ODB) --spef $(FLOW_RESULTS)/6_final.spef \
 	  --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc)
+	$(call own_check,clock_tree_estimate,$(PYTHON) scripts/clock_tree.py $(FLOW_RESULTS)/4_cts.odb \
+	  --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc --out $(CURDIR)/build/figures/clock_tree_estimate)
 	$(call own_check,hold_buffers,$(PYTHON) scripts/hold_buffers.py $(CHECK_ODB))
 	$(call own_check,slvt_share,$(PYTHON) scripts/vt_share.py $(CHECK_ODB) --floorplan $(FLOW_RESULTS)/2_floorplan.odb)
 	$(call own_check,m7_reservation,$(PYTHON) scripts/check_m7.py $(CHECK_ODB))

@@ -13,6 +13,9 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap
 LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_64x64.lef"]
 LIMIT_PCT = 8.0
+# Release 1.1's recovery target, inside the specification's limit
+TARGET_COUNT = 4500
+TARGET_PCT = 4.0
 
 # The resizer names every buffer that it inserts for hold hold<N>, whichever corner or mode
 # needed it, and the tree step's pass on the scan inputs (flow/scripts/scan_hold.tcl) names its
@@ -81,13 +84,15 @@ def main():
     # A hold<N> or hold_scan<N> instance that is no buffer means the naming has changed under us, and the
     # share would count the wrong cells.
     share = 100 * hold_area / cell_area
-    passed = share <= LIMIT_PCT and not strangers
+    within_target = hold_count <= TARGET_COUNT and share <= TARGET_PCT
+    passed = share <= LIMIT_PCT and within_target and not strangers
     args.out.parent.mkdir(parents=True, exist_ok=True)
     with open(args.out, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["database", "hold_buffers", "hold_area_um2", "cell_area_um2", "share_pct", "limit_pct", "result"])
+        writer.writerow(["database", "hold_buffers", "hold_area_um2", "cell_area_um2", "share_pct", "limit_pct",
+                         "target_count", "target_pct", "result"])
         writer.writerow([args.database, hold_count, f"{hold_area:.2f}", f"{cell_area:.2f}", f"{share:.2f}", LIMIT_PCT,
-                         "PASS" if passed else "FAIL"])
+                         TARGET_COUNT, TARGET_PCT, "PASS" if passed else "FAIL"])
 
     for name, count in sorted(masters.items()):
         print(f"  {name:24} {count}")
@@ -97,7 +102,8 @@ def main():
         print("  no instance is named hold<N> or hold_scan<N>: either no hold repair ran or the resizer's naming has changed")
     verdict = "PASS" if passed else "FAIL"
     print(f"hold_buffers: {verdict}, {hold_count} hold buffers of {hold_area:.1f} um2, {share:.2f}% of "
-          f"{cell_area:.1f} um2 of standard cells (limit {LIMIT_PCT:.0f}%)")
+          f"{cell_area:.1f} um2 of standard cells (limit {LIMIT_PCT:.0f}%, target {TARGET_COUNT} cells "
+          f"and {TARGET_PCT:.1f}%)")
     sys.exit(0 if passed else 1)
 
 

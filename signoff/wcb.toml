@@ -67,3 +67,14 @@ reason = "no register has a writable bit above bit 7, and a write to a counter c
 what = "unread_input"
 names = ["fab_addr[0]", "fab_addr[1]", "fab_addr[2]", "fab_addr[3]", "fab_addr[4]", "fab_addr[5]"]
 reason = "byte offset within the 64-byte line, which the byte enables already give"
+
+# Release 1.1's recovery targets, 10% of release 1.0's standard-cell power and 4% of its
+# standard-cell area under the figures of run freeze-7 (27.9 mW and 9,198.7 um2)
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 25.1
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8830

@@ -76,6 +76,15 @@ def test_hold_buffers_counts_scan_pass_buffers(tmp_path):
     assert line.startswith("hold_buffers: FAIL, 3 hold buffers of 0.2 um2, 10.34% of 2.1 um2"), line
 
 
+def test_hold_buffers_fails_over_recovery_target(tmp_path):
+    # Within the specification's 8%, but over release 1.1's 4.0%
+    code, output = run("hold_buffers.py", CASES / "hold_over_target.def", "--out", tmp_path / "hold.csv")
+    assert code == 1, output
+    line = verdict(output, "hold_buffers")
+    assert line.startswith("hold_buffers: FAIL, 1 hold buffers of 0.1 um2, 4.55% of 1.6 um2"), line
+    assert line.endswith("(limit 8%, target 4500 cells and 4.0%)"), line
+
+
 def test_vt_share_fails_over_budget(tmp_path):
     code, output = run("vt_share.py", CASES / "cells_over_budget.def", "--floorplan", CASES / "cells_over_budget.def",
                        "--out", tmp_path / "vt.csv")
