@@ -49,11 +49,12 @@ foreach inst [$block getInsts] {
 # Synchronizers
 # A chain that passes through a synchronizer goes from its first stage straight to its own
 # second stage, so the scan path adds no load to a stage that can go metastable, and no chain
-# ends on a first stage.
+# ends on a first stage. Register names are matched without the database's escapes before bus
+# brackets, which hid every bus synchronizer from the match up to release 1.0.
 set by_register {}
 foreach flop [concat {*}[dict values $flops]] {
   set inst [lindex $flop 0]
-  dict set by_register [regsub {\$.*$} [$inst getName] {}] $inst
+  dict set by_register [regsub {\$.*$} [string map {\\ {}} [$inst getName]] {}] $inst
 }
 set second_stage {}
 dict for {register inst} $by_register {
