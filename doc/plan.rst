@@ -361,6 +361,19 @@ needs a lockup latch. The frozen design has 12,052 flops, 9,981 on
 fabric side and 3 to the link side, 690 to 768 flops each, and one load takes
 about 7.7 us at 100 MHz.
 
+The chains are assigned after global placement, one band of the die each,
+and ordered again once the clock tree is built. A step from QN to the next
+SI has only clock-to-Q and a short wire against the hold time, so it holds
+only where the capture flop is clocked no later than the launch flop. In
+release 1.0, ordered by location alone, 4,223 of the 12,052 scan inputs
+fell under the hold margin and took 4,270 hold cells. After the tree, each
+edge group of a chain runs through windows 15 um wide along its band, out
+and back, and inside a window it visits each leaf cluster once in the tree's
+own order, from the latest subtree of each branch to the earliest, so that
+a step stays inside a leaf or goes to a cluster that shares most of its
+clock path and is clocked earlier. Every chain keeps its flops and length,
+and synchronizer pairs stay together.
+
 Falling-edge flops (F2.5 and L0.5) come first in their chains. Placed after
 a rising-edge flop, a falling-edge flop would take the value shifted in half
 a cycle earlier and the chain would drop a bit. Where a band's falling-edge
@@ -729,7 +742,9 @@ buffers are LVT. The hold repair aims 6 ps beyond zero and the setup repair
 25 ps, the step from the global-route estimate to extraction that release
 1.0 measured for hold at FF on the endpoints behind hold buffers (95th
 percentile) and for setup at SS on the 200 worst endpoints (90th
-percentile, run correlation-r10). RVT is
+percentile, run correlation-r10). The scan inputs keep a 12 ps margin, the
+worst step measured, because a step straight from QN to SI has no cell that
+the final ECO could swap. RVT is
 loaded but kept out of synthesis and repair. The final stage's ECO swaps
 cells on a failing hold path, hold buffers among them, from LVT to RVT where
 setup allows, which needs no new wiring. The RVT delay cells (HB1xp67 to

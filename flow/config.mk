@@ -103,6 +103,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 # 200 worst endpoints.
 export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 25
+# A step straight from a scan flop's QN to the next SI has no cell that the final ECO could swap,
+# so the scan inputs keep a margin that covers the worst hold step measured at FF (12.7 ps) rather
+# than its 95th percentile. With the chains in the tree's order few of them need a hold cell.
+export WCB_SCAN_HOLD_MARGIN = 12
 
 # Routing
 # The stage reports stop at report_metrics once the SDC's input delays name reference pins,

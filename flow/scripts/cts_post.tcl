@@ -109,6 +109,14 @@ report_tns
 report_wns
 report_worst_slack -min
 
+# Scan chains in the tree's order
+# Each chain keeps its flops and is ordered again from the leaves' clock arrivals, so that a step
+# from QN to the next SI rarely goes to a later leaf (scan_order.tcl). The shift simulation reads
+# the new order from 4_scan_chains.json.
+source [file join [file dirname [info script]] scan_order.tcl]
+::wcb_scan_reorder $::env(WCB_SCAN_HOLD_MARGIN)
+estimate_parasitics -placement
+
 # Setup repair, power recovery, hold delay on the scan inputs, then hold repair, at both corners
 source [file join [file dirname [info script]] repair_split.tcl]
 source [file join [file dirname [info script]] scan_hold.tcl]
@@ -120,7 +128,7 @@ source [file join [file dirname [info script]] scan_hold.tcl]
 # leaves the clock nets alone.
 repair_timing -recover_power 10 -setup_margin $::env(SETUP_SLACK_MARGIN)
 
-::wcb_scan_hold_buffers $::env(HOLD_SLACK_MARGIN) 4
+::wcb_scan_hold_buffers $::env(WCB_SCAN_HOLD_MARGIN) 4
 detailed_placement
 estimate_parasitics -placement
 ::orfs_repair_timing_helper -hold
