@@ -105,6 +105,7 @@ signoff-scripts: final
 	$(call own_check,hold_buffers,$(PYTHON) scripts/hold_buffers.py $(CHECK_ODB))
 	$(call own_check,slvt_share,$(PYTHON) scripts/vt_share.py $(CHECK_ODB) --floorplan $(FLOW_RESULTS)/2_floorplan.odb)
 	$(call own_check,m7_reservation,$(PYTHON) scripts/check_m7.py $(CHECK_ODB))
+	$(call own_check,floorplan_scan,$(PYTHON) scripts/check_floorplan.py $(CHECK_ODB))
 	$(call own_check,scan_shift,$(PYTHON) scripts/scan_shift_sim.py $(CHECK_NETLIST) --chains $(FLOW_RESULTS)/4_scan_chains.json)
 	$(call own_check,xprop,$(PYTHON) scripts/xprop_sim.py $(CHECK_NETLIST))
 	$(call own_check,bench_netlist,$(PYTHON) scripts/bench_netlist.py $(CHECK_NETLIST) --work $(CURDIR)/build/bench_netlist \

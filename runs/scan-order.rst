@@ -249,6 +249,13 @@ again on its own result, the procedure writes the same list. It stops with ``FLW
 whose chain 3 is one flop short, with ``FLW-0974`` on a list that gives chain 13 the wrong clock,
 and with ``FLW-0973`` on a chain broken in the database or carrying hold cells.
 
+``scripts/check_floorplan.py`` now also follows a chain through hold cells, leaves fillers and
+decaps out of the utilization, and fails where a synchronizer's first stage is not followed by its
+own second stage, so it judges the tree's and the final database as well as the placed one. On
+release 1.0's placed database it fails with 28 faults, one for each unpaired first stage, and on
+run recover-1's placed and tree databases it passes (49.9% and 52.6%, 12,052 flops in chains,
+0 faults). ``make signoff-scripts`` runs it on the final database.
+
 Open points
 -----------
 

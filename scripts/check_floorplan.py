@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the placed database and the flow settings to the floorplan and scan plan."""
+"""Holds a placed or routed database and the flow settings to the floorplan and scan plan."""
 
 import os
 import re
@@ -93,12 +93,12 @@ def trace_clock(net):
 
 
 def buffer_tree(net):
-    """The nets reached from a net through buffers, the net itself included."""
+    """The nets reached from a net through buffers and hold cells, the net itself included."""
     nets = [net]
     for reached in nets:
         for iterm in reached.getITerms():
             inst = iterm.getInst()
-            if iterm.isInputSignal() and inst.getMaster().getName().startswith("BUF"):
+            if iterm.isInputSignal() and inst.getMaster().getName().startswith(("BUF", "HB")):
                 nets.append(inst.findITerm("Y").getNet())
     return nets
 
@@ -130,7 +130,7 @@ def trace_chain(block, index):
 
 def main():
     if len(sys.argv) != 2 or not os.path.isfile(sys.argv[1]):
-        sys.exit("usage: check_floorplan.py PLACED_ODB (an existing database)")
+        sys.exit("usage: check_floorplan.py ODB (an existing placed or later database)")
     settings = flow_settings()
     db = odb.dbDatabase.create()
     odb.read_db(db, sys.argv[1])
@@ -143,7 +143,9 @@ def main():
 
     # Utilization, macros and taps included, against the planned range
     low, high = (float(value) for value in settings["WCB_UTILIZATION"].split())
-    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
+    # Fillers and decaps of a routed database are left out, so the figure stays comparable
+    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+               if not inst.getMaster().getName().startswith(("FILLER", "DECAP")))
     utilization = 100.0 * used / (core.dx() * core.dy())
     check.expect(low <= utilization <= high,
                  f"utilization {utilization:.1f}% outside the planned {low:g} to {high:g}%")
@@ -254,6 +256,13 @@ def main():
         check.expect(falling == sorted(falling, reverse=True), f"chain {index} has a falling-edge flop after a rising one")
         if cells:
             check.expect(".first_stage" not in cells[-1].getName(), f"chain {index} ends on a synchronizer's first stage")
+        for first, second in zip(cells, cells[1:]):
+            match = re.match(r"^(.*)\.first_stage(\[\d+\])?\$", first.getName().replace("\\", ""))
+            if match:
+                wrapper, bit = match.group(1), match.group(2) or ""
+                follower = second.getName().replace("\\", "")
+                check.expect(follower.startswith((f"{wrapper}.q{bit}$", f"{wrapper}.reset$")),
+                             f"chain {index} goes from {first.getName()} to {second.getName()}, not to its second stage")
         chained.update(inst.getName() for inst in cells)
     check.expect(chained == scan_flops, f"{len(scan_flops - chained)} scan flops are on no chain")
 
