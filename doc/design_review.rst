@@ -15,7 +15,10 @@ more in the same way, which gave R4-1 to R4-10. The per-lane write gates
 added after the freeze were reviewed in the same way, which gave R5-1 to R5-7. After the first
 whole sign-off the power grid, the M7 band, the hold cells, the flop polarity and the scan-step
 buffers changed, and the changed plan was reviewed in the same way, from the requirements and
-the plan only, which gave R6-1 to R6-5.
+the plan only, which gave R6-1 to R6-5. For release 1.1 the tree's buffers, the scan order after
+the tree and the repair margins changed, and the changed plan was reviewed in the same way, from
+the requirements and the plan only, which gave R7-1 to R7-12. Their figures are from the runs
+named in each row, and the release run of 1.1 (freeze-8) measures the routed design.
 
 Bench tests are named as run/test. The Murphi models are ``wcb_messages``
 and ``wcb_order_pipeline``, and flow runs are named by stage. Every bench
@@ -427,6 +430,66 @@ them.
      - Macro area was 2,293 um2 in one place and 10 x 8.36 x 28 = 2,341 um2 in another, which gives 48.4% starting utilization rather than 48.2%.
      - The plan says which is which: synthesis counts the Liberty area, the floorplan the layout. The floorplan's 48.2% counts the layout.
      - plan, size
+   * - R7-1
+     - major
+     - The plan gave no insertion figure for the new tree (BUFx6f leaves, a buffer every 40 um, no dummy loads), which moves insertion both ways.
+     - Measured: 324.7 ps in shift at SS on release 1.0's placement before repair (run tree-leaf6) and 319.3 ps on the flow's own tree after repair (run recover-1), both domains, both modes, three corners. The tree's database is now checked as well as the routed one.
+     - own checks ``clock_tree`` (routed, extracted) and ``clock_tree_estimate`` (tree database), sign-off ``clocks``
+   * - R7-2
+     - major
+     - Skew and the port-register windows rested on no figure once the dummy loads were gone.
+     - Measured: skew 57.3 ps (``clk_fab``) and 60.7 ps (``clk_link``), port registers up to 34.5 ps off the mean against 62 ps, on the flow's tree (run recover-1).
+     - own check ``clock_tree``, sign-off ``clocks``
+   * - R7-3
+     - major
+     - Clock-pin slew at TT was only a "should", and BUFx6f leaves drive less.
+     - The plan now says must, as sign-off's clock check measures it. The SDC sets no clock-path limit, so the requirements' own slew measurement does not apply. The worst clock pin reads 37.6 ps at TT with BUFx6f leaves against 47.4 ps with BUFx16f (run tree-leaf6).
+     - sign-off ``clocks``
+   * - R7-4
+     - major
+     - The tree's order is a walk of the tree, not a sort by arrival, so a step can still go to a later leaf, and every window edge and turn can too.
+     - Accepted: the order lowers such steps and does not remove them. It beat a sort by arrival by a quarter to a third at every window width, because neighbouring clusters share most of their clock path and STA credits the shared part back (run scan-order). The scan pass puts RVT hold cells in front of what is left: 536 scan inputs on the flow's tree (run recover-1).
+     - sign-off ``slack`` (hold in shift at SS and FF), scan pass ``FLW-0962``
+   * - R7-5
+     - major
+     - A hold margin at the 95th percentile of the measured step leaves a tail short after extraction, and the final ECO cannot slow an RVT hold cell or a step from QN to SI.
+     - The scan inputs keep a 12 ps margin, the worst step measured, since a QN-to-SI step has no cell to swap. The other endpoints sit behind LVT hold buffers or logic that the final ECO swaps to RVT where 15 ps of setup remains. The step is measured again on release 1.1 by comparing its global-route and extracted timing.
+     - sign-off ``slack`` (hold at SS, TT and FF in both modes), final ECO report
+   * - R7-6
+     - major
+     - A setup margin at the 90th percentile leaves some endpoints short after extraction.
+     - The final ECO swaps cells on failing setup paths to SLVT, which closed -18.75 ps on release 1.0.
+     - sign-off ``slack`` (setup at SS), final ECO report
+   * - R7-7
+     - minor
+     - The plan did not say which cells the hold-buffer count takes, or against what area.
+     - Stated in the plan: cells named ``hold<N>`` and ``hold_scan<N>`` against all standard cells, taps, fillers and macros left out, with release 1.1's target of 4,500 cells and 4.0%.
+     - own check ``hold_buffers``
+   * - R7-8
+     - minor
+     - The shift-mode port budgets leave out the port-register window (500 ps in shift), and a chain head may move away from the west pins.
+     - Not restated in this change. The windows end each chain near its start, and sign-off checks every port budget in shift mode at every corner with the chain heads where they are.
+     - sign-off ``slack`` (shift ports)
+   * - R7-9
+     - minor
+     - The reorder's geometry and checks were not stated, and CI, which stops at placement, does not see it.
+     - The reorder fails on a chain that cannot be traced, a mixed domain, a wrong length or member, or a broken synchronizer pair (``FLW-0973`` to ``FLW-0976``), each seen to fail on a bad input (run scan-order). It writes the list that the shift simulation reads, and hop buffers over 40 um are placed beside their driving flop.
+     - own check ``scan_shift`` on the final netlist, ``scripts/check_floorplan.py`` chain tracing
+   * - R7-10
+     - minor
+     - Synchronizer pairs might be split across leaf clusters or out of order.
+     - A pair is one unit, first stage then second, placed by its first stage's cluster. The stitch now pairs all 34 (it missed the 30 bus synchronizers up to release 1.0).
+     - ``scripts/check_floorplan.py``, sign-off ``crossings``
+   * - R7-11
+     - minor
+     - The fitted wire values were neither stated nor checked on the new tree.
+     - The values are in ``flow/scripts/layer_rc.tcl``, written by ``scripts/fit_layer_rc.py`` (run correlation-r10). Refitting on release 1.1 is open.
+     - run correlation-r10
+   * - R7-12
+     - minor
+     - The plan did not say whether release 1.1 is a new flow revision or an ECO on release 1.0's database.
+     - Stated: a new run of the whole flow on the frozen RTL and bench, and release 1.0 rebuilds from its own commit.
+     - plan, RTL freeze; README
 
 Every counterexample that the Murphi models find becomes a test case in
 tests/cases and is replayed by the bench's cases run.

@@ -324,7 +324,11 @@ Skew is at most 80 ps within each domain, at every corner, macro clock pins
 included, measured by the project's own script. Sign-off also holds the port
 registers within max(5% of the period, 30 ps) of their clock's mean arrival,
 which is 44 ps on ``clk_link`` and 62 ps on ``clk_fab``. Clock-pin slew
-should stay at or below 60 ps at TT. The macros' clock pins hang on the
+must stay at or below 60 ps at TT, which sign-off's clock check measures on
+the routed layout. The SDC sets no clock-path slew limit of its own. With
+BUFx6f leaves the worst clock pin read 37.6 ps at TT on release 1.0's
+placement before routing, against 47.4 ps with BUFx16f leaves (run
+tree-leaf6). The macros' clock pins hang on the
 register trees, each next to the launch or capture registers that it works
 with, rather than on a separate macro tree. That puts both trees and both
 hold corners on every combining macro, which is the main clocking risk the
@@ -731,7 +735,10 @@ Hold and Vt
 
 Hold uses 8 ps of uncertainty at SS, TT and FF in both modes, and hold
 buffers must stay under 8% of the standard-cell area, about 600 um2 (est.),
-over all corners and modes. The falling-edge launch removes the write and
+over all corners and modes. The project's count takes every cell named
+``hold<N>`` (the resizer's) or ``hold_scan<N>`` (the scan pass's) against
+the area of all standard cells, taps, fillers and macros left out. Release
+1.1 aims at 4,500 such cells and 4.0% at most. The falling-edge launch removes the write and
 read pins of the nine combining macros from that budget, and the crossings
 carry hold false paths, so what remains is mostly shift hold between chain
 neighbours on different gate branches. The order table is the exception:
@@ -802,6 +809,12 @@ mutants pass as before (run tb7). On the clock-tree database of run freeze-3
 the estimated shift-mode insertion of ``clk_fab`` at SS fell from 369.1 ps
 (run cts-3) to 357.2 ps, and the routed tree of that run, with extracted
 parasitics, gives 342.4 ps, within the limit of 350 ps.
+
+Release 1.1 keeps the RTL and the testbench of release 1.0 and changes only
+the flow: the clock tree's buffers, the scan order after the tree, the
+estimate's wire values and the repair margins. It is a new run of the whole
+flow, not an ECO on release 1.0's database, and release 1.0 rebuilds from its
+own commit.
 
 Run freeze-1 synthesized the frozen RTL to 46,637 cells with 6,772 um2 of
 standard cells and 2,293 um2 of macros (9,065 um2 in all). Synthesis counts

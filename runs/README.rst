@@ -503,3 +503,75 @@ stage did not report it.
      - \-
      - \-
      - ``.ci/run`` passes in 20 minutes on a clean clone, with the per-clock view_ocv test
+   * - census-r10
+     - census of release 1.0's routed database
+     - 32
+     - 64,732
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9,199
+     - 6.88%
+     - `where release 1.0 spends power, area and hold cells <census-r10.rst>`_: clock tree 9.75 mW of 27.9 mW, 1,100 BUFx16f leaves; scan-input hold cells 4,576, fabric-input 3,275
+   * - correlation-r10
+     - estimate against extraction on release 1.0
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `layer values fitted to extraction <correlation-r10.rst>`_: step on the 200 worst endpoints unchanged by the fit (global routes 28% longer than routed wires); margins 6 ps hold, 25 ps setup
+   * - tree-leaf6
+     - clock tree on release 1.0's placement, no repair
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `tree buffer sizes <tree-leaf6.rst>`_: BUFx6f leaves and no dummy loads, 7.08 mW against 9.88 mW at TT, 324.7 ps insertion (shift, SS)
+   * - port-clock
+     - clock tree on release 1.0's placement, no repair
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `fabric port registers clocked earlier <port-clock.rst>`_: three attempts, none kept (insertion over 350 ps, or no gain)
+   * - scan-order
+     - clock tree of release 1.0's settings, tree step repaired
+     - 32
+     - \-
+     - \-
+     - \-
+     - +12.0 (estimated)
+     - \-
+     - \-
+     - \-
+     - \-
+     - `scan chains ordered after the tree <scan-order.rst>`_: scan inputs under 12 ps 4,224 to 561, scan hold cells 4,270 to 565
+   * - recover-1
+     - global route at cd6f4e4 with the scan order of 72f3abd
+     - 32
+     - \-
+     - +25.05 (estimated, 25 ps margin)
+     - \-
+     - +6.01 (estimated)
+     - 0
+     - \-
+     - 8,583 at the tree
+     - 2.27% at the tree (2,747 cells)
+     - `recovery flow judged at global route <recover1.rst>`_: insertion 319.3 ps, clock 7.09 mW at the tree
