@@ -155,6 +155,19 @@ extracted parasitics, 5% OCV and 8 ps of hold uncertainty.
      - +25.2
      - +15.3
      - +6.1
+   * - recover-1
+     - global route, then stopped
+     - 2,747 at the tree (538 from the scan-input pass), 79 more at global route
+     - 195.1 at the tree
+     - 2.27% of 8,583.1 um2 at the tree
+     - BUFx2 LVT 2,209 at the tree; HB1xp67 406, HB2xp67 90, HB3xp67 34, HB4xp67 8 (RVT)
+     - +6.01 (estimated, after global route, 6 ps margin)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Dashes mark figures that the runs did not record (the area and cell types of the hold buffers
 before freeze-3, except the area of full-1 and freeze-2, the count of cts-3, and every hold
@@ -206,3 +219,6 @@ repair margin: 8% of freeze-3's standard-cell area is 699 um2, against 469 um2 u
 - freeze-7: the same script on the run's ``6_final.odb`` in its ``make signoff`` from an empty
   ``build/`` (*Release run from an empty build (run freeze-7)*); its final database is freeze-6's,
   byte for byte in the DEF, and sign-off's hold items are the same.
+- recover-1: ``scripts/hold_buffers.py`` on the tree step's ``4_cts.odb`` and the resizer's line
+  at global route (*Recovery flow judged at global route (run recover-1)*). The scan chains were
+  ordered after the tree, the scan inputs kept a 12 ps margin and the other endpoints 6 ps.

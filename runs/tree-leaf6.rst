@@ -53,6 +53,18 @@ its own ``CTS_ARGS`` (``flow/config.mk``), which repeats the flow's other settin
      - 280.5 ps
      - 7.08 mW
      - PASS
+   * - the same with BUFx4f leaves
+     - 345.3 ps
+     - 71.7 ps
+     - 283.4 ps
+     - 6.78 mW
+     - PASS
+   * - BUFx6f leaves of up to 30 sinks, no dummy loads
+     - 319.4 ps
+     - 57.8 ps
+     - 268.9 ps
+     - 6.89 mW
+     - PASS
 
 The BUFx6f leaves save 2.3 mW at TT, almost all of it internal power of the leaf buffers
 (6.0 mW of internal power in the clock group falls to 3.9 mW), and cost 11 ps of insertion, which
@@ -68,5 +80,10 @@ Without them (``-dont_use_dummy_load``) the tree has 1,372 cells in place of 2,0
 falls by 22 ps, skew by 7.5 ps and clock power by 0.4 mW. The fabric port registers spread a
 little wider (57.7 ps against 55.4 ps).
 
-The last row is the flow's setting. It was measured on release 1.0's placement, so the routed
-figures of the next release run decide.
+BUFx4f leaves save another 0.3 mW but give back 20.6 ps of insertion, which leaves 4.7 ps to the
+limit on estimates, so the flow keeps BUFx6f. Leaf clusters of up to 30 sinks in place of 20, with
+BUFx6f leaves, give 1,328 tree cells, 0.19 mW less, 5.3 ps less insertion and 5.1 ps less skew,
+with the worst clock pin at 36.8 ps at TT. That trial came after the release run of 1.1 had
+started, so the flow's setting is still the row with BUFx6f leaves and no dummy loads, and the
+larger clusters are the next change to the tree. The figures were measured on release 1.0's
+placement, so the routed figures of the release run decide.
