@@ -6,16 +6,17 @@ wcb,bench_partial_accept_pct,70.6
 wcb,bench_two_writes_accept_pct,100
 wcb,bench_workload_end_ns,25693
 wcb,bench_workload_start_ns,90
-wcb,cell_area_um2,9198.71
+wcb,cell_area_um2,8594.06
+wcb,cell_power_mw,24.7055
 wcb,core_area_um2,20933.2
 wcb,die_area_um2,21600
 wcb,excepted_endpoints,1418
 wcb,exceptions,16
-wcb,hold_slack_ns,0.006117
+wcb,hold_slack_ns,0.001074
 wcb,max_delays_ns,10.8889
 wcb,period_ns,0.8889
-wcb,power_mw,96.997
-wcb,setup_slack_ns,0.004745
+wcb,power_mw,93.7846
+wcb,setup_slack_ns,0.009689
 wcb,synth_cells,51598
 wcb,timed_endpoints,52502
-wcb,wire_length_um,381228
+wcb,wire_length_um,385332

@@ -42,7 +42,7 @@ TREE_MASTER = re.compile(r"^(BUF|INV|CKINV|ICG|AO22)")
 LOGIC_MASTER = re.compile(r"^(A2O1A1|AND|AO|AOI|BUF|FA|HA|HB|INV|CKINV|MAJ|NAND|NOR|O2A1O1|OA|OAI|OR|TIE|XNOR|XOR)")
 HOLD = re.compile(r"^hold\d+$")
 SCAN_HOLD = re.compile(r"^hold_scan\d+$")
-SCAN_HOP = re.compile(r"^scan_hop_buffer_\d+$")
+SCAN_HOP = re.compile(r"^scan_hop_(buffer|cts)_\d+$")
 PORT_BUFFER = re.compile(r"^(input\d+|output\d+|scan_(in|out)_\d+_buffer)$")
 REPAIR_BUFFER = re.compile(r"^(place|fanout|load_slew|rebuffer|wire|split|gain|max_cap|max_length)\d+$")
 TREE_NAME = re.compile(r"^(clkbuf_|clkload\d|delaybuf_)")
@@ -872,7 +872,11 @@ def census(args):
     write_table(args.out / "scan_hops_by_common_level.csv", common_level_rows(links, sizes_by_cell))
     write_table(args.out / "clock_tree_levels.csv", levels)
     write_table(args.out / "clock_tree_masters.csv", masters)
-    write_table(args.out / "clock_tree_dummy_loads.csv", dummies)
+    # A tree built without the builder's dummy loads has none to list
+    if dummies:
+        write_table(args.out / "clock_tree_dummy_loads.csv", dummies)
+    else:
+        (args.out / "clock_tree_dummy_loads.csv").unlink(missing_ok=True)
     write_table(args.out / "fab_port_registers.csv", registers)
     if late_leaves:
         write_table(args.out / "fab_late_leaves.csv", late_leaves)
