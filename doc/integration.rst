@@ -10,15 +10,15 @@ scan and test pins are on the west edge. Signals use M1 to M7, M8 and M9
 carry only the supplies, and a third of the M7 tracks is left free for the
 top-level link bundle that passes over the block.
 
-Every figure below names the run that made it. The database of release 1.0
-is run freeze-7's, built by one ``make signoff`` from an empty ``build/`` at
-commit 597a2d5 (*Release run from an empty build (run freeze-7)*). Sign-off
-passed 27 checks on it and the other seven did not apply, the release run
-passed 28, and every one of the project's checks passes. Its final DEF,
-netlist and SDC are byte for byte those of run freeze-6 and its SPEF
-differs only in the date, so the figures named freeze-6 below hold for it
-unchanged (*Closure run with the scan-input hold pass on RVT hold cells (run
-freeze-6)*).
+Every figure below names the run that made it. The database of release 1.1
+is run freeze-8's, built by one ``make signoff`` from an empty ``build/`` at
+commit 72f3abd in a checkout beside the locked copies, so sign-off's lock
+check ran as well (*Release 1.1 run from an empty build (run freeze-8)*).
+Sign-off passed 28 checks on it and the other six (frozen, antenna,
+rebuilt, levels, faults and record) did not apply, the release run
+(``signoff run --release``) passed 29 with five not applicable, and every
+one of the project's checks passes. Figures that release 1.1 leaves
+unchanged keep the name of the run that made them.
 The two generated tables are written from a run's final database with
 ``python3 scripts/pin_map.py build/flow/results/asap7/wcb/base/6_final.odb --run NAME``.
 
@@ -58,7 +58,7 @@ Pins
 
 Every signal pin is listed with its centre, direction, clock domain, edge,
 layer and lane in the generated table *Pin map of wcb*. In short (run
-freeze-6):
+freeze-8):
 
 .. list-table::
    :header-rows: 1
@@ -164,9 +164,9 @@ is blocked. The grid carries pairs of narrow VSS and VDD straps across the
 band, 0.288 um wide at a 10.8 um pitch, so the band is wider than a third of
 the width. The floorplan's grid script places it at x = 56.864 to 123.136 um
 (1,035 tracks), with six narrow strap pairs inside and, at its west end, the
-0.544 um VDD strap of the nearest wide pair (run freeze-6).
+0.544 um VDD strap of the nearest wide pair (run freeze-8).
 
-In freeze-6's routed database the band holds no signal metal, and 956 of its
+In freeze-8's routed database the band holds no signal metal, and 956 of its
 1,035 tracks are free (*Free M7 tracks of wcb*). Of these, 937 lie in runs
 between the straps: 144 tracks west of the first narrow pair, 154 between
 neighbouring pairs and 23 from the last pair to the east end of the band. The
@@ -175,7 +175,7 @@ A bundle must keep off the straps, whose positions follow from the pitch.
 Each pair's VSS strap is centred at x = 2.08 + 10.8 k um and its VDD strap
 follows after a gap of one strap width, so inside the band (k = 6 to 11) the
 VSS straps span x = 1.936 + 10.8 k to 2.224 + 10.8 k um and the VDD straps
-x = 2.512 + 10.8 k to 2.800 + 10.8 k um (run freeze-6). Free tracks outside
+x = 2.512 + 10.8 k to 2.800 + 10.8 k um (run freeze-8). Free tracks outside
 the band are not reserved, and a later run can take them.
 
 The abstract view (``make views``) obstructs M1 to M6, M8 and M9 over the
@@ -189,17 +189,18 @@ Supplies and current
 The supply pins are the M9 straps of the block's mesh: 16 VDD straps and 17
 VSS straps, each 1.6 um wide and 117.7 um long (y = 1.071 to 118.809 um), at
 a 10.8 um pitch per net. The first VSS strap spans x = 2.280 to 3.880 um and
-the first VDD strap x = 5.480 to 7.080 um (run freeze-6, *Pin map of wcb*).
+the first VDD strap x = 5.480 to 7.080 um (run freeze-8, *Pin map of wcb*).
 The top-level grid should land on every strap.
 
 Power is computed from the switching activity of the testbench's sustained
 workload on the final netlist, with each register-file macro at the
 specification's 1.5 mW. Currents are the power divided by the corner's
 supply (0.63 V at SS, 0.7 V at TT, 0.77 V at FF). The TT row comes from the
-project's drop check in freeze-7's ``make signoff`` (*Release run from an
-empty build (run freeze-7)*), and the SS and FF rows from the same analysis
-at those corners (*Static drop at SS and FF on release 1.0 (run
-ir-corners-f7)*).
+project's drop check in freeze-8's ``make signoff`` (*Release 1.1 run from an
+empty build (run freeze-8)*). The SS and FF rows are still release 1.0's,
+from the same analysis at those corners on freeze-7's database (*Static drop
+at SS and FF on release 1.0 (run ir-corners-f7)*), because that analysis has
+not been run on release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -217,11 +218,11 @@ ir-corners-f7)*).
      - 2.09% / 2.83%
      - ir-corners-f7
    * - TT
-     - 42.2 mW
-     - 60.3 mA
-     - 241 mA
-     - 1.69% / 2.31%
-     - freeze-7
+     - 38.9 mW
+     - 55.6 mA
+     - 222 mA
+     - 1.66% / 2.25%
+     - freeze-8
    * - FF
      - 51.2 mW
      - 66.5 mA
@@ -229,17 +230,18 @@ ir-corners-f7)*).
      - 1.41% / 1.96%
      - ir-corners-f7
 
-The top-level grid should be planned for 66.5 mA per copy, the FF figure. With 60.3 mA
-spread over the straps at TT, each VDD strap carries about 3.8 mA and each
-VSS strap about 3.5 mA. The drop is fed over the M9 pins, and its limit is
-3% per rail for the block alone, since the chip's own drop adds to it.
-Sign-off's ir check, at TT, gives 1.72% and 2.31% (run freeze-7). The
+The top-level grid should be planned for 66.5 mA per copy, the FF figure of
+release 1.0. With 55.6 mA spread over the straps at TT, each VDD strap
+carries about 3.5 mA and each VSS strap about 3.3 mA. The drop is fed over
+the M9 pins, and its limit is 3% per rail for the block alone, since the
+chip's own drop adds to it.
+Sign-off's ir check, at TT, gives 1.72% and 2.29% (run freeze-8). The
 current density was not checked, because the kit gives no limits.
 
 The macros' own Liberty power is higher than the specification's figure,
 and it is an estimate from a typical view. With it the same
-analysis gives 81.2 mW at TT (116.0 mA per rail), and sign-off's power check
-gives 97.0 mW (run freeze-7). On freeze-2's database the 1.5 mW case gave
+analysis gives 78.0 mW at TT (111.4 mA per rail), and sign-off's power check
+gives 93.8 mW (run freeze-8). On freeze-2's database the 1.5 mW case gave
 42.3 mW (run ir-f2).
 
 Clocks
@@ -248,7 +250,7 @@ Clocks
 Each functional clock enters through a clock mux that selects ``scan_clk``
 while ``test_mode`` is high, so in shift mode both trees hang off
 ``scan_clk`` from the west edge. The figures below are from the project's
-clock-tree check on freeze-6's routed database with its extracted
+clock-tree check on freeze-8's routed database with its extracted
 parasitics. Insertion is the latest sink's arrival (the midpoint of its
 early and late arrival), the mean is over the registers, and skew includes
 the macro clock pins (9 on ``clk_fab``, 11 on ``clk_link``). All are in ps,
@@ -267,58 +269,58 @@ and the limits are 350 ps of insertion and 80 ps of skew.
      - ``clk_link`` skew
    * - func
      - SS
-     - 328.8
-     - 296.3
-     - 62.2
-     - 243.1
-     - 207.8
-     - 49.4
+     - 296.4
+     - 274.7
+     - 57.6
+     - 245.2
+     - 207.6
+     - 55.6
    * - func
      - TT
-     - 264.7
-     - 230.7
-     - 58.9
-     - 189.8
-     - 160.0
-     - 41.9
+     - 230.2
+     - 211.9
+     - 47.2
+     - 190.7
+     - 158.8
+     - 46.3
    * - func
      - FF
-     - 233.4
-     - 196.9
-     - 59.2
-     - 162.5
-     - 135.7
-     - 38.0
+     - 196.8
+     - 179.3
+     - 42.9
+     - 162.7
+     - 133.6
+     - 42.0
    * - shift
      - SS
-     - 334.5
-     - 302.3
-     - 62.2
-     - 257.7
-     - 222.5
-     - 49.4
+     - 311.5
+     - 290.3
+     - 57.6
+     - 271.7
+     - 227.9
+     - 62.1
    * - shift
      - TT
-     - 269.6
-     - 235.9
-     - 58.9
-     - 203.0
-     - 173.4
-     - 41.9
+     - 244.1
+     - 226.4
+     - 47.2
+     - 211.1
+     - 177.1
+     - 48.7
    * - shift
      - FF
-     - 237.7
-     - 201.5
-     - 59.1
-     - 174.7
-     - 148.0
-     - 38.0
+     - 209.7
+     - 192.8
+     - 42.9
+     - 179.7
+     - 150.5
+     - 42.3
 
 For matching the neighbouring links, the registers behind the link ports
-(578 of them) see ``clk_link`` between 198.5 and 215.5 ps at SS, 152.3 and
-167.0 ps at TT and 128.5 and 142.4 ps at FF in functional mode (run
-freeze-6). Clock-pin slew is at most 52.2 ps at TT against 60 ps (sign-off
-of run freeze-6).
+(578 of them) see ``clk_link`` between 189.6 and 218.6 ps at SS, 144.3 and
+168.6 ps at TT and 120.7 and 143.0 ps at FF in functional mode (run
+freeze-8). Clock-pin slew is at most 44.8 ps at TT against 60 ps (sign-off
+of run freeze-8).
 
 Port budgets
 ============
@@ -328,7 +330,7 @@ the block's own port registers, so the clock latency above is already inside
 the block's part. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs see
 10 fF. The slacks are sign-off's, with extracted parasitics, 5% OCV and the
 specification's uncertainties, as the worst endpoint of each group in run
-freeze-6. For inputs, the worst endpoint whose critical path starts at a
+freeze-8. For inputs, the worst endpoint whose critical path starts at a
 port of the group is taken.
 
 .. list-table::
@@ -342,38 +344,38 @@ port of the group is taken.
    * - Fabric inputs
      - south, ``clk_fab``
      - 560 / 0 ps
-     - +37.2 ps (``fab_stream[2]``)
-     - +19.3 ps (``fab_core[2]``)
+     - +41.1 ps (``fab_stream[0]``)
+     - +12.4 ps (``fab_data[73]``)
    * - Fabric outputs and fence completion
      - south, ``clk_fab``
      - 625 / 0 ps
-     - +291.4 ps
-     - +63.8 ps
+     - +324.4 ps
+     - +48.3 ps
    * - AHB inputs
      - south, ``clk_fab``
      - 625 / 0 ps
-     - +193.4 ps
-     - +24.3 ps
+     - +207.0 ps
+     - +17.6 ps
    * - AHB outputs
      - south, ``clk_fab``
      - 625 / 0 ps
-     - +429.5 ps
-     - +53.7 ps
+     - +423.9 ps
+     - +51.4 ps
    * - ``link_valid``, ``link_header``, ``link_data``
      - north, ``clk_link``
      - 355 / 0 ps
-     - +310.9 ps
-     - +47.2 ps
+     - +328.8 ps
+     - +35.9 ps
    * - ``link_credit``
      - north, ``clk_link``
      - 355 / 0 ps
-     - +321.3 ps
-     - +20.0 ps
+     - +335.4 ps
+     - +12.0 ps
    * - Every port in shift mode
      - ``scan_clk``
      - 4,000 / 0 ps (40% of 10 ns)
-     - +754.3 ps (``scan_in[13]``)
-     - +6.1 ps (``link_data[470]``)
+     - +812.1 ps (``scan_in[13]``)
+     - +2.0 ps (``link_header[63]``)
 
 In functional mode the scan ports carry nothing, and their paths are bounded
 at one scan period. The resets are asynchronous and only bounded at one
@@ -426,7 +428,7 @@ that at the constraints' output load of 10 fF it gives the measured latest
 arrival (late view) or earliest arrival (early view). Each setup and hold
 value moves by the change that the derates make to the slack at the port,
 and a reset's arcs to the two clocks move separately. The table gives the
-moves from the nominal model on freeze-7's database (run views-f7).
+moves from the nominal model on freeze-8's database (run freeze-8).
 
 .. list-table::
    :header-rows: 1
@@ -438,34 +440,35 @@ moves from the nominal model on freeze-7's database (run views-f7).
      - Setup
      - Hold
    * - SS
-     - +16.8 to +36.7 ps
-     - -51.8 to -21.9 ps
-     - 81.3 ps
-     - +2.4 to +41.3 ps
-     - +15.6 to +26.5 ps
+     - +15.7 to +42.5 ps
+     - -44.6 to -21.5 ps
+     - 70.2 ps
+     - +1.4 to +38.5 ps
+     - +15.6 to +24.2 ps
    * - TT
-     - +12.6 to +27.5 ps
-     - -40.1 to -16.1 ps
-     - 63.0 ps
-     - +1.7 to +30.9 ps
-     - +11.6 to +20.2 ps
+     - +11.7 to +30.6 ps
+     - -32.7 to -15.4 ps
+     - 52.0 ps
+     - +1.0 to +28.7 ps
+     - +11.6 to +18.4 ps
    * - FF
-     - +10.3 to +23.1 ps
-     - -34.1 to -13.3 ps
-     - 53.4 ps
-     - +1.4 to +25.3 ps
-     - +9.6 to +16.9 ps
+     - +9.5 to +24.8 ps
+     - -26.4 to -11.8 ps
+     - 42.3 ps
+     - +0.8 to +23.5 ps
+     - +9.5 to +15.2 ps
 
 Part of the late outputs' move makes up for the model itself, whose
-clock-to-output at 10 fF lies 0.5 to 15.4 ps (SS), 0.4 to 10.4 ps (TT) and
-0.4 to 7.7 ps (FF) before the nominal arrival at the port. The widest spread
-is at ``fab_fence_lines[2]`` at every corner. Read back in OpenSTA with each
-pair as ``-max`` and ``-min`` libraries on a wrapper of the block (run
-views-f7), ``fab_ready`` leaves between 399.0 and 471.7 ps after the clock
-edge at SS, 302.6 and 353.2 ps at TT, and 249.9 and 289.7 ps at FF. The
-nominal model of freeze-6 gave 441.2 ps at the earliest and 448.4 ps at the
-latest at SS (run views-f6), so a hold check at the top was up to 42 ps
-optimistic.
+clock-to-output at 10 fF lies 0.6 to 18.4 ps (SS), 0.5 to 12.7 ps (TT) and
+0.5 to 10.4 ps (FF) before the nominal arrival at the port. The widest spread
+is at ``fab_fence_seq[1]`` at SS and TT and at ``fab_fence_seq[10]`` at FF.
+Read back in OpenSTA with each pair as ``-max`` and ``-min`` libraries on a
+wrapper of the block (run freeze-8), ``fab_ready`` leaves between 360.1 and
+424.8 ps after the clock edge at SS, 271.1 and 315.3 ps at TT, and 221.5 and
+255.7 ps at FF. On release 1.0 the early view gave 399.0 ps at SS (run
+views-f7) where the nominal model of freeze-6 gave 441.2 ps at the earliest
+and 448.4 ps at the latest (run views-f6), so a hold check at the top on the
+nominal model alone was up to 42 ps optimistic.
 
 The move is exact at 10 fF. At other loads the tables keep the model's
 slope. The derates are the block's flat 5% and 10%, not a statistical
@@ -516,16 +519,17 @@ is held off, so shifting leaves the macros unchanged. Sign-off covers the
 functional and shift modes only, and capture with ``test_mode`` at 1 and
 ``scan_en`` at 0 is timed by the flow alone.
 
-The 16 chains of run freeze-6 hold 12,052 flops, each chain within one
-clock domain, with its falling-edge flops first. The shift count is the
-number of ``scan_clk`` cycles from a bit entering ``scan_in`` to it leaving
-``scan_out``, which is one less than the length when the chain starts with a
-falling-edge flop. In freeze-6 every flop holds the value of its register,
-and the inverter that restores the polarity sits after QN, off the chain.
-Each chain step still runs from QN to the next SI, so the bit is inverted
-once per flop, and a chain of odd length gives out the inverse of what was
-shifted in. The figures are from the flow's chain list and the project's
-scan shift simulation of the final netlist.
+The 16 chains of run freeze-8 hold 12,052 flops, each chain within one
+clock domain, with its falling-edge flops first. They are ordered again
+after the clock tree, so their lengths differ from release 1.0's. The shift
+count is the number of ``scan_clk`` cycles from a bit entering ``scan_in`` to
+it leaving ``scan_out``, which is one less than the length when the chain
+starts with a falling-edge flop. In freeze-8 every flop holds the value of
+its register, and the inverter that restores the polarity sits after QN, off
+the chain. Each chain step still runs from QN to the next SI, so the bit is
+inverted once per flop, and a chain of odd length gives out the inverse of
+what was shifted in. The figures are from the flow's chain list after the
+clock tree and the project's scan shift simulation of the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -535,33 +539,54 @@ scan shift simulation of the final netlist.
      - Flops
      - Shift cycles
      - Output inverted
-   * - 2, 12
+   * - 11
      - ``clk_fab``
-     - 768
-     - 768
+     - 782
+     - 781
      - no
-   * - 0, 1, 4, 5, 7, 8, 10, 11
+   * - 1
      - ``clk_fab``
      - 768
      - 767
      - no
-   * - 3, 6, 9
+   * - 12
+     - ``clk_fab``
+     - 767
+     - 767
+     - yes
+   * - 3, 5, 7, 9
      - ``clk_fab``
      - 767
      - 766
      - yes
-   * - 13
+   * - 0, 2
+     - ``clk_fab``
+     - 766
+     - 766
+     - no
+   * - 4, 6, 8, 10
+     - ``clk_fab``
+     - 766
+     - 765
+     - no
+   * - 14
      - ``clk_link``
-     - 691
-     - 690
+     - 695
+     - 694
      - yes
-   * - 14, 15
+   * - 15
      - ``clk_link``
      - 690
      - 689
      - no
+   * - 13
+     - ``clk_link``
+     - 686
+     - 685
+     - no
 
-One full load takes 768 cycles, 7.68 us at 100 MHz.
+The longest chain, 11, sets the load time. One full load takes 781 cycles,
+7.81 us at 100 MHz.
 
 Link format for partial lines
 =============================
@@ -611,11 +636,11 @@ The register-file macros have a typical view only, which the constraints
 derate by 10% each way. These figures rest on it and are estimates:
 
 - Every timing path into or out of a macro, at every corner. Among them are
-  the worst setup paths of freeze-6 at TT and FF, from the read address
+  the worst setup paths of freeze-8 at TT and FF, from the read address
   registers into the macros. The worst setup path at SS and every port path
   above do not touch a macro.
 - The clock skew and insertion figures, as far as the macro clock pins load
   the trees.
-- The 81.2 mW power figure, which uses the macros' own Liberty power, and
-  the currents derived from it. The 42.2 mW figure and the static drop use
+- The 78.0 mW power figure, which uses the macros' own Liberty power, and
+  the currents derived from it. The 38.9 mW figure and the static drop use
   the specification's 1.5 mW per macro instead.

@@ -362,8 +362,9 @@ Full scan with 16 chains, stitched by location in the flow. Each chain lies
 within one clock domain, so no chain crosses between the two trees and none
 needs a lockup latch. The frozen design has 12,052 flops, 9,981 on
 ``clk_fab`` and 2,071 on ``clk_link`` (run freeze-3), so 13 chains go to the
-fabric side and 3 to the link side, 690 to 768 flops each, and one load takes
-about 7.7 us at 100 MHz.
+fabric side and 3 to the link side. Each synchronizer's second stage joins
+its first stage's band after the bands are split, so the chains hold 686 to
+782 flops (run freeze-8), and one load takes about 7.8 us at 100 MHz.
 
 The chains are assigned after global placement, one band of the die each,
 and ordered again once the clock tree is built. A step from QN to the next

@@ -575,3 +575,63 @@ stage did not report it.
      - 8,583 at the tree
      - 2.27% at the tree (2,747 cells)
      - `recovery flow judged at global route <recover1.rst>`_: insertion 319.3 ps, clock 7.09 mW at the tree
+   * - ci-16
+     - placement (CI on a clean clone of 72f3abd, three cores)
+     - 32
+     - 51,598 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``.ci/run`` passes in 25 minutes on three cores beside the release run, with the census, fit and hold-target tests
+   * - freeze-8
+     - sign-off, release 1.1 (``make signoff`` from an empty build at 72f3abd)
+     - 32
+     - 57,786
+     - +9.7 / +179.0 (func, SS / TT)
+     - 0
+     - +1.1 (FF, shift)
+     - 0
+     - 0
+     - 8,594
+     - 2.34% (2,826 cells)
+     - `release 1.1 run <freeze8.rst>`_: SIGNOFF PASS, 28 checks with the lock; 24.71 mW of standard-cell power
+   * - views-f8
+     - hand-off views of freeze-8
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `release 1.1 run <freeze8.rst>`_: ``check_views`` PASS, 7 views read, 14 minutes on 3 threads
+   * - release-f8
+     - ``signoff run --release`` on freeze-8
+     - 32
+     - 57,786
+     - +9.7 (func, SS)
+     - 0
+     - +1.1 (FF, shift)
+     - 0
+     - 0
+     - 8,594
+     - 2.34%
+     - `release 1.1 run <freeze8.rst>`_: SIGNOFF PASS, 29 checks with the lock, 18 minutes on 8 threads
+   * - ci-17
+     - placement (CI on a clean clone of 8c0fc77, three cores)
+     - 32
+     - 51,598 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``.ci/run`` passes in 25 minutes on three cores beside the release run's sign-off, with the floorplan and scan check that follows hold cells

@@ -168,6 +168,19 @@ extracted parasitics, 5% OCV and 8 ps of hold uncertainty.
      - \-
      - \-
      - \-
+   * - freeze-8
+     - sign-off
+     - 2,826 (538 of them from the scan-input pass)
+     - 200.8
+     - 2.34% of 8,594.1 um2
+     - BUFx2 LVT 2,288; HB1xp67 406, HB2xp67 90, HB3xp67 34, HB4xp67 8 (RVT)
+     - +6.01 (estimated, after global route); +0.48 extracted with the flow's SDC
+     - +23.5
+     - +14.3
+     - +1.5
+     - +23.5
+     - +13.6
+     - +1.1
 
 Dashes mark figures that the runs did not record (the area and cell types of the hold buffers
 before freeze-3, except the area of full-1 and freeze-2, the count of cts-3, and every hold
@@ -222,3 +235,6 @@ repair margin: 8% of freeze-3's standard-cell area is 699 um2, against 469 um2 u
 - recover-1: ``scripts/hold_buffers.py`` on the tree step's ``4_cts.odb`` and the resizer's line
   at global route (*Recovery flow judged at global route (run recover-1)*). The scan chains were
   ordered after the tree, the scan inputs kept a 12 ps margin and the other endpoints 6 ps.
+- freeze-8: the same script on the run's ``6_final.odb`` in release 1.1's ``make signoff`` from an
+  empty ``build/`` (*Release 1.1 run from an empty build (run freeze-8)*), with sign-off's hold
+  items. Release 1.1's target is 4,500 cells and 4.0% at most.

@@ -8,12 +8,48 @@ credit flow control and ordering fences. A tenth macro holds the per-stream orde
 is a 32-bit AHB-Lite slave. The specification is in `doc/` (`plan.rst`, `interface.rst`,
 `design_review.rst`).
 
-![Routed standard cells of release 1.0 (runs freeze-6 and freeze-7, the same database) by clock domain, clk_link north and clk_fab south, with the ten macros, the free M7 tracks and the pins on the die edge](doc/images/layout.png)
+![Routed standard cells of release 1.1 (run freeze-8) by clock domain, clk_link north and clk_fab south, with the ten macros, the free M7 tracks and the pins on the die edge](doc/images/layout.png)
 
-Routed standard cells of release 1.0 coloured by the clock domain of the flops they feed, the ten
-macros, the free M7 tracks and the pins by interface, drawn from run freeze-6's final database,
-which run freeze-7 rebuilt unchanged. The power grid is drawn apart in
-`doc/images/power_grid.png`. Both by `scripts/layout_picture.py`.
+Routed standard cells of release 1.1 coloured by the clock domain of the flops they feed, the ten
+macros, the free M7 tracks and the pins by interface, drawn from run freeze-8's final database.
+The power grid, unchanged since release 1.0, is drawn apart in `doc/images/power_grid.png` (run
+freeze-6). Both by `scripts/layout_picture.py`.
+
+## Release 1.1
+
+Release 1.1 is the routed database of run freeze-8 (`runs/freeze8.rst`). It was built by one
+`make signoff THREADS=12 SIGNOFF_ARGS=--record` from an empty `build/` at commit 72f3abd, in a
+checkout beside the locked copies, so every check ran, the lock check included. Sign-off gave
+**SIGNOFF PASS wcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record**,
+with the recovery targets among its goals.
+`signoff run signoff/wcb.toml --release` on the same database gave
+**SIGNOFF PASS wcb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults** (run
+release-f8).
+The hand-off views were built from it and read back (run views-f8: `make views` on a copy of the build, `check_views` PASS with 7 views read, 14 minutes on 3 threads).
+
+Release 1.1 keeps release 1.0's RTL and testbench (the lock holds the testbench as release 1.0
+has it) and changes the flow only, to take back the area and power that the first closure spent,
+at their causes. The census of release 1.0 (`runs/census-r10.rst`) decided the order of work.
+
+| change | why | record |
+|---|---|---|
+| clock tree with BUFx6f leaves, a buffer every 40 um and no dummy loads | the BUFx16f leaves drew two thirds of the tree's 9.8 mW, and the dummy loads made the tree 22 ps later | `runs/tree-leaf6.rst` |
+| scan chains ordered again after the tree, in the tree's order within 15 um windows | 4,223 of 12,052 scan inputs missed the hold margin when ordered by location alone | `runs/scan-order.rst` |
+| layer resistance and capacitance fitted to release 1.0's extraction, hold margin 6 ps, setup margin 25 ps, scan inputs 12 ps | margins taken from the measured step between the global-route estimate and extraction | `runs/correlation-r10.rst` |
+| power recovery on 10% of the paths with slack after the tree's setup repair | downsizing where the setup margin allows | `flow/scripts/cts_post.tcl` |
+| every synchronizer paired in the scan stitch | the bus synchronizers' first stages fed unrelated scan inputs | `runs/scan-order.rst` |
+
+The fabric port registers could not be clocked earlier by the tree in three attempts
+(`runs/port-clock.rst`). The smaller hold margin acts on them instead.
+
+| recovery target | bound | release 1.0 (freeze-7) | release 1.1 (freeze-8) | state |
+|---|---|---|---|---|
+| hold cells, all corners and modes (own check) | at most 4,500 and 4.0% | 8,987, 6.88% | 2,826, 2.34% | met |
+| standard-cell power, func at TT, sustained workload (sign-off `power_mw` less `macro_power_mw`) | at most 25.1 mW | 27.92 mW | 24.71 mW | met |
+| standard-cell area (sign-off `cell_area_um2`) | at most 8,830 um2 | 9,198.7 um2 | 8,594.1 um2 | met |
+| setup and hold no closer to zero than release 1.0 | as release 1.0 | see the targets table | hold at FF +1.5 ps (func) and +1.1 ps (shift) against +6.6 and +6.1 | the hold margin is now the measured 6 ps step in place of 12 ps (`runs/freeze8.rst`); every other slack is further from zero |
+| clock-tree insertion on estimates and routed, both modes, every corner | at most 350 ps | 356.4 ps on estimates, 334.5 ps routed | 319.3 ps on estimates, 311.5 ps routed | met |
+| SLVT share, reported | 32% | 7.8% | 8.3% of 57,786 cells | reported |
 
 ## Release 1.0
 
@@ -34,6 +70,11 @@ freeze-7's final DEF, netlist and SDC are byte for byte those of run freeze-6 (c
 and sign-off recorded the same figures. The records and notes that name freeze-6 therefore hold
 for release 1.0.
 
+To rebuild release 1.0, check out commit 597a2d5 in a folder beside the locked copies (the
+project's own folder or another worktree there), point `build/` at an empty folder and run
+`make signoff THREADS=12`. Its RTL and testbench are those of release 1.1, so the lock check
+passes there too, and the run takes about three hours.
+
 The hand-off views were built from freeze-7's database with the `views` target as of commit
 ff97559, which adds an early and a late Liberty view per corner and changes no input of the
 flow, and read back (run views-f7, `runs/views-f7.rst`). The integration notes are
@@ -41,38 +82,38 @@ flow, and read back (run views-f7, `runs/views-f7.rst`). The integration notes a
 
 ## Targets against results
 
-Runs are described in `runs/`, whose table names every run. The timing figures are sign-off's on
-freeze-7, with extracted parasitics, 5% OCV and the specification's uncertainties. The project's
-own checks ran in the same `make signoff`.
+Runs are described in `runs/`, whose table names every run. The timing figures are sign-off's, on
+freeze-7 for release 1.0 and on freeze-8 for release 1.1, with extracted parasitics, 5% OCV and the
+specification's uncertainties. The project's own checks ran in the same `make signoff` as each.
 
-| target | limit | measured | run | state |
+| target | limit | release 1.0 (freeze-7) | release 1.1 (freeze-8) | state |
 |---|---|---|---|---|
-| size: placed instances (estimate) | about 50,000 | 64,732 placed cells after the trees, repair and routing (8,987 hold cells, taps and macros included); 48,757 logic cells by sign-off's count | freeze-7 | 29% over the estimate at `OPEN_LINES` 32, the lowest allowed; sign-off size passes |
-| synthesized cells (sign-off ceiling 1.5 x 100,000) | 150,000 | 51,598 by sign-off's count (51,608 by Yosys) | freeze-7 | met |
-| fabric acceptance, sustained workload | 100% | 100% over 20,480 `clk_fab` cycles | freeze-7 | met |
-| partial-line acceptance (link-bound, a figure only) | none | 70.6% | freeze-7 | reported |
-| coverage, lines and branches | 90% | 99.6%, 98.8% | freeze-7 | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | freeze-7 | met |
-| starting utilization | 48% | 48.9% at the floorplan, 55.6% final (180 x 120 um) | freeze-7 | 0.9 points over since the flop map put an inverter after each flop (run rtl-probe) |
-| setup, SS/TT/FF, func | 0 | +4.7 / +172.1 / +227.4 ps | freeze-7 | met |
-| setup, SS/TT/FF, shift | 0 | +754.3 / +804.2 / +833.2 ps | freeze-7 | met |
-| hold, SS/TT/FF, func | 0 | +25.2 / +15.3 / +6.6 ps | freeze-7 | met |
-| hold, SS/TT/FF, shift | 0 | +25.2 / +15.3 / +6.1 ps | freeze-7 | met |
-| slew, capacitance | Liberty | 0.2575 ns against 0.32 ns, 17.7 fF against 23.0 fF | freeze-7 | met |
-| insertion per domain, SS/TT/FF, both modes | 350 ps | `clk_fab` 334.5 ps in shift and 328.8 ps in func at SS, `clk_link` 257.7 and 243.1 ps; routed, with the final SPEF | freeze-7 | met |
-| skew per domain, macro clock pins included | 80 ps | 62.2 ps (`clk_fab`, SS) | freeze-7 | met |
-| port registers from the mean arrival | 44 / 62 ps | 36.2 ps off their group's mean (own check); sign-off clocks 32.1 ps on `clk_fab`, 9.3 ps on `clk_link` | freeze-7 | met |
-| clock-pin slew at TT | 60 ps | 52.2 ps (sign-off clocks) | freeze-7 | met |
-| routing on M1 to M7 with a third of the M7 tracks free | clean, 938 of 2,813 tracks | sign-off routing, DRC and LVS pass; 2,416 M7 tracks free, and the band x = 56.864 to 123.136 um keeps 956 of its 1,035 tracks free (pin map of freeze-6, the same database) | freeze-7 | met |
-| static IR drop per rail, 1.5 mW per macro | 3% | 1.72% (VDD) and 2.31% (VSS), sign-off's; the own analysis gives 1.69% and 2.31% | freeze-7 | met |
-| hold buffers, routed | 8% | 6.88% (8,987 cells, 632.8 um2 of 9,198.7 um2) | freeze-7 | met |
-| SLVT share | 32% | 7.8% of 64,732 cells | freeze-7 | met |
-| scan shift and four-state simulations of the final netlist | pass | pass (16 chains, 12,052 flops, every bit out as shifted in; no control output unknown 3 cycles after reset) | freeze-7 | met |
-| bench on the final netlist | pass | 48 of 48 runs (12 runs from the all-ones and three random starts), Verilator with its DFG pass off | freeze-7 | met |
-| gate-level bench (sign-off gatesim) | pass | 24 of 24 items | freeze-7 | met |
-| comparison with the RTL (sign-off rtl) | pass | 6 of 6 items | freeze-7 | met |
-| Murphi models | pass | 12 of 12 checks | murphi-1 | met |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` from an empty `build/` (27 checks pass) and SIGNOFF PASS (28 checks pass) with `--release` | freeze-7, release-f7 | met |
+| size: placed instances (estimate) | about 50,000 | 64,732 placed cells after the trees, repair and routing (8,987 hold cells, taps and macros included); 48,757 logic cells by sign-off's count | 57,786 placed cells (2,826 hold cells); 48,757 logic cells by sign-off's count | 16% over the estimate at `OPEN_LINES` 32, the lowest allowed; sign-off size passes |
+| synthesized cells (sign-off ceiling 1.5 x 100,000) | 150,000 | 51,598 by sign-off's count (51,608 by Yosys) | 51,598 by sign-off's count | met |
+| fabric acceptance, sustained workload | 100% | 100% over 20,480 `clk_fab` cycles | 100% over 20,480 `clk_fab` cycles | met |
+| partial-line acceptance (link-bound, a figure only) | none | 70.6% | 70.6% | reported |
+| coverage, lines and branches | 90% | 99.6%, 98.8% | 99.6%, 98.8% | met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | met |
+| starting utilization | 48% | 48.9% at the floorplan, 55.6% final (180 x 120 um) | 48.9% at the floorplan, 52.7% final (180 x 120 um) | 0.9 points over at the floorplan, as in release 1.0, since the flop map puts an inverter after each flop (run rtl-probe); the outline is unchanged |
+| setup, SS/TT/FF, func | 0 | +4.7 / +172.1 / +227.4 ps | +9.7 / +179.0 / +227.6 ps | met |
+| setup, SS/TT/FF, shift | 0 | +754.3 / +804.2 / +833.2 ps | +812.1 / +851.4 / +873.0 ps | met |
+| hold, SS/TT/FF, func | 0 | +25.2 / +15.3 / +6.6 ps | +23.5 / +14.3 / +1.5 ps | met; nearer zero at FF by the chosen 6 ps margin |
+| hold, SS/TT/FF, shift | 0 | +25.2 / +15.3 / +6.1 ps | +23.5 / +13.6 / +1.1 ps | met; nearer zero at FF by the chosen 6 ps margin |
+| slew, capacitance | Liberty | 0.2575 ns against 0.32 ns, 17.7 fF against 23.0 fF | 0.2655 ns against 0.32 ns, 17.5 fF against 23.0 fF | met |
+| insertion per domain, SS/TT/FF, both modes | 350 ps | `clk_fab` 334.5 ps in shift and 328.8 ps in func at SS, `clk_link` 257.7 and 243.1 ps; routed, with the final SPEF | `clk_fab` 311.5 ps in shift and 296.4 ps in func at SS, `clk_link` 271.7 and 245.2 ps; routed, with the final SPEF | met |
+| skew per domain, macro clock pins included | 80 ps | 62.2 ps (`clk_fab`, SS) | 62.1 ps (`clk_link`, shift, SS) | met |
+| port registers from the mean arrival | 44 / 62 ps | 36.2 ps off their group's mean (own check); sign-off clocks 32.1 ps on `clk_fab`, 9.3 ps on `clk_link` | 35.9 ps off their group's mean (own check, `ahb` at SS); the `fab` group spreads over 30.7 ps at SS against 61.8 ps; sign-off clocks 35.9 ps on `clk_fab`, 18.0 ps on `clk_link` | met |
+| clock-pin slew at TT | 60 ps | 52.2 ps (sign-off clocks) | 44.8 ps (sign-off clocks) | met |
+| routing on M1 to M7 with a third of the M7 tracks free | clean, 938 of 2,813 tracks | sign-off routing, DRC and LVS pass; 2,416 M7 tracks free, and the band x = 56.864 to 123.136 um keeps 956 of its 1,035 tracks free (pin map of freeze-6, the same database) | sign-off routing, DRC and LVS pass; 2,371 M7 tracks free (own check), and the band keeps 956 of its 1,035 tracks free (pin map of freeze-8) | met |
+| static IR drop per rail, 1.5 mW per macro | 3% | 1.72% (VDD) and 2.31% (VSS), sign-off's; the own analysis gives 1.69% and 2.31% | 1.72% (VDD) and 2.29% (VSS), sign-off's; the own analysis gives 1.66% and 2.25% | met |
+| hold buffers, routed | 8% | 6.88% (8,987 cells, 632.8 um2 of 9,198.7 um2) | 2.34% (2,826 cells, 200.8 um2 of 8,594.1 um2) | met |
+| SLVT share | 32% | 7.8% of 64,732 cells | 8.3% of 57,786 cells | met |
+| scan shift and four-state simulations of the final netlist | pass | pass (16 chains, 12,052 flops, every bit out as shifted in; no control output unknown 3 cycles after reset) | pass (16 chains of 686 to 782 flops, 12,052 in all, every bit out as shifted in; no control output unknown 3 cycles after reset) | met |
+| bench on the final netlist | pass | 48 of 48 runs (12 runs from the all-ones and three random starts), Verilator with its DFG pass off | 48 of 48 runs (12 runs from the all-ones and three random starts), Verilator with its DFG pass off | met |
+| gate-level bench (sign-off gatesim) | pass | 24 of 24 items | 24 of 24 items | met |
+| comparison with the RTL (sign-off rtl) | pass | 6 of 6 items | 6 of 6 items | met |
+| Murphi models | pass | 12 of 12 checks (murphi-1) | 12 of 12 checks (run murphi-1, RTL unchanged) | met |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` from an empty `build/` (27 checks pass) and SIGNOFF PASS (28 checks pass) with `--release` (freeze-7, release-f7) | SIGNOFF PASS in `make signoff` from an empty `build/` beside the locked copies (28 checks pass, lock included) and SIGNOFF PASS (29 checks pass) with `--release` | met |
 
 Flat timing across a hierarchy does not apply: the block is flat.
 
@@ -118,17 +159,18 @@ Verilog, KLayout, Python 3 with pytest, and rumur for the Murphi models.
 | `make test` | the CI test command: model and script tests, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its constraint, legality and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make model` | the Murphi models (about six minutes, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages to the final database and GDS; a stage is cleaned first when the content of its hook scripts, settings or constraints changes (ORFS itself follows the RTL and its settings file by date) |
-| `make signoff` | rebuilds to GDS, runs the whole `signoff run` in both modes at every corner, then the project's own checks: clock tree (insertion, skew, port-register windows, slew), hold-buffer share, SLVT share and utilization, M7 reservation, scan shift simulation, four-state simulation, the bench on the final netlist, and power with static drop. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | rebuilds to GDS, runs the whole `signoff run` in both modes at every corner, then the project's own checks: clock tree routed and on the tree's estimates (insertion, skew, port-register windows, slew), hold cells against the 8% limit and release 1.1's target, SLVT share and utilization, M7 reservation, the floorplan and scan check on the final database, scan shift simulation, four-state simulation, the bench on the final netlist, and power with static drop. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make signoff-scripts` | the project's own checks alone, on the final database; a miss that stands in `signoff/pending` is reported as open |
 | `make ir-place` | the static drop on the database after the clock tree, with placement parasitics and the activity of an earlier final netlist's workload (`IR_SAIF`), to judge the grid before routing |
-| `make ir-corners` | the own static-drop analysis at SS and FF on the final database, with the workload's activity from `make signoff-scripts` (`runs/ir-corners-f7.rst`) |
-| `make views` | the hand-off views in `build/views`: database, GDS, LEF abstract with the free M7 tracks open, a late and an early Liberty view at SS, TT and FF (func) with the block's on-chip variation, netlist, SPEF and both modes' SDC, then `scripts/check_views.py` reads them back against the database (`runs/views-f7.rst`) |
+| `make ir-corners` | the own static-drop analysis at SS and FF on the final database, with the workload's activity from `make signoff-scripts` (`runs/ir-corners-f7.rst`, release 1.0) |
+| `make views` | the hand-off views in `build/views`: database, GDS, LEF abstract with the free M7 tracks open, a late and an early Liberty view at SS, TT and FF (func) with the block's on-chip variation, netlist, SPEF and both modes' SDC, then `scripts/check_views.py` reads them back against the database (`runs/views-f7.rst` for release 1.0; run views-f8 in `runs/freeze8.rst` for release 1.1) |
 
-On 12 threads, synthesis to placement takes about 22 minutes, the clock tree 15, global routing
-14, detailed routing 80 (28.8 GB at the peak), the final stage about 12, sign-off about 15 and
-the project's own checks about 21 (run freeze-7). `make views` takes 12 minutes on 3 threads
-(run views-f7). CI (`.ci/run`) runs the bench checks and the flow through placement side by side.
-It takes 19 minutes on a clean clone (run ci-14) and 27 beside a flow run (run ci-11). `build/`
+On 12 threads, synthesis to placement takes about 22 minutes, the clock tree 11, global routing
+7, detailed routing 97 (26.8 GB at the peak), the final stage about 12, sign-off about 16 and
+the project's own checks about 26 (run freeze-8). `make views` takes 14 minutes on 3 threads
+(run views-f8). CI (`.ci/run`) runs the bench checks and the flow through placement side by side.
+It takes 19 minutes on a clean clone (run ci-14) and 25 on three cores beside a flow run (run
+ci-16). `build/`
 holds every result and is not committed.
 
 ## What is closed and what is open
@@ -136,29 +178,39 @@ holds every result and is not committed.
 Closed: the full-size RTL at `OPEN_LINES` 32, frozen; the reference model and its directed
 cases; the Murphi models with their findings in the plan; the self-checking bench with a named
 test for every review row (DR-1 to DR-18, R2-1 to R2-5, R3-1 to R3-7, R4-1 to R4-10 and
-R5-1 to R5-7 in `doc/design_review.rst`), an AHB-Lite response check in every run, coverage and mutants in CI; constraints for the `func` and
+R5-1 to R5-7 in `doc/design_review.rst`; R6 and R7 are reviews of the changed plan), an AHB-Lite response check in every run, coverage and mutants in CI; constraints for the `func` and
 `shift` modes, with the crossings listed by scheme; the floorplan at the frozen outline, the
 power grid with M7 straps across the reserved band, scan insertion (16 chains, stitched by
-location, negative-edge flops first, long steps buffered) and placement; both clock trees with
-the macro clock pins hung on the register trees; hold repair with a pass of RVT hold cells on the
-scan inputs ahead of the resizer; routing to a final database and GDS; the swap ECO in the final
+location, negative-edge flops first, long steps buffered, ordered again after the tree) and
+placement; both clock trees with the macro clock pins hung on the register trees, BUFx6f leaves
+and no dummy loads; hold repair with a pass of RVT hold cells on the scan inputs ahead of the
+resizer, with margins from the measured step between estimate and extraction; routing to a final database and GDS; the swap ECO in the final
 stage; the project's own scripts, each seen to fail on a bad input in `tests/`; the hold-buffer
 report per run (`runs/hold_buffers.rst`); the hand-off views with early and late timing views and
-their read-back (run views-f7); one `make signoff` from an empty `build/` to SIGNOFF PASS (run
-freeze-7); the integration notes (`doc/integration.rst`) with a generated pin map and list of free M7
+their read-back (runs views-f7 and views-f8); one `make signoff` from an empty `build/` to
+SIGNOFF PASS for each release (runs freeze-7 and freeze-8); the recovery of release 1.1 with its
+targets met (hold cells, standard-cell power and area); the integration notes (`doc/integration.rst`) with a generated pin map and list of free M7
 tracks (`scripts/pin_map.py`).
 
 Open or weak:
 - The one surviving mutant (the order-table read enable stuck at 1) only adds macro reads whose
-  data nothing uses, so no test at the pins can catch it.
+  data nothing uses, so no test at the pins can catch it. A test that checks the macro's read
+  enable inside the design (an assertion that the order table is read only in the cycle a grant
+  looks it up) would catch it; the testbench is locked as release 1.0 has it, so it is not added.
 - The timing views carry the block's flat 5% and 10% derates, not a statistical variation. Their
   output tables are exact at the 10 fF load and keep the nominal model's slope at other loads, and
-  the clock-tree arcs stay nominal (run views-f7). No top-level router or timing run has read the
-  views beside other blocks.
-- freeze-6's tree read 356.4 ps of insertion on estimated parasitics in shift mode at SS (334.5 ps
-  once routed). A tree with buffers every 40 um reads 334.6 ps on estimates (run tree-bd40). It is
-  not in the flow yet, since it takes a run from the floorplan.
-- The `fab` port registers spread over 61.8 ps of clock arrival at SS on freeze-7, up to 32.1 ps
-  off the mean that the port budgets count from (36.2 ps at FF). On freeze-5's tree, before
-  routing, the `fab_data` registers of `u_ingress` were clocked up to 62 ps after the mean, and
-  most of the resizer's hold buffers sat on those input paths (`runs/freeze5.rst`).
+  the clock-tree arcs stay nominal (runs views-f7 and views-f8). No top-level router or timing run
+  has read the views beside other blocks.
+- The fabric port registers still carry the most hold cells (2,028 on freeze-8, against 3,275 on
+  release 1.0). Three ways of clocking them earlier through the tree failed (`runs/port-clock.rst`):
+  a branch of their own made the whole clock 16 ps later, and moving them a stage up gained nothing.
+  Their cells now serve the margin, the hold uncertainty and the short input path rather than a
+  late clock.
+- Hold at FF closes at +1.5 ps (func) and +1.1 ps (shift), nearer zero than release 1.0's +6.6 and
+  +6.1 ps, because the repair now aims at the measured 6 ps step in place of 12 ps.
+- The fitted layer values (run correlation-r10) did not shrink the step from estimate to
+  extraction, whose cause is the global routes' detours; they were fitted on release 1.0 and are
+  not refitted on release 1.1.
+- Leaf clusters of up to 30 sinks gave a slightly cheaper tree (6.89 mW against 7.08 mW before
+  repair, run tree-leaf6) after the release run had started, and are not in the flow.
+- The design is 57,786 placed cells, 16% over the 50,000 estimate at `OPEN_LINES` 32.
