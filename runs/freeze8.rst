@@ -129,11 +129,11 @@ Sign-off's figures of freeze-7 and freeze-8, both at the same workload and corne
      - 2,502 nJ
      - 2,419 nJ
 
-Hold at FF is closer to zero than release 1.0's, by 5.1 ps in func and 5.0 ps in shift. That is
-the recorded choice of the hold margin: the repair now aims 6 ps beyond zero, the step measured
-from the global-route estimate to extraction, in place of 12 ps (run correlation-r10), and the
-extracted result lands within that step, as it was set to. Every other slack is as far from zero
-as release 1.0's or further.
+Hold is nearer zero than release 1.0's at every corner: by 1.7 ps at SS, 1.0 to 1.7 ps at TT,
+and 5.1 ps (func) and 5.0 ps (shift) at FF. That is the recorded choice of the hold margin: the
+repair now aims 6 ps beyond zero, the step measured from the global-route estimate to extraction,
+in place of 12 ps (run correlation-r10), and the extracted result lands within that step, as it
+was set to. Every setup slack is further from zero than release 1.0's.
 
 Hold cells by the endpoints they serve
 --------------------------------------

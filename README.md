@@ -47,7 +47,7 @@ The fabric port registers could not be clocked earlier by the tree in three atte
 | hold cells, all corners and modes (own check) | at most 4,500 and 4.0% | 8,987, 6.88% | 2,826, 2.34% | met |
 | standard-cell power, func at TT, sustained workload (sign-off `power_mw` less `macro_power_mw`) | at most 25.1 mW | 27.92 mW | 24.71 mW | met |
 | standard-cell area (sign-off `cell_area_um2`) | at most 8,830 um2 | 9,198.7 um2 | 8,594.1 um2 | met |
-| setup and hold no closer to zero than release 1.0 | as release 1.0 | see the targets table | hold at FF +1.5 ps (func) and +1.1 ps (shift) against +6.6 and +6.1 | the hold margin is now the measured 6 ps step in place of 12 ps (`runs/freeze8.rst`); every other slack is further from zero |
+| setup and hold no closer to zero than release 1.0 | as release 1.0 | see the targets table | hold nearer zero at every corner: SS +23.5 ps against +25.2, TT +14.3 / +13.6 ps against +15.3, FF +1.5 / +1.1 ps against +6.6 / +6.1 (func / shift) | recorded reason: the hold repair now aims at the measured 6 ps step in place of 12 ps (`runs/freeze8.rst`); every setup slack is further from zero |
 | clock-tree insertion on estimates and routed, both modes, every corner | at most 350 ps | 356.4 ps on estimates, 334.5 ps routed | 319.3 ps on estimates, 311.5 ps routed | met |
 | SLVT share, reported | 32% | 7.8% | 8.3% of 57,786 cells | reported |
 
@@ -206,8 +206,9 @@ Open or weak:
   a branch of their own made the whole clock 16 ps later, and moving them a stage up gained nothing.
   Their cells now serve the margin, the hold uncertainty and the short input path rather than a
   late clock.
-- Hold at FF closes at +1.5 ps (func) and +1.1 ps (shift), nearer zero than release 1.0's +6.6 and
-  +6.1 ps, because the repair now aims at the measured 6 ps step in place of 12 ps.
+- Hold is nearer zero than in release 1.0 at every corner, most at FF (+1.5 ps in func and +1.1 ps
+  in shift against +6.6 and +6.1 ps), because the repair now aims at the measured 6 ps step in
+  place of 12 ps.
 - The fitted layer values (run correlation-r10) did not shrink the step from estimate to
   extraction, whose cause is the global routes' detours; they were fitted on release 1.0 and are
   not refitted on release 1.1.
