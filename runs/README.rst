@@ -635,3 +635,15 @@ stage did not report it.
      - \-
      - \-
      - ``.ci/run`` passes in 25 minutes on three cores beside the release run's sign-off, with the floorplan and scan check that follows hold cells
+   * - ci-18
+     - placement (CI on a clean clone of 05d025d)
+     - 32
+     - 51,598 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``.ci/run`` passes in 22 minutes on a clean clone of the release 1.1 documents
