@@ -9,7 +9,8 @@ THREADS ?= 8
 all: test
 
 # Continuous integration
-test: model-test bench flow-ci early check-floorplan
+# The patched design's bench (release 1.2) runs beside the frozen design's.
+test: model-test bench bench-drain flow-ci early check-floorplan
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -24,6 +25,7 @@ model:
 	$(MAKE) -C model/murphi
 
 include flow/flow.mk
+include flow/eco.mk
 
 early: place
 	$(SIGNOFF) run signoff/wcb.toml --early $(PLACED_ODB) --out build/signoff/early
@@ -31,13 +33,15 @@ early: place
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_ODB)
 
-# Sign-off: the design rebuilt to GDS, the whole signoff run in both modes, then the project's
-# own checks. Both parts always run. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Sign-off: release 1.1 rebuilt to GDS and the DRAIN ECO on its database, then for each the whole
+# signoff run in both modes and the project's own checks. Every part always runs.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: final
 	$(SIGNOFF) run signoff/wcb.toml --out build/signoff/wcb -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory signoff-drain || status=1; exit $$status
 
 clean:
 	rm -rf build/*

@@ -18,7 +18,10 @@ buffers changed, and the changed plan was reviewed in the same way, from the req
 the plan only, which gave R6-1 to R6-5. For release 1.1 the tree's buffers, the scan order after
 the tree and the repair margins changed, and the changed plan was reviewed in the same way, from
 the requirements and the plan only, which gave R7-1 to R7-12. Their figures are from the runs
-named in each row, and the release run of 1.1 (freeze-8) measures the routed design.
+named in each row, and the release run of 1.1 (freeze-8) measures the routed design. Release 1.2
+adds CTRL.DRAIN by an ECO on release 1.1's routed database. The changed plan and the changed
+interface specification were reviewed in the same way, from the requirements and those two
+documents only, which gave R8-1 to R8-10.
 
 Bench tests are named as run/test. The Murphi models are ``wcb_messages``
 and ``wcb_order_pipeline``, and flow runs are named by stage. Every bench
@@ -490,6 +493,56 @@ them.
      - The plan did not say whether release 1.1 is a new flow revision or an ECO on release 1.0's database.
      - Stated: a new run of the whole flow on the frozen RTL and bench, and release 1.0 rebuilds from its own commit.
      - plan, RTL freeze; README
+   * - R8-1
+     - minor
+     - The eviction flag might read the reserve of the cycle after the pick, so EVICTIONS would change by one per burst even with DRAIN at 0.
+     - No fault. The flag is loaded at the pick's own edge from ``evict_mode`` as it was in the pick cycle, the state that made the pick. The specification now says so.
+     - sign-off ``equiv`` against the patched RTL, evict/drain_reserve (EVICTIONS exactly 2 under the table reserve with DRAIN at 1), the evict run's reserve tests with DRAIN at 0
+   * - R8-2
+     - major
+     - The new AND sits on the P0 path from ``evict_mode`` into the age matrix, which the plan says fills the ``clk_fab`` cycle.
+     - Measured instead of moved. ``evict_mode`` reaches the age matrix only through the candidate AND with ``entry_active``, which arrives later, so its QN had 160.0 ps of setup slack on release 1.1's extracted database. The ECO record gives the slack through the new gate.
+     - sign-off ``slack`` (setup at SS), ECO record
+   * - R8-3
+     - minor
+     - During a link reset the table and free list are reset, so IDLE can read 1 while a write waits in the ingress.
+     - The specification now says that IDLE is read with LINK_RESET at 0. The bench does not read IDLE during a link reset.
+     - interface specification, Emptying the bridge
+   * - R8-4
+     - minor
+     - IDLE can be 1 while the link adapter still holds flits (credits not back), and a link reset then drops them.
+     - The specification and the integration notes tell software to wait for the adapter as well. The bridge shows no credit count, since that needs a new crossing from ``clk_link``, which this ECO does not add. Open.
+     - integration notes, Emptying the bridge before a link reset
+   * - R8-5
+     - minor
+     - "Each stream's lines leave in the order they were opened" is false when a line closed for its own reason before DRAIN was set.
+     - Restated: lines of one address and stream leave in the order they were opened, and lines that closed for their own reason may have left ahead of older ones.
+     - evict/drain_empty, evict/drain_fences (the scoreboard's order per stream)
+   * - R8-6
+     - minor
+     - With ENABLE and DRAIN at 1 the split of a run of writes to one line between records was undecided.
+     - The split is free. Every byte is in exactly one line, the lines of one address and stream leave in write order, and a write merges up to and including the pick cycle.
+     - evict/drain_enabled
+   * - R8-7
+     - minor
+     - No cycle from which DRAIN acts and no bound on the first flit, so a bench could not fail a bridge that never drains.
+     - Stated: DRAIN acts from the first pick after the CTRL write, N lines are picked in N cycles, and the first flit follows within 8 ``clk_fab`` plus 10 ``clk_link`` cycles (9 for a line opened while DRAIN is 1).
+     - reset_link/drain_reset (lines opened after the reset leave within the bound), evict/drain_empty
+   * - R8-8
+     - minor
+     - Chain 1 grows to 769 flops, so its output polarity flips, and a chain list from release 1.1 would be wrong.
+     - The ECO writes the chain list again with DRAIN after ENABLE, and the integration notes' chain table is rebuilt from it.
+     - own check ``scan_shift`` on the ECO's netlist
+   * - R8-9
+     - minor
+     - The plan did not name the ``hwdata[1]`` net or check that the queries found exactly the nets meant.
+     - The ECO takes ``hwdata[1]`` at the end of its input and hold buffers, where ENABLE's bit 0 is taken, since AHB write data reaches the registers through logic. Every query must find exactly one object, or the script stops.
+     - sign-off ``equiv`` and ``slack`` (AHB ports)
+   * - R8-10
+     - minor
+     - "DRAIN alone empties the bridge" cannot hold while the fabric keeps writing or credits are withheld.
+     - The message model's progress property is stated once the fabric stops sending, with the link side returning credits, and that is what the new check shows. The pipeline model holds the order table only, not the flush candidates, so DRAIN does not enter it.
+     - ``make model-drain`` (check messages_drain)
 
 Every counterexample that the Murphi models find becomes a test case in
 tests/cases and is replayed by the bench's cases run.

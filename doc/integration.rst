@@ -505,6 +505,33 @@ specification, section Resets.
        ``clk_link`` cycles later. ``fab_ready`` high within 80 ``clk_fab``
        cycles plus one per error completion
 
+Emptying the bridge before a link reset
+---------------------------------------
+
+From release 1.2, CTRL bit 1 (DRAIN) closes every open line on demand, so a
+link can be reset or stopped without losing writes held in open lines. The
+rules are in the interface specification, section Emptying the bridge.
+Software empties the bridge in this order:
+
+#. Write CTRL = 0x2 (ENABLE 0, DRAIN 1). ``fab_ready`` falls, and every open
+   line becomes a close candidate.
+#. Start the first STATUS read at least 4 ``clk_fab`` cycles after the CTRL
+   write's data phase ends, then read STATUS until IDLE (bit 17) is 1 with
+   LINK_RESET (bit 16) at 0. The link must keep returning credits meanwhile.
+#. Wait until the link adapter has sent on every flit that it holds. IDLE
+   covers the bridge only.
+#. Assert ``rst_link_n`` with the adapter's reset for at least 20 ns, or
+   stop the link.
+#. After the link is back, write CTRL = 0x1 (ENABLE 1, DRAIN 0).
+
+A link reset keeps CTRL, so DRAIN is still 1 after it and a line opened
+before step 5 closes at once. A fabric reset sets CTRL to 0x1. With 32 lines
+open, the lines are picked in 32 ``clk_fab`` cycles while credits and the
+flush queue allow, and a partial line takes two flits. A stream that was
+written after its last fence still gets a flagged completion after the link
+reset, as the interface specification's loss rule gives. Software that wants
+clean completions fences every stream before step 1.
+
 Scan
 ====
 

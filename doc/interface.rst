@@ -391,6 +391,8 @@ An open line is closed for one of these reasons:
   picked for closing no longer counts as open. While either holds, every
   open line is a close candidate. At ``OPEN_LINES`` = 32 only the table
   reserve can act.
+* **Drain.** ``CTRL.DRAIN`` is 1. While it is, every open line is a close
+  candidate, as under a reserve.
 
 The bridge closes at most one line per ``clk_fab`` cycle, always the oldest
 candidate by the time it was opened. Fence markers (see `Fences`_) go ahead
@@ -412,6 +414,60 @@ stashed earlier than 16 x (``TICKS`` - 1) ``clk_fab`` cycles after the
 write that opened it was taken. On an otherwise idle bridge with credits
 in hand, its first flit appears no later than 16 x ``TICKS`` + 8 ``clk_fab`` cycles plus 10
 ``clk_link`` cycles after that write.
+
+Emptying the bridge
+-------------------
+
+``CTRL.DRAIN`` closes every open line without waiting for a reason. While
+it is 1, every open line is a close candidate, so lines close one per
+``clk_fab`` cycle, oldest first, as fast as the flush queue takes them. The
+usual rules still hold: a marker goes ahead of younger lines and waits for
+the older fenced lines of its stream, lines of one address and stream leave
+in the order they were opened, and every fence completes after its lines.
+Lines that closed for their own reason before DRAIN was set may have left
+ahead of older lines of their stream, as they would without DRAIN. A line
+closed this way counts in LINES. It counts in EVICTIONS only if a reserve
+held in the cycle in which it was picked, as it would have without DRAIN.
+
+DRAIN acts from the first pick after the edge that ends the CTRL write's
+data phase. While credits and room in the flush queue allow, N open lines
+are then picked in N cycles, after any marker that is ready. On an
+otherwise idle bridge with credits in hand, the first flit of a line that
+DRAIN closes appears no later than 8 ``clk_fab`` cycles plus 10
+``clk_link`` cycles after that edge. A line that opens while DRAIN is 1 is
+stashed on such a bridge no later than 9 ``clk_fab`` cycles plus 10
+``clk_link`` cycles after the write that opened it was taken. Clearing DRAIN
+acts from the same point as setting it, and a line picked before then stays
+picked.
+
+Software empties the bridge by writing CTRL with ENABLE 0 and DRAIN 1, then
+reading STATUS until IDLE is 1. ``fab_ready`` is a flop, so a write can
+still be taken at the first edge after the one that ends the CTRL write's
+data phase. It reaches the table one cycle later, and IDLE shows it one
+cycle after that. The first STATUS read must therefore have its address
+phase at least 4 ``clk_fab`` cycles after the edge that ends the CTRL
+write's data phase, or an IDLE of 1 may be from before that write. IDLE
+needs link credits to rise, since the last slots come back only after their
+flits have left. IDLE says nothing about flits that the link adapter still
+holds, so before a link reset software must also wait until the adapter has
+sent them on. IDLE is read with LINK_RESET at 0: while a link reset holds the
+fabric side, the table and the free list are reset and IDLE can read 1 with
+writes still waiting in the ingress. The integration notes give the whole
+sequence around a link reset.
+
+With ENABLE and DRAIN both 1, writes are still taken at one per cycle and
+merged as usual. A line is a close candidate from the cycle after it is
+allocated, and a write merges into it up to and including the cycle in which
+it is picked. A run of writes to one line then leaves as several partial
+lines. How the writes split between those lines depends on credits and on
+the other streams, and is free. Every write's bytes are in exactly one
+line, the lines of one address and stream leave in write order, and
+fences complete as without DRAIN.
+
+STATUS reads as usual while DRAIN is 1. OPEN_ENTRIES falls as lines close,
+and IDLE is 1 once no line is open, every slot is back and no fence is
+waiting. DRAIN stays 1 until software clears it. It has no effect on
+``fab_ready``, TIMEOUT or the map.
 
 Link egress
 ===========
@@ -648,7 +704,8 @@ event is not counted.
      - RW
      - 0x0000_0001
      - 0 ENABLE. 0 holds ``fab_ready`` low. Lines already open still close
-       and are stashed as usual
+       and are stashed as usual. 1 DRAIN (release 1.2 on). 1 makes every
+       open line a close candidate (see `Emptying the bridge`_)
    * - 0x004
      - TIMEOUT
      - RW
@@ -688,7 +745,8 @@ event is not counted.
      - RO, W clears
      - 0
      - Lines closed only because of a reserve (not full, timed out, fenced
-       or changed core)
+       or changed core). A line picked while no reserve holds is not
+       counted, even with DRAIN at 1
    * - 0x100 + 4n
      - MAP[n], n = 0 to 63
      - RW
@@ -740,9 +798,9 @@ What each reset does
      - Fabric side
      - Link side
    * - ``rst_fab_n`` alone
-     - Everything is reset, the AHB registers included. Open lines, queued
-       records, pending fences and completions are dropped, and no
-       completion is given for them
+     - Everything is reset, the AHB registers included (ENABLE to 1 and
+       DRAIN to 0). Open lines, queued records, pending fences and
+       completions are dropped, and no completion is given for them
      - Only its ends of the three FIFOs are reset. Records not yet granted
        and completions and slot returns in flight are dropped. A granted
        record finishes, so the two flits of a partial line stay together.
@@ -750,8 +808,8 @@ What each reset does
    * - ``rst_link_n`` alone (the adapter resets with it)
      - Its ends of the FIFOs, the open-line table, the free list, the
        marker queue and the queued records are dropped. Every fence taken
-       and not completed gets an error completion. The AHB registers, the
-       map and the counters are kept
+       and not completed gets an error completion. The AHB registers (CTRL
+       with ENABLE and DRAIN included), the map and the counters are kept
      - Everything is reset. The credit count is 16, and the order table is
        zeroed by a 64-cycle sweep, so every sequence number and count
        starts at 0

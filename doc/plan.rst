@@ -1048,3 +1048,107 @@ its scoreboard checks every flit against the reference model.
 
 Each finding of the design review has its own test or run, listed in the
 design review.
+
+Release 1.2: emptying the bridge
+================================
+
+Release 1.2 adds CTRL bit 1, DRAIN, so that software can empty the bridge
+before it resets or stops a link. Today a link reset drops every open line,
+and with TIMEOUT at 0 a partial line can stay open for ever. The interface
+specification gives the register, its reset values and the sequence
+(sections Registers, When lines close, Emptying the bridge and What each
+reset does).
+
+Function
+--------
+
+DRAIN is one more flop in ``wcb_regs``, written with ENABLE from
+``ahb_hwdata[1]`` and read back in bit 1 of CTRL. Like every AHB register it
+is reset by the fabric-side reset only, to 0, and a link reset keeps it.
+``wcb_flush_select`` takes it as a third reason to make every open entry a
+candidate:
+
+.. code-block:: systemverilog
+
+   assign candidate = entry_active & (due | {OPEN_LINES{evict_mode | drain}});
+
+So DRAIN changes which entries are candidates and nothing else. Oldest-first
+selection, the marker rule and the flush-queue room check do not look at why
+an entry is a candidate, and with DRAIN the candidate set is exactly the one
+that a reserve already gives. The Murphi message model takes DRAIN as a free
+input that can rise and fall in any state, and one more check shows that with
+the timeout off, DRAIN alone empties the bridge.
+
+EVICTIONS counts lines picked only because of a reserve. The flag that P1
+registers for it was "picked and not due", which with DRAIN would count
+every line that DRAIN closes. It becomes "picked, not due, and a reserve
+holds" (``evict_only & evict_mode``), which is the same as before whenever
+DRAIN is 0. LINES counts every line, as before.
+
+Software clears ENABLE and sets DRAIN in one write, waits for IDLE, then
+resets or stops the link, and afterwards writes CTRL = 1. The integration
+notes give the sequence.
+
+ECO
+---
+
+Release 1.1 is signed off and routed, so DRAIN goes in as an ECO on its
+routed database. The RTL, the testbench, the models and the flow scripts of
+release 1.1 stay as they are, and ``make`` still rebuilds release 1.1. The
+change to the RTL, the testbench and the models is one patch,
+``eco/drain.patch``, which ``make`` applies to a copy in ``build/drain``.
+That copy is synthesized only to give the netlist that the equivalence check
+compares with.
+
+The ECO script edits release 1.1's final database by query. No tool computes
+the patch here, so the gates are chosen by hand from the synthesized
+structure around three registers, and the equivalence check against the
+patched RTL's netlist proves the result. The change is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Logic
+     - Cells
+     - How
+   * - DRAIN register
+     - 1
+     - ``SDFHx1`` named ``u_regs.drain``, on the same ``clk_fab`` leaf net
+       and scan-enable net as ``u_regs.enable``, and stitched into that
+       flop's chain right after it
+   * - Write
+     - 3
+     - The next value is ``!reset & (write ? hwdata[1] : drain)``. The write
+       select is the AND of the two nets that select ENABLE's write, found
+       in ENABLE's next-state cone
+   * - Read-back
+     - 3
+     - One inverter gives DRAIN's true value. Bit 1 of the read data
+       register takes an OR of that value with a read of CTRL, formed from
+       the nets that already select ENABLE's read-back
+   * - Candidate term
+     - 1
+     - The inverted output of ``evict_mode`` feeds the candidate logic in
+       both polarities. An AND with DRAIN's inverted output takes its
+       place there, so that term becomes ``evict_mode | drain``. The scan
+       path keeps the flop's own output
+   * - Eviction count
+     - 2
+     - The next value of ``count_evict`` (the P1 eviction flag) is ANDed
+       with ``evict_mode`` taken from the flop itself
+
+About ten cells are added against a limit of 100, and none of the existing
+cells moves. The new cells go into free sites next to their logic after the
+filler cells are taken out, with every existing cell locked. Then the
+changed nets are routed by incremental global routing and detailed routing,
+and hold and setup repair is limited to the new cells' paths. Fill and the
+GDS follow as in the base flow.
+
+The new AND gate sits between ``evict_mode`` and the age-matrix reduction
+of P0, which fills the ``clk_fab`` cycle. ``evict_mode`` and DRAIN both come
+straight from flops, so the gate adds its own delay to a path that starts
+early. The ECO record gives the slack on that path before and after.
+
+Chain 1, which holds ``u_regs.enable``, grows from 768 to 769 flops. Chain
+11 stays the longest at 782.

@@ -67,6 +67,8 @@ def main():
     parser.add_argument("--work", type=Path, default=ROOT / "build/sim/xprop")
     parser.add_argument("--out", type=Path, default=ROOT / "build/figures/xprop_sim.csv")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each of compile and run")
+    parser.add_argument("--watch", action="append", default=[], metavar="REGISTER",
+                        help="also a clk_fab register of this RTL name, read at its flop's QN")
     args = parser.parse_args()
     if not args.netlist.exists():
         raise SystemExit(f"xprop_sim: FAIL, {args.netlist} not found")
@@ -82,13 +84,23 @@ def main():
 
     names = list(CONTROL_OUTPUTS)
     others = [name for name, (direction, _) in netlist.ports.items() if direction == "output" and name not in names]
+
+    # Watched registers are sampled inside the netlist, as the flop's QN
+    probes = {}
+    for register in args.watch:
+        flops = [name for name in netlist.instances if name.startswith(register + "$")]
+        if len(flops) != 1:
+            raise SystemExit(f"xprop_sim: FAIL, {len(flops)} flops are named {register} in {args.netlist}")
+        probes[register] = f"dut.{netlist.numbered()[flops[0]]}.QN"
+    clocks = dict(CONTROL_OUTPUTS, **{register: "clk_fab" for register in probes})
     ports, connections = port_declarations(netlist)
     defaults = "\n".join(f"    {name} = '0;" for name, (direction, _) in netlist.ports.items() if direction == "input")
     samples_expected = WATCH_NS * 1000 // SAMPLE_PS
     bench = BENCH % {"top_module": netlist.top, "ports": ports, "connections": connections, "defaults": defaults,
                      "reset": RESET_NS * 1000, "samples": samples_expected, "sample": SAMPLE_PS,
                      "fab_half": HALF_PERIOD["clk_fab"], "link_half": HALF_PERIOD["clk_link"],
-                     "formats": " ".join("%b" for _ in names), "outputs": ", ".join(names),
+                     "formats": " ".join("%b" for _ in names + list(probes)),
+                     "outputs": ", ".join(names + list(probes.values())),
                      "others": "\n".join(f'    $display("LAST {name} %b", {name});' for name in others)}
     try:
         output = run_icarus(netlist, bench, args.work, timeout=args.timeout)
@@ -100,7 +112,8 @@ def main():
 
     # Unknown samples of each output, from the pin's release and from the end of its domain's reset
     release = RESET_NS * 1000
-    reset_end = {name: release + RESET_END_CYCLES * 2 * HALF_PERIOD[clock] for name, clock in CONTROL_OUTPUTS.items()}
+    reset_end = {name: release + RESET_END_CYCLES * 2 * HALF_PERIOD[clock] for name, clock in clocks.items()}
+    names += list(probes)
     unknown = {name: [] for name in names}
     for time, values in samples:
         for name, value in zip(names, values.split()):
@@ -127,7 +140,8 @@ def main():
             print(f"  {name} unknown from {items[0][0] / 1000:.2f} to {items[-1][0] / 1000:.2f} ns, "
                   f"its domain's reset ends by {reset_end[name] / 1000:.2f} ns")
     failing = [name for name, items in late.items() if items]
-    watched = (f"{len(names)} control outputs watched for {WATCH_NS} ns after a {RESET_NS} ns reset, "
+    watched = (f"{len(CONTROL_OUTPUTS)} control outputs and {len(probes)} registers watched for {WATCH_NS} ns "
+               f"after a {RESET_NS} ns reset, "
                f"from {RESET_END_CYCLES} cycles after the pins rise")
     if failing:
         print(f"xprop_sim: FAIL, {' '.join(failing)} unknown, {watched}")
