@@ -431,7 +431,8 @@ held in the cycle in which it was picked, as it would have without DRAIN.
 
 DRAIN acts from the first pick after the edge that ends the CTRL write's
 data phase. While credits and room in the flush queue allow, N open lines
-are then picked in N cycles, after any marker that is ready. On an
+are then picked in N cycles, plus one cycle for each marker that becomes
+ready meanwhile. On an
 otherwise idle bridge with credits in hand, the first flit of a line that
 DRAIN closes appears no later than 8 ``clk_fab`` cycles plus 10
 ``clk_link`` cycles after that edge. A line that opens while DRAIN is 1 is
@@ -744,9 +745,9 @@ event is not counted.
      - EVICTIONS
      - RO, W clears
      - 0
-     - Lines closed only because of a reserve (not full, timed out, fenced
-       or changed core). A line picked while no reserve holds is not
-       counted, even with DRAIN at 1
+     - Lines picked while a reserve held that were not full, timed out,
+       fenced or of a changed core. A line that only DRAIN made a candidate
+       is not counted
    * - 0x100 + 4n
      - MAP[n], n = 0 to 63
      - RW

@@ -76,6 +76,319 @@ diff -ruN a/design.json b/design.json
    "macros": [
      "fakeregfile_64x64"
    ],
+diff -ruN a/model/README.rst b/model/README.rst
+--- a/model/README.rst
++++ b/model/README.rst
+@@ -26,6 +26,10 @@
+ ``expire(count)``        Closes the oldest open lines, as timeouts do once the
+                          fabric has gone quiet.
+ ``evict()``              Closes the oldest open line and counts an eviction.
++``close_all()``          Closes every open line oldest first, as ``CTRL.DRAIN``
++                         does once no more writes come. Every line counts in
++                         LINES. A line counts in EVICTIONS only if more than
++                         ``open_limit`` lines are open at its pick.
+ ``link_reset()``         Drops open and queued lines, zeroes sequence numbers and
+                          counts, and gives error completions for unfinished fences.
+ ``fab_reset()``          Drops open and queued lines and clears the map. The link
+@@ -37,8 +41,8 @@
+                          format.
+ =======================  ============================================================
+ 
+-The rules it follows are those of the port specification (*Write-combining
+-stash bridge: ports*): matching on
++The rules it follows are those of the interface specification
++(*Write-combining stash bridge: interface specification*): matching on
+ line, stream and epoch, the detach rule when a stream's resolved core changes,
+ writes without byte enables, pure fences and fences with data, fence riding and
+ markers, per-stream sequence numbers from 0, the outstanding count saturating
+@@ -141,6 +145,11 @@
+   one is picked.
+ * More open lines than the table holds without eviction. Evictions and
+   timeouts happen only through ``evict()`` and ``expire()``.
++* A write to a line that ``close_all()`` closed, in the same stream and
++  epoch. With DRAIN at 1 a line takes merges up to the cycle in which it
++  is picked, so whether such a write merges depends on timing. The model
++  holds no CTRL register, and the caller applies DRAIN by calling
++  ``close_all()``.
+ 
+ For the same reason the generator keeps at most 24 lines open (the slot reserve
+ must stay clear even with the flush queue full) and closes every line within
+diff -ruN a/model/murphi/Makefile b/model/murphi/Makefile
+--- a/model/murphi/Makefile
++++ b/model/murphi/Makefile
+@@ -11,7 +11,7 @@
+ # Each check is one model with some of its constants changed. The checks
+ # marked fail run the model on a known fault and pass only when the
+ # checker finds it.
+-CHECKS := messages messages_stalls messages_writes3 messages_reset order_pipeline \
++CHECKS := messages messages_stalls messages_writes3 messages_reset messages_drain order_pipeline \
+           messages_marker_first messages_return_room messages_no_timeout \
+           messages_reset_keeps_pend messages_reset_no_loss \
+           order_pipeline_no_forward order_pipeline_one_forward
+@@ -39,18 +39,27 @@
+ messages_writes3: SET = WRITES=3 PROGRESS=false
+ messages_marker_first: SET = MARKER_WAITS=false
+ messages_return_room: SET = RETURN_ROOM_COUNTS_GRANTED=false
++messages_drain: SET = TIMEOUTS=false DRAIN=true
+ messages_no_timeout: SET = TIMEOUTS=false
+ messages_reset_keeps_pend: SET += RESET_CLEARS_PEND=false
+ messages_reset_no_loss: SET += RESET_MARKS_LOSS=false
+ order_pipeline_no_forward: SET = FORWARD_SLOTS=0
+ order_pipeline_one_forward: SET = FORWARD_SLOTS=1
+ 
+-# one thread gives the shortest counterexample, and the same one each run
++# With the timeout on, a DRAIN pick is the same step as a timeout pick, the
++# oldest open entry, so DRAIN only doubles the states there. The base check
++# keeps it. Its rules are enabled in every state, which would hide a deadlock
++# from messages_writes3, and messages_no_timeout must fail for want of a
++# timeout, which DRAIN would cover.
++$(filter-out messages messages_drain,$(MESSAGES)): SET += DRAIN=false
++
++# One thread gives the shortest counterexample, and the same one each run.
++# The override keeps it so when THREADS is given on the command line.
+ FAILS := messages_marker_first messages_return_room messages_no_timeout \
+          messages_reset_keeps_pend messages_reset_no_loss \
+          order_pipeline_no_forward order_pipeline_one_forward
+ $(FAILS): EXPECT = fail
+-$(FAILS): THREADS = 1
++$(FAILS): override THREADS = 1
+ 
+ $(CHECKS):
+ 	@mkdir -p $(BUILD)
+diff -ruN a/model/murphi/README.rst b/model/murphi/README.rst
+--- a/model/murphi/README.rst
++++ b/model/murphi/README.rst
+@@ -29,6 +29,12 @@
+ completion FIFO. The fabric side takes slot returns and completions
+ whenever they are there. A link reset can be added.
+ 
++``CTRL.DRAIN`` is the boolean ``drain``. It starts at 0, and two rules raise
++and lower it in any state, as software can. While it is 1, every open entry
++is a close candidate, exactly as while a reserve holds, so the selector still
++picks the oldest one. The link reset keeps it. The constant ``DRAIN`` set to
++false leaves the variable at 0 and disables both rules.
++
+ Each write is named by its rank among the writes accepted and not yet
+ stashed, and every byte of a slot holds the rank of the write that wrote it
+ last. A reference log keeps those writes in order, with the number of older
+@@ -52,7 +58,8 @@
+   a stash from a free slot.
+ * Progress: once the fabric stops sending, every accepted write is stashed
+   and every fence completes from every reachable state, and no state other
+-  than an empty bridge has nothing to do.
++  than an empty bridge has nothing to do. The property asks for a path to
++  the empty bridge, and DRAIN may be raised on that path.
+ 
+ .. list-table:: Sizes
+    :header-rows: 1
+@@ -125,41 +132,46 @@
+      - Time
+    * - ``messages``
+      -
+-     - 190,156
+-     - 645,218
+-     - 16 s
++     - 381,056
++     - 1,678,656
++     - 33 s
+    * - ``messages_stalls``
+      - one pending fence, marker queue 1
+      - 224,432
+      - 772,628
+-     - 20 s
++     - 19 s
+    * - ``messages_writes3``
+      - three writes, no progress check
+      - 3,591,324
+      - 12,394,255
+-     - 81 s
++     - 76 s
+    * - ``messages_reset``
+      - link reset, one pending fence, one core
+      - 2,035,340
+      - 6,921,838
+-     - 141 s
++     - 132 s
++   * - ``messages_drain``
++     - timeouts off, DRAIN on
++     - 381,056
++     - 1,615,416
++     - 29 s
+    * - ``order_pipeline``
+      -
+      - 572,416
+      - 4,289,536
+-     - 6 s
++     - 4 s
+    * - ``messages_marker_first`` (must fail)
+      - markers with absolute priority
+      - 18,442
+      - 35,637
+-     - 1 s
++     - 0 s
+    * - ``messages_return_room`` (must fail)
+      - return room without granted lines
+      - 96,924
+      - 264,499
+      - 3 s
+    * - ``messages_no_timeout`` (must fail)
+-     - timeouts off
++     - timeouts off, DRAIN off
+      - 843
+      - 1,019
+      - 0 s
+@@ -185,8 +197,25 @@
+      - 0 s
+ 
+ Times include the liveness proof, which takes longer than the search in the
+-runs with the progress check. The whole ``make model`` took 5 min 50 s,
+-of which about 80 s went to building the twelve checkers.
++runs with the progress check. The whole ``make model`` took 6 min on
++two threads, of which about 60 s went to building the thirteen checkers.
++The must-fail checks run on one thread.
++
++Only ``messages`` and ``messages_drain`` have DRAIN. With the timeout on, a
++DRAIN pick is the same step as a timeout pick, the oldest open entry, so
++DRAIN about doubles the states and adds no order. The other message checks
++leave it out to keep their size, and ``messages_writes3`` also needs it out
++because its deadlock check is its only progress check. ``messages_drain``
++has a subset of the rules of ``messages`` and reaches the same 381,056
++states, so with the timeout off DRAIN reaches every state that the timeout
++does.
++
++``messages_drain`` shows that DRAIN alone empties the bridge when no line
++can time out. ``messages_no_timeout`` is the same model with DRAIN off, and
++it fails because a partial line is left open with nothing to close it. In
++``messages_drain`` the DRAIN rules are enabled in every state, so the
++deadlock check cannot fire, and progress rests on the liveness property
++alone.
+ 
+ What the models leave out
+ -------------------------
+@@ -207,6 +236,8 @@
+   to one fence to reach the stall.
+ * The three-write run drops the progress check, and the reset run drops the
+   core change, to stay within five minutes.
++* DRAIN is checked only with the link reset off. A link reset keeps it, and
++  its reset by ``rst_fab_n`` is not modeled, because the fabric reset is not.
+ 
+ Decisions
+ ---------
+@@ -235,3 +266,6 @@
+   are symmetric (scalarsets).
+ * The reserves scale to the small table: the table reserve acts when both
+   entries are open, and the slot reserve never acts, as at 32 entries.
++* DRAIN is a free input beside the reserve in the candidate condition, and
++  nothing else reads it. The event counters are not modeled, so EVICTIONS is
++  not checked here.
+diff -ruN a/model/murphi/wcb_messages.m b/model/murphi/wcb_messages.m
+--- a/model/murphi/wcb_messages.m
++++ b/model/murphi/wcb_messages.m
+@@ -28,9 +28,13 @@
+   PROGRESS: true;
+ 
+   -- Set false to turn timeouts off. A partial line then waits for a fill,
+-  -- a fence or eviction, and the progress check fails.
++  -- a fence, eviction or DRAIN, and without DRAIN the progress check fails.
+   TIMEOUTS: true;
+ 
++  -- Set false to leave out CTRL.DRAIN. Software may raise and lower it in
++  -- any state, and while it is high every open entry is a close candidate.
++  DRAIN: true;
++
+   -- Set false to give the marker queue head absolute priority over line
+   -- picks. A marker can then overtake an older fenced line of its stream.
+   MARKER_WAITS: true;
+@@ -138,6 +142,7 @@
+   markers: array[0..MARKER_DEPTH-1] of marker_r;
+   marker_count: 0..MARKER_DEPTH;
+   picked: pick_r;
++  drain: boolean;
+ 
+   -- FIFOs between the clocks
+   flush: array[0..FLUSH_DEPTH-1] of record_r;
+@@ -513,7 +518,7 @@
+ 
+ function Candidate(e: entry_t; evict: boolean): boolean;
+ begin
+-  return Open(e) & (evict | Full(e) | table[e].fenced | table[e].detached);
++  return Open(e) & (evict | drain | Full(e) | table[e].fenced | table[e].detached);
+ end;
+ 
+ -- epoch x is older than the marker's epoch m when it lies outside m .. current
+@@ -732,6 +737,7 @@
+   marker_count := 0;
+   undefine picked;
+   picked.valid := false;
++  drain := false;
+   undefine flush;
+   flush_count := 0;
+   undefine returns;
+@@ -856,6 +862,24 @@
+   end;
+ endruleset;
+ 
++-- CTRL.DRAIN
++
++-- The link reset keeps DRAIN, and the fabric reset is not modeled, so only
++-- these two rules change it.
++rule "drain on"
++  DRAIN & !drain
++==>
++begin
++  drain := true;
++end;
++
++rule "drain off"
++  drain
++==>
++begin
++  drain := false;
++end;
++
+ -- P1 and P2. P1 follows its pick by exactly one cycle, so it comes before
+ -- the next pick, and P2 follows P1 with nothing in between that either
+ -- stage would see.
+@@ -1068,7 +1092,8 @@
+ end;
+ 
+ -- From here on the fabric sends nothing, so the liveness check below must
+--- find the bridge emptying itself from every state.
++-- find the bridge emptying itself from every state. DRAIN stays a free
++-- input, so a path to the empty bridge may raise it.
+ rule "fabric stops"
+   PROGRESS & !fabric_quiet
+ ==>
+diff -ruN a/model/wcb_model.py b/model/wcb_model.py
+--- a/model/wcb_model.py
++++ b/model/wcb_model.py
+@@ -229,7 +229,7 @@
+                         f"line {other.line:#x} of the stream was still open; the older one may go first"
+                     )
+                     break
+-        if reason in ("full", "timeout", "evicted"):
++        if reason in ("full", "timeout", "evicted", "drained"):
+             self._closed_keys.add((entry.line, entry.stream))
+ 
+         self.entries.remove(entry)
+@@ -251,6 +251,17 @@
+             self.counters["EVICTIONS"] += 1
+             self._close(self.entries[0], "evicted")
+ 
++    def close_all(self) -> None:
++        """Close every open line, oldest first, as CTRL.DRAIN does once no more writes come.
++
++        Every line counts in LINES. A line counts in EVICTIONS only while the table reserve
++        still holds at its pick, which here means while more than open_limit lines are open.
++        """
++        for entry in list(self.entries):
++            if len(self.entries) > self.open_limit:
++                self.counters["EVICTIONS"] += 1
++            self._close(entry, "drained")
++
+     @property
+     def open_lines(self) -> list[_Entry]:
+         return list(self.entries)
 diff -ruN a/rtl/wcb.sv b/rtl/wcb.sv
 --- a/rtl/wcb.sv
 +++ b/rtl/wcb.sv
@@ -838,3 +1151,94 @@ diff -ruN a/tb/wcb_tb_tests.sv b/tb/wcb_tb_tests.sv
          "ahb": test_ahb();
          "reset_fab": test_reset_fab();
          "reset_link": test_reset_link();
+diff -ruN a/tests/test_model.py b/tests/test_model.py
+--- a/tests/test_model.py
++++ b/tests/test_model.py
+@@ -389,6 +389,87 @@
+     assert [stash.line for stash in stashes(bridge, 36)] == [0xE0, 0xE2]
+ 
+ 
++# Emptying the bridge
++
++
++def test_close_all_closes_every_line_oldest_first_as_partial_lines():
++    bridge = Bridge()
++    writes = [(44, 0x1000, lanes(0)), (45, 0x1040, lanes(1, 2)), (44, 0x1080, lanes(3)), (46, 0x10C0, lanes(7))]
++    for number, (stream, addr, be) in enumerate(writes):
++        bridge.write(addr, be, pattern(number), stream=stream, core=stream - 40)
++    bridge.write(0x1000, lanes(5), pattern(9), stream=44, core=4)
++
++    bridge.close_all()
++    assert not bridge.open_lines
++    assert [(record.stream, record.line, record.fence) for record in bridge.pushes] == [
++        (44, 0x40, False),
++        (45, 0x41, False),
++        (44, 0x42, False),
++        (46, 0x43, False),
++    ]
++    assert bridge.counters == {"WRITES": 5, "LINES": 4, "FENCES": 0, "EVICTIONS": 0}
++
++    bridge.write(0, 0, 0, stream=44, core=0, fence=True)
++    assert bridge.pushes[-1].marker
++    bridge.drain()
++    first, second = stashes(bridge, 44)
++    assert (first.seq, first.mask) == (0, lanes(0, 5))
++    assert first.data == pattern(0) & bit_mask(lanes(0)) | pattern(9) & bit_mask(lanes(5))
++    assert (second.seq, second.mask, second.core) == (1, lanes(3), 4)
++    assert completions(bridge, 44) == [Completion(44, 2, 2)]
++    assert not bridge.hazards
++
++
++def test_close_all_gives_the_same_lines_as_timeouts():
++    drained, expired = Bridge(), Bridge()
++    for bridge in (drained, expired):
++        for number in range(6):
++            bridge.write((0x1100 + number) << 6, lanes(number), pattern(number), stream=47 + number % 2, core=1)
++    drained.close_all()
++    expired.expire()
++    drained.drain()
++    expired.drain()
++    assert drained.log == expired.log
++    assert drained.counters == expired.counters == {"WRITES": 6, "LINES": 6, "FENCES": 0, "EVICTIONS": 0}
++
++
++def test_close_all_counts_evictions_only_while_the_reserve_holds():
++    bridge = Bridge(open_limit=2)
++    for number in range(4):
++        bridge.write((0x1200 + number) << 6, lanes(0), pattern(number), stream=50, core=0)
++    assert len(bridge.hazards) == 2
++
++    bridge.close_all()
++    assert bridge.counters["LINES"] == 4
++    assert bridge.counters["EVICTIONS"] == 2
++
++    bridge = Bridge(open_limit=2)
++    for number in range(2):
++        bridge.write((0x1200 + number) << 6, lanes(0), pattern(number), stream=50, core=0)
++    bridge.close_all()
++    bridge.close_all()
++    assert bridge.counters["LINES"] == 2
++    assert bridge.counters["EVICTIONS"] == 0
++
++
++def test_write_to_a_drained_line_depends_on_timing_until_a_fence():
++    bridge = Bridge(strict=True)
++    bridge.write(0x1300 << 6, lanes(0), pattern(1), stream=51, core=0)
++    bridge.close_all()
++    with pytest.raises(TimingDependent, match="again"):
++        bridge.write(0x1300 << 6, lanes(1), pattern(2), stream=51, core=0)
++
++    bridge = Bridge(strict=True)
++    bridge.write(0x1300 << 6, lanes(0), pattern(1), stream=51, core=0)
++    bridge.close_all()
++    bridge.write(0x1300 << 6, lanes(1), pattern(2), stream=52, core=0)
++    bridge.write(0, 0, 0, stream=51, core=0, fence=True)
++    bridge.write(0x1300 << 6, lanes(1), pattern(3), stream=51, core=0, fence=True)
++    bridge.drain()
++    assert [stash.mask for stash in stashes(bridge, 51)] == [lanes(0), lanes(1)]
++    assert completions(bridge, 51) == [Completion(51, 1, 1), Completion(51, 2, 1)]
++
++
+ def test_steps_that_depend_on_timing_are_reported():
+     bridge = Bridge()
+     bridge.write(0xF00, FULL_MASK, 0, stream=1, core=0)

@@ -9,15 +9,17 @@ DRAIN_RESULTS = $(FLOW_WORK)/results/asap7/wcb/drain
 DRAIN_LOGS = $(FLOW_WORK)/logs/asap7/wcb/drain
 DRAIN_ORFS = $(ORFS) FLOW_VARIANT=drain
 
-.PHONY: drain-copy drain-synth eco bench-drain model-drain signoff-drain
+.PHONY: drain-copy drain-synth eco bench-drain model-test-drain model-drain signoff-drain
 
 # Patched copy
 drain-copy: $(DRAIN)/design.json
 
-$(DRAIN)/design.json: $(DRAIN_PATCH) design.json $(wildcard rtl/*.sv tb/*.sv model/*.py model/murphi/*)
+$(DRAIN)/design.json: $(DRAIN_PATCH) flow/eco.mk design.json tests/test_model.py $(wildcard rtl/*.sv tb/*.sv model/*.py model/murphi/*)
 	rm -rf $(DRAIN)
 	mkdir -p $(DRAIN)
+	mkdir -p $(DRAIN)/tests
 	cp -r rtl tb model design.json $(DRAIN)/
+	cp -r tests/test_model.py tests/cases $(DRAIN)/tests/
 	patch -d $(DRAIN) -p1 --no-backup-if-mismatch --quiet < $(DRAIN_PATCH)
 
 # Synthesis of the patched RTL, with the frozen design's script and settings
@@ -42,6 +44,9 @@ eco: final drain-synth
 bench-drain: drain-copy
 	$(SIGNOFF) run signoff/wcb_drain.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_drain \
 	  -j $(THREADS)
+
+model-test-drain: drain-copy
+	$(PYTHON) -m pytest -q $(DRAIN)/tests/test_model.py
 
 model-drain: drain-copy
 	$(MAKE) -C $(DRAIN)/model/murphi BUILD=$(CURDIR)/build/murphi_drain
