@@ -10,7 +10,7 @@ all: test
 
 # Continuous integration
 # The patched design's bench (release 1.2) runs beside the frozen design's.
-test: model-test model-test-drain bench bench-drain flow-ci early check-floorplan
+test: flow-ci bench bench-drain model-test model-test-drain early check-floorplan
 
 model-test:
 	$(PYTHON) -m pytest -q tests

@@ -1140,10 +1140,22 @@ patched RTL's netlist proves the result. The change is:
 
 About ten cells are added against a limit of 100, and none of the existing
 cells moves. The new cells go into free sites next to their logic after the
-filler cells are taken out, with every existing cell locked. Then the
-changed nets are routed by incremental global routing and detailed routing,
-and hold and setup repair is limited to the new cells' paths. Fill and the
-GDS follow as in the base flow.
+filler cells are taken out, with every existing cell locked. The changed
+nets are routed globally in incremental mode. The script then checks hold
+and setup at every endpoint that the change touched, on global-route
+estimates against the flow's margins, and stops if one falls short, since
+the only repair that the final stage makes is a swap of Vt flavour.
+
+On a routed block the detailed router routes every net that has guides
+again, which took 21 minutes for its first pass alone and changed the
+wires of the whole block. So every net that the ECO does not touch is held
+for the run as a special net, with its shapes as special wires and without
+its guides, and the router treats it as fixed metal. Signal nets with metal
+on M1 or M2 over a new cell are routed again too, to give the router access
+to the new pins. The held nets get their own wires back afterwards. Fill
+goes in before the router runs, as in the base flow. The base flow's final
+stage then extracts the block and makes its swaps, and the GDS is written
+as before.
 
 The new AND gate sits between ``evict_mode`` and the age-matrix reduction
 of P0, which fills the ``clk_fab`` cycle. ``evict_mode`` and DRAIN both come

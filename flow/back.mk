@@ -12,7 +12,10 @@ VIEWS = $(CURDIR)/build/views
 # write_timing_model gives the nominal latest delay for every arc. A second session a corner
 # measures the ports' slack with and without the mode's on-chip variation, and view_ocv.py
 # writes from both a late view (wcb_CORNER.lib) and an early view (wcb_CORNER_min.lib).
-VIEW_RUN = $(ORFS) run
+# A variant's views (the ECO's) come from its own results: VIEW_VARIANT and VIEW_RESULTS.
+VIEW_VARIANT = base
+VIEW_RESULTS = $(FLOW_RESULTS)
+VIEW_RUN = $(ORFS) FLOW_VARIANT=$(VIEW_VARIANT) run
 VIEW_SDC = $(CURDIR)/constraints/func.sdc
 VIEW_MODELS = $(CURDIR)/build/views_models
 # The output load that the mode's constraints give every output port, at which the early and late
@@ -41,10 +44,10 @@ views: final
 	  VIEW_NAME=func VIEW_SDC=$(VIEW_SDC)
 	$(VIEW_RUN) VIEWS_DIR=$(VIEWS) RUN_SCRIPT=$(BACK_SCRIPTS)/final_view_sdc.tcl RUN_LOG_NAME_STEM=7_view_shift \
 	  VIEW_NAME=shift VIEW_SDC=$(CURDIR)/constraints/shift.sdc
-	cp $(FLOW_RESULTS)/6_final.odb $(VIEWS)/wcb.odb
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/wcb.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/wcb.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/wcb.spef
+	cp $(VIEW_RESULTS)/6_final.odb $(VIEWS)/wcb.odb
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/wcb.gds
+	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/wcb.v
+	cp $(VIEW_RESULTS)/6_final.spef $(VIEWS)/wcb.spef
 
 # Read back
 	$(PYTHON) scripts/check_views.py $(VIEWS)/wcb.odb --lef $(VIEWS)/wcb.lef --gds $(VIEWS)/wcb.gds \

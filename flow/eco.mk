@@ -9,7 +9,7 @@ DRAIN_RESULTS = $(FLOW_WORK)/results/asap7/wcb/drain
 DRAIN_LOGS = $(FLOW_WORK)/logs/asap7/wcb/drain
 DRAIN_ORFS = $(ORFS) FLOW_VARIANT=drain
 
-.PHONY: drain-copy drain-synth eco bench-drain model-test-drain model-drain signoff-drain
+.PHONY: drain-copy drain-synth eco bench-drain model-test-drain model-drain signoff-drain views-drain
 
 # Patched copy
 drain-copy: $(DRAIN)/design.json
@@ -29,13 +29,18 @@ drain-synth: drain-copy
 	$(DRAIN_ORFS) VERILOG_FILES="$(DRAIN_FILES)" $(DRAIN_RESULTS)/1_2_yosys.v
 
 # The ECO stage
-# eco_drain.tcl edits, places and routes on release 1.1's final database and writes the filled
-# database. The base flow's final stage, with its timing swaps and extraction, and the GDS follow.
-eco: final drain-synth
+# eco_drain.tcl edits and places on release 1.1's final database and routes the changed nets
+# globally, and eco_route.py fills and routes them in detail. The base flow's final stage, with its
+# timing swaps and extraction, and the GDS follow.
+eco: final drain-synth $(DRAIN_RESULTS)/6_final.gds
+
+$(DRAIN_RESULTS)/6_final.gds: flow/scripts/eco_drain.tcl flow/scripts/eco_route.py $(DRAIN)/design.json \
+  $(wildcard $(FLOW_RESULTS)/6_final.odb $(DRAIN_RESULTS)/1_2_yosys.v) | final drain-synth
 	mkdir -p $(DRAIN_RESULTS) $(DRAIN_LOGS)
 	$(DRAIN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_drain.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  WCB_ECO_START=$(FLOW_RESULTS)/6_final.odb WCB_ECO_SDC=$(FLOW_RESULTS)/6_final.sdc \
 	  WCB_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef WCB_ECO_CHAINS=$(FLOW_RESULTS)/4_scan_chains.json
+	$(DRAIN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.py RUN_LOG_NAME_STEM=6_0_eco_route
 	cp $(FLOW_RESULTS)/6_final.sdc $(DRAIN_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(DRAIN_RESULTS)/6_final.sdc
 	$(DRAIN_ORFS) do-6_report do-gds
@@ -85,3 +90,9 @@ signoff-scripts-drain: eco
 signoff-drain: eco
 	$(SIGNOFF) run signoff/wcb_drain.toml --out build/signoff/wcb_drain -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory signoff-scripts-drain || status=1; exit $$status
+
+# Hand-off views of the ECO's database, written and read back as the base flow's are
+views-drain: eco
+	$(MAKE) --no-print-directory -o final views VIEW_VARIANT=drain VIEW_RESULTS=$(DRAIN_RESULTS) \
+	  VIEWS=$(CURDIR)/build/views_drain VIEW_MODELS=$(CURDIR)/build/views_drain_models \
+	  VIEW_CHECKS=$(CURDIR)/build/views_drain_check

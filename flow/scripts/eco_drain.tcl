@@ -5,6 +5,7 @@
 # it expects is not there. The equivalence check against the patched RTL's netlist proves the result.
 
 package require json
+package require json::write
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set_thread_count $::env(NUM_CORES)
@@ -319,7 +320,7 @@ set changed {}
 foreach cell $::added {
   foreach iterm [$cell getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $changed $net] < 0} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $changed $net] < 0} {
       lappend changed $net
     }
   }
@@ -332,17 +333,21 @@ foreach net $changed {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 utl::report "[llength $changed] nets changed"
 
-set eco_changed $::env(RESULTS_DIR)/eco_changed_nets.txt
-set listing [open $eco_changed w]
+set listing [open $::env(RESULTS_DIR)/eco_changed_nets.txt w]
 foreach net $changed {
   puts $listing [$net getName]
+}
+close $listing
+set listing [open $::env(RESULTS_DIR)/eco_cells.txt w]
+foreach cell $::added {
+  puts $listing [$cell getName]
 }
 close $listing
 
 # New endpoints on global-route estimates
 # A hold miss here would stay after routing: the final stage's swaps can't slow a step from a QN
-# straight into the next flop. Each endpoint that the change touched gets a hold cell in front of it
-# when its hold slack is under the flow's margin (the scan margin at a scan input).
+# straight into the next flop. The script stops when an endpoint that the change touched has less
+# hold slack than the flow's margin (the scan margin at a scan input).
 estimate_parasitics -global_routing
 set endpoints [list [$drain_flop getName]/D [$drain_flop getName]/SI [$successor getName]/SI \
   [$hrdata getName]/D [$count_evict getName]/D]
@@ -364,19 +369,6 @@ if {$hold_cells ne {}} {
   utl::error FLW 989 "Hold under the margin at $hold_cells: the ECO has no hold cell for it."
 }
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
-
-# Detailed routing
-# The decap cells carry M1 shapes, so the rows are filled again before the router runs, as in the
-# base flow. The router keeps every net whose wires are whole and routes the changed ones.
-filler_placement $::env(FILL_CELLS)
-check_placement
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 990 "The ECO left unrouted nets."
-}
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # Chain list with DRAIN in its place, for the shift simulation
 set chains_out {}
@@ -401,4 +393,4 @@ puts $chains [json::write object inverting_cells [expr {[dict get $chain_list in
   chains [json::write array {*}$chains_out]]
 close $chains
 
-utl::report [format "ECO done in %d s" [expr {[clock seconds] - $start_time}]]
+utl::report [format "ECO edits and placement done in %d s" [expr {[clock seconds] - $start_time}]]
