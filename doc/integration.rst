@@ -475,6 +475,52 @@ slope. The derates are the block's flat 5% and 10%, not a statistical
 variation. Shift mode has no Liberty view. Its SDC (``wcb_shift.sdc``)
 gives the scan ports' budgets at 100 MHz, as in *Port budgets*.
 
+Registers
+=========
+
+The AHB-Lite slave answers word transfers in the bridge's 4 KB window. The
+interface specification, section Registers, gives every field and its
+rules. In release 1.2 CTRL has the DRAIN bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0x0000_0001
+     - 0 ENABLE, 1 DRAIN
+   * - 0x004
+     - TIMEOUT
+     - RW
+     - 0x0000_0010
+     - 7:0 TICKS
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x0002_4000
+     - 6:0 OPEN_ENTRIES, 14:8 FREE_SLOTS, 16 LINK_RESET, 17 IDLE
+   * - 0x00C
+     - ID
+     - RO
+     - 0x5743_0020
+     - 31:16 0x5743, 7:0 OPEN_LINES
+   * - 0x010 to 0x01C
+     - WRITES, LINES, FENCES, EVICTIONS
+     - RO, a write clears
+     - 0
+     - 31:0 count
+   * - 0x100 + 4n
+     - MAP[n], n = 0 to 63
+     - RW
+     - 0
+     - 5:0 CORE, 6 OVERRIDE
+
 Resets
 ======
 

@@ -9,7 +9,7 @@ DRAIN_RESULTS = $(FLOW_WORK)/results/asap7/wcb/drain
 DRAIN_LOGS = $(FLOW_WORK)/logs/asap7/wcb/drain
 DRAIN_ORFS = $(ORFS) FLOW_VARIANT=drain
 
-.PHONY: drain-copy drain-synth eco bench-drain model-test-drain model-drain signoff-drain views-drain
+.PHONY: drain-copy drain-synth eco bench-drain model-test-drain model-drain signoff-scripts-drain views-drain
 
 # Patched copy
 drain-copy: $(DRAIN)/design.json
@@ -87,9 +87,10 @@ signoff-scripts-drain: eco
 	  && $(PYTHON) scripts/ir_report.py $(DRAIN_LOGS)/7_power_ir.log)
 	@! test -e $(OWN_CHECKS)/failed
 
-signoff-drain: eco
-	$(SIGNOFF) run signoff/wcb_drain.toml --out build/signoff/wcb_drain -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory signoff-scripts-drain || status=1; exit $$status
+signoff-drain-run: eco | signoff-wcb-run
+	mkdir -p $(SIGNOFF_STATUS)
+	$(SIGNOFF) run signoff/wcb_drain.toml --out build/signoff/wcb_drain -j $(THREADS) $(SIGNOFF_ARGS); \
+	echo $$? > $(SIGNOFF_STATUS)/wcb_drain
 
 # Hand-off views of the ECO's database, written and read back as the base flow's are
 views-drain: eco

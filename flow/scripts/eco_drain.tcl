@@ -80,8 +80,9 @@ proc ::load_of {net pattern what} {
 }
 
 # New cells and nets
+# Nets and cells have names of their own, since a netlist can't give a wire and a cell one name
 proc ::new_net {name} {
-  return [odb::dbNet_create [ord::get_db_block] eco_drain_$name]
+  return [odb::dbNet_create [ord::get_db_block] drain_$name]
 }
 
 proc ::new_cell {master name connections} {
