@@ -25,8 +25,13 @@ $(DRAIN)/design.json: $(DRAIN_PATCH) flow/eco.mk design.json tests/test_model.py
 # Synthesis of the patched RTL, with the frozen design's script and settings
 DRAIN_FILES = $(addprefix $(CURDIR)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DRAIN)/design.json"))["files"]))' 2>/dev/null))
 
+# The equivalence check pairs registers by name, and Yosys numbers its unnamed wires afresh in each
+# run, so a number that names a register in release 1.1's netlist can name another one here. The
+# netlist that the check reads has its unnamed wires renumbered apart from release 1.1's.
 drain-synth: drain-copy
 	$(DRAIN_ORFS) VERILOG_FILES="$(DRAIN_FILES)" $(DRAIN_RESULTS)/1_2_yosys.v
+	perl -pe 's/(?<![\w\$$\\.\[])_(\d+)_(?![\w\$$])/_patched$$1_/g' $(DRAIN_RESULTS)/1_2_yosys.v \
+	  > $(DRAIN_RESULTS)/1_2_yosys_distinct.v
 
 # The ECO stage
 # eco_drain.tcl edits and places on release 1.1's final database and routes the changed nets

@@ -115,7 +115,8 @@ def main():
     if shutil.which("verilator") is None:
         raise SystemExit("verilator is not installed")
     design = json.loads(args.design.read_text())
-    root = args.design.resolve().parent
+    # Paths in a design file count from the project's root, wherever the file lies
+    root = ROOT
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
     starts = [start for start in args.starts.split(",") if start]

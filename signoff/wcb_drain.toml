@@ -5,7 +5,7 @@ design = "build/drain/design.json"
 patience = 8
 
 [files]
-synth = "build/flow/results/asap7/wcb/drain/1_2_yosys.v"
+synth = "build/flow/results/asap7/wcb/drain/1_2_yosys_distinct.v"
 odb = "build/flow/results/asap7/wcb/drain/6_final.odb"
 gds = "build/flow/results/asap7/wcb/drain/6_final.gds"
 
@@ -14,7 +14,8 @@ gds = "build/flow/results/asap7/wcb/drain/6_final.gds"
 start = "build/flow/results/asap7/wcb/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-reason = "release 1.2 is a placement ECO on release 1.1's routed database, which keeps its pins, cells, clock tree and power grid"
+except = ["u_regs.drain$_SDFFE_PP0P_"]
+reason = "release 1.2 is a placement ECO on release 1.1's routed database, which keeps its pins, cells, clock tree and power grid; the DRAIN register is the one sink that the ECO adds to the clk_fab tree, on the leaf net of u_regs.enable"
 
 # The ECO's own targets
 [[goal]]

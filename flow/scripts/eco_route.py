@@ -4,10 +4,13 @@
 # So each net that must keep its wires is held for the run as a special net, with its shapes as
 # special wires and without its guides, which the router then treats as fixed metal. Their own
 # wires are detached meanwhile, since the router rewrites the wires of every net. Signal nets
-# with metal on M1 or M2 over a new cell are routed again too, so that the router can reach the new
-# pins. The held nets get back their own wires afterwards.
+# with metal on M1 or M2 over a new cell are routed too, so that the router can reach the new
+# pins. The router does not check corner spacing against special wires, so after each pass the
+# rules are checked around the routed nets with the held nets back in place, and the nets of each
+# violation, on both sides, are routed again in the next pass.
 
 import os
+import re
 import sys
 import time
 
@@ -17,6 +20,7 @@ from openroad import Design, Tech
 results = os.environ["RESULTS_DIR"]
 reports = os.environ["REPORTS_DIR"]
 start_time = time.time()
+PASSES = 5
 
 tech = Tech()
 design = Design(tech)
@@ -36,36 +40,19 @@ if None in new_cells or not new_cells:
     fail("the list of new cells does not match the database")
 
 # Signal nets with metal over a new cell on the pin layers make room for its pins
-areas = []
-for cell in new_cells:
-    box = cell.getBBox()
-    areas.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+areas = [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in (cell.getBBox() for cell in new_cells)]
 near_layers = {"M1", "V1", "M2"}
 
 
-def near_rect(rect, layer):
-    if layer not in near_layers:
+def near(layer, rect):
+    if layer.getName() not in near_layers:
         return False
     return any(rect[0] < x2 and rect[2] > x1 and rect[1] < y2 and rect[3] > y1 for x1, y1, x2, y2 in areas)
 
 
-def near(shape, layer):
-    return near_rect((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), layer)
-
-
-# Fill first, so that the router sees the decap cells' M1
-design.evalTclString(f"filler_placement {{{os.environ['FILL_CELLS']}}}")
-design.evalTclString("global_connect")
-
-# Hold every other routed net
-held = []
-released = []
-for net in block.getNets():
-    if net.getName() in changed or net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
-        continue
-    wire = net.getWire()
-    if wire is None:
-        continue
+def shapes_of(wire):
+    """Every shape of a wire as (layer, x1, y1, x2, y2), a via as its boxes, since the router
+    rewrites the block's vias."""
     shapes = []
     paths = odb.dbWirePathItr()
     paths.begin(wire)
@@ -75,54 +62,38 @@ for net in block.getNets():
         while paths.getNextShape(item):
             shape = item.shape
             if shape.isVia():
-                # A via is held as its boxes, since the router rewrites the block's vias
                 via = shape.getTechVia() or shape.getVia()
                 x, y = item.point.getX(), item.point.getY()
                 for box in via.getBoxes():
-                    layer = box.getTechLayer()
-                    if layer is None:
-                        continue
-                    rect = (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
-                    shapes.append((layer, *rect, near_rect(rect, layer.getName())))
+                    if box.getTechLayer() is not None:
+                        shapes.append((box.getTechLayer(), x + box.xMin(), y + box.yMin(), x + box.xMax(),
+                                       y + box.yMax()))
             else:
-                layer = shape.getTechLayer()
-                shapes.append((layer, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(),
-                               near(shape, layer.getName())))
-    if net.getSigType() != "CLOCK" and any(entry[-1] for entry in shapes):
-        odb.dbWire_destroy(wire)
-        released.append(net.getName())
-        continue
+                shapes.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return shapes
+
+
+# Guides of every net, for a held net that a later pass routes again
+guides = {}
+for net in block.getNets():
+    guides[net.getName()] = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested())
+                             for guide in net.getGuides()]
+
+
+def hold(net):
+    wire = net.getWire()
     special = odb.dbSWire_create(net, "ROUTED")
-    for layer, x1, y1, x2, y2, _ in shapes:
+    for layer, x1, y1, x2, y2 in shapes_of(wire):
         odb.dbSBox_create(special, layer, x1, y1, x2, y2, "NONE")
     net.setSpecial()
     for iterm in net.getITerms():
         iterm.setSpecial()
     net.clearGuides()
     wire.detach()
-    held.append((net, special, wire))
+    return special, wire
 
-print(f"Held {len(held)} nets, routing {len(changed)} changed nets and {len(released)} near the new cells: "
-      f"{' '.join(sorted(released))}", flush=True)
-with open(f"{results}/eco_routed_nets.txt", "w") as listing:
-    listing.write("".join(f"{name}\n" for name in sorted(changed | set(released))))
 
-# The router stops with a crash while it writes its access points over those of release 1.1's
-# routing, so the old ones are cleared first, as a database read from DEF would have none.
-for iterm in block.getITerms():
-    iterm.clearPrefAccessPoints()
-for point in list(block.getAccessPoints()):
-    odb.dbAccessPoint_destroy(point)
-
-design.evalTclString(f"detailed_route -output_drc {reports}/6_0_eco_drc.rpt -output_maze {results}/maze.log "
-                     "-verbose 1")
-# The router's report lists what it left, and is empty when it left nothing
-report = f"{reports}/6_0_eco_drc.rpt"
-if not os.path.exists(report):
-    fail(f"the router wrote no report {report}")
-violations = sum(1 for line in open(report) if line.startswith("violation type"))
-
-for net, special, wire in held:
+def release(net, special, wire):
     odb.dbSWire_destroy(special)
     net.clearSpecial()
     for iterm in net.getITerms():
@@ -131,14 +102,98 @@ for net, special, wire in held:
         odb.dbWire_destroy(net.getWire())
     wire.attach(net)
 
+
+def route(free, name):
+    """One pass: the free nets lose their wires and are routed, every other routed net is held."""
+    held = []
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
+            continue
+        if net.getName() in free:
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+            if not net.getGuides():
+                for layer, via_layer, box, congested in guides[net.getName()]:
+                    odb.dbGuide_create(net, layer, via_layer, box, congested)
+        elif net.getWire() is not None:
+            held.append((net, *hold(net)))
+
+    # The router crashes while it writes its access points over older ones, so they are cleared
+    # first, as a database read from DEF would have none
+    for iterm in block.getITerms():
+        iterm.clearPrefAccessPoints()
+    for point in list(block.getAccessPoints()):
+        odb.dbAccessPoint_destroy(point)
+
+    report = f"{reports}/6_0_eco_drc_{name}.rpt"
+    design.evalTclString(f"detailed_route -output_drc {report} -output_maze {results}/maze.log -verbose 1")
+    for entry in held:
+        release(*entry)
+    if not os.path.exists(report):
+        fail(f"the router wrote no report {report}")
+    return sum(1 for line in open(report) if line.startswith("violation type"))
+
+
+def check(nets, name):
+    """The rules around the given nets' wires, with every net in place. Returns the signal nets of
+    each violation."""
+    boxes = [shape[1:] for net in nets if net.getWire() is not None for shape in shapes_of(net.getWire())]
+    margin = block.getDbUnitsPerMicron()
+    x1 = min(box[0] for box in boxes) - margin
+    y1 = min(box[1] for box in boxes) - margin
+    x2 = max(box[2] for box in boxes) + margin
+    y2 = max(box[3] for box in boxes) + margin
+    report = f"{reports}/6_0_eco_check_{name}.rpt"
+    if os.path.exists(report):
+        os.remove(report)
+    design.evalTclString(f"drt::check_drc_cmd {report} {x1} {y1} {x2} {y2} {{}}")
+    if not os.path.exists(report):
+        fail(f"the rule check wrote no report {report}")
+    involved = set()
+    count = 0
+    for line in open(report):
+        if line.startswith("violation type"):
+            count += 1
+        for net_name in re.findall(r"net:(\S+)", line):
+            net = block.findNet(net_name.replace("\\", ""))
+            if net is not None and net.getSigType() == "SIGNAL":
+                involved.add(net.getName())
+    return count, involved
+
+
+# Fill first, so that the router sees the decap cells' M1
+design.evalTclString(f"filler_placement {{{os.environ['FILL_CELLS']}}}")
+design.evalTclString("global_connect")
+
+released = set()
+for net in block.getNets():
+    if (net.getName() not in changed and net.getSigType() == "SIGNAL" and net.getWire() is not None
+            and any(near(shape[0], shape[1:]) for shape in shapes_of(net.getWire()))):
+        released.add(net.getName())
+print(f"Routing {len(changed)} changed nets and {len(released)} near the new cells: "
+      f"{' '.join(sorted(released))}", flush=True)
+
+routed = changed | released
+free = set(routed)
+for number in range(1, PASSES + 1):
+    left = route(free, f"pass{number}")
+    count, involved = check([block.findNet(name) for name in routed], f"pass{number}")
+    print(f"Pass {number}: {len(free)} nets routed, {left} violations left by the router, {count} found around "
+          f"the routed nets afterwards", flush=True)
+    if left == 0 and count == 0:
+        break
+    free = involved
+    routed |= involved
+else:
+    fail(f"violations are left after {PASSES} passes, see {reports}/6_0_eco_check_pass{PASSES}.rpt")
+
 unrouted = [net.getName() for net in block.getNets()
             if net.getSigType() not in ("POWER", "GROUND") and not net.isSpecial() and net.getWire() is None
             and len(net.getITerms()) + len(net.getBTerms()) > 1]
 if unrouted:
     fail(f"{len(unrouted)} nets are not routed, for example {unrouted[0]}")
-if violations != 0:
-    fail(f"detailed routing left {violations} violations, see {reports}/6_0_eco_drc.rpt")
 
+with open(f"{results}/eco_routed_nets.txt", "w") as listing:
+    listing.write("".join(f"{name}\n" for name in sorted(routed)))
 design.writeDb(f"{results}/6_1_fill.odb")
-print(f"ECO routing done in {time.time() - start_time:.0f} s, {len(changed) + len(released)} nets routed",
-      flush=True)
+print(f"ECO routing done in {time.time() - start_time:.0f} s, {len(routed)} nets routed", flush=True)

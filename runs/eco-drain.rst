@@ -1,0 +1,81 @@
+DRAIN as an ECO on release 1.1's routed database (runs eco-1 and eco-2)
+=======================================================================
+
+Release 1.2 adds CTRL.DRAIN by an ECO on release 1.1's final database (run freeze-8). These two
+runs built the ECO stage on a copy of freeze-8's build. The release run that rebuilt it from the
+committed files is freeze-9 (``runs/freeze9.rst``).
+
+The edits
+---------
+
+``flow/scripts/eco_drain.tcl`` finds its objects by query around ``u_regs.enable``,
+``u_flush_select.evict_mode`` and ``u_flush_select.count_evict`` and adds ten cells: the DRAIN
+flop (``SDFHx1`` on ENABLE's leaf net and scan-enable net, after ENABLE in chain 1), three gates
+for its write, an inverter and two gates for its read-back into ``ahb_hrdata[1]``, one AND in
+front of the candidate logic and an inverter and an AND on the eviction flag. The legalizer moved
+only the new cells (10.2 um in all, 2.8 um at most), and 23 nets changed::
+
+    Added 10 cells, 2 candidate loads moved, DRAIN on chain 1 after u_regs.enable$_SDFFE_PP1P_
+    Estimated at u_regs.drain$_SDFFE_PP0P_/D: setup 392.3 ps, hold 6.1 ps (margin 6)
+    Estimated at u_regs.drain$_SDFFE_PP0P_/SI: setup 1102.0 ps, hold 21.9 ps (margin 12)
+    Estimated at u_regs.g_map\[39\].map_entry\[2\]$_DFF_P_/SI: setup 1013.6 ps, hold 31.4 ps (margin 12)
+    Estimated at u_regs.ahb_hrdata\[1\]$_SDFFE_PP0P_/D: setup 598.9 ps, hold 49.0 ps (margin 6)
+    Estimated at u_flush_select.count_evict$_SDFF_PP0_/D: setup 418.4 ps, hold 67.3 ps (margin 6)
+    Estimated through the candidate term: setup 310.6 ps
+
+The candidate term has 310.6 ps of setup slack on estimates, so the new AND is not on a critical
+path (R8-2). ``evict_mode``'s output had 160.0 ps on release 1.1's extracted database, since the
+age matrix waits for ``entry_active`` rather than for ``evict_mode``. Every touched endpoint meets
+the flow's hold margins, so no hold cell was needed. DRAIN's own next-state path has the least
+hold slack of them, 6.1 ps, as has ENABLE's, which has the same gates.
+
+Detailed routing of the changed nets (eco-1)
+--------------------------------------------
+
+The first version destroyed the changed nets' wires, routed them globally in incremental mode and
+ran the detailed router on the block. The router routed every net again, since every net had
+guides::
+
+    [INFO DRT-0199]   Number of violations = 1339.
+    [INFO DRT-0267] cpu time = 02:37:53, elapsed time = 00:20:50, memory = 22754.74 (MB), peak = 24568.76 (MB)
+    Total wire length = 385499 um.
+
+That is the first of the base flow's detailed-routing passes again (385,332 um after 97
+minutes in freeze-8), and it would have changed the wires of the whole block, so the run was
+stopped there.
+
+Held nets (eco-2)
+-----------------
+
+``flow/scripts/eco_route.py`` now holds every net that the ECO does not touch: each becomes a
+special net for the run, with its shapes as special wires and without its guides, so the router
+treats it as fixed metal. Three faults had to be cleared on the way:
+
+- With their guides kept, the held nets stopped the router (``DRT-0218 Guide is not connected to
+  design``). Their guides are cleared.
+- With only the 23 changed nets free, two M2 shorts at new pins stayed through 20 iterations.
+  Signal nets with M1 or M2 metal over a new cell are now routed too (22 nets). Clock nets are
+  never released.
+- The router crashed while writing its access points over release 1.1's
+  (``dbITerm::setAccessPoint`` in ``io::Writer::updateDbAccessPoints``), and once that was
+  cleared it wrote every held net back without its wire. The old access points are now cleared
+  first, as a database read from DEF would have none, and each held net's own wire is detached
+  for the run and attached again afterwards.
+
+The router then routed 45 nets in four iterations::
+
+    Held 59034 nets, routing 23 changed nets and 22 near the new cells
+    [INFO DRT-0199]   Number of violations = 108.
+    [INFO DRT-0199]   Number of violations = 18.
+    [INFO DRT-0199]   Number of violations = 16.
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO routing done in 225 s, 45 nets routed
+
+In the final DEF, 35 nets of release 1.1 have other wires and 10 are new, which are exactly the
+45 that were routed. Every other net's wiring is release 1.1's line for line. The final stage's
+extraction gave setup +9.33 ps and hold +0.48 ps with the flow's SDC (release 1.1: +9.27 and
++0.48 ps), so its swap ECO changed no cell.
+
+From release 1.1's final database to the GDS, ``make eco`` took 11 minutes 43 seconds on 8
+threads beside a CI run (edits and global routing 3 minutes, detailed routing 4, the final stage
+and GDS 5), against 3 hours 18 minutes for freeze-8's whole run.
