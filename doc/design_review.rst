@@ -501,7 +501,7 @@ them.
    * - R8-2
      - major
      - The new AND sits on the P0 path from ``evict_mode`` into the age matrix, which the plan says fills the ``clk_fab`` cycle.
-     - Measured instead of moved. ``evict_mode`` reaches the age matrix only through the candidate AND with ``entry_active``, which arrives later, so its QN had 160.0 ps of setup slack on release 1.1's extracted database. The ECO record gives the slack through the new gate.
+     - Measured instead of moved. ``evict_mode`` reaches the age matrix only through the candidate AND with ``entry_active``, which arrives later, so its QN had 160.0 ps of setup slack on release 1.1's extracted database, and the new gate's output has 310.6 ps on the ECO's global-route estimates (runs eco-2 and freeze-9).
      - sign-off ``slack`` (setup at SS), ECO record
    * - R8-3
      - minor
@@ -541,8 +541,8 @@ them.
    * - R8-10
      - minor
      - "DRAIN alone empties the bridge" cannot hold while the fabric keeps writing or credits are withheld.
-     - The message model's progress property is stated once the fabric stops sending, with the link side returning credits, and that is what the new check shows. The pipeline model holds the order table only, not the flush candidates, so DRAIN does not enter it.
-     - ``make model-drain`` (check messages_drain)
+     - The message model's progress property is stated once the fabric stops sending, with the link side returning credits, and that is what the new check shows: with the timeout off it passes (381,056 states), and with DRAIN taken out of the candidates it fails on that property. The pipeline model holds the order table only, not the flush candidates, so DRAIN does not enter it.
+     - ``make model-drain`` (check messages_drain), 13 of 13 checks
 
 Every counterexample that the Murphi models find becomes a test case in
 tests/cases and is replayed by the bench's cases run.

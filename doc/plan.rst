@@ -1147,15 +1147,14 @@ estimates against the flow's margins, and stops if one falls short, since
 the only repair that the final stage makes is a swap of Vt flavour.
 
 On a routed block the detailed router routes every net that has guides
-again, which took 21 minutes for its first pass alone and changed the
-wires of the whole block. So every net that the ECO does not touch is held
-for the run as a special net, with its shapes as special wires and without
-its guides, and the router treats it as fixed metal. Signal nets with metal
-on M1 or M2 over a new cell are routed again too, to give the router access
-to the new pins. The held nets get their own wires back afterwards. Fill
-goes in before the router runs, as in the base flow. The base flow's final
-stage then extracts the block and makes its swaps, and the GDS is written
-as before.
+again, starting from the wires that it finds, so the ECO routes the whole
+block in detail. Holding every untouched net as fixed metal made the router
+route only the changed nets, but sign-off then found corner-spacing faults
+between the new wires and the held ones, which the router's own check did
+not report, and a second pass over their neighbours could not be given
+guides that reach their pins (``runs/eco-drain.rst``). Fill goes in
+before the router runs, as in the base flow. The base flow's final stage then
+extracts the block and makes its swaps, and the GDS is written as before.
 
 The new AND gate sits between ``evict_mode`` and the age-matrix reduction
 of P0, which fills the ``clk_fab`` cycle. ``evict_mode`` and DRAIN both come

@@ -647,3 +647,51 @@ stage did not report it.
      - \-
      - \-
      - ``.ci/run`` passes in 22 minutes on a clean clone of the release 1.1 documents
+   * - eco-1
+     - ECO detailed routing on a copy of freeze-8 (stopped after the first pass)
+     - 32
+     - 57,796
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,339 after the first pass
+     - \-
+     - \-
+     - `DRAIN ECO <eco-drain.rst>`_: the router took up every net again, 21 minutes for its first pass
+   * - eco-2
+     - ECO to GDS on a copy of freeze-8, untouched nets held as fixed metal
+     - 32
+     - 57,796
+     - +9.75 (func, SS)
+     - 0
+     - +1.07 (FF)
+     - 0
+     - 37 corner spacing (sign-off routing), 2 (deck)
+     - 8,595
+     - 2.34% (2,826 cells)
+     - `DRAIN ECO <eco-drain.rst>`_: 45 nets routed, equivalence pairing fixed, routing and DRC fail on corner spacing
+   * - eco-3
+     - ECO second routing pass over the neighbours (failed)
+     - 32
+     - 57,796
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `DRAIN ECO <eco-drain.rst>`_: neighbours' guides do not reach their pins, then out of memory
+   * - ci-19
+     - placement (CI on a clean clone of 0b3a1cf)
+     - 32
+     - 51,598 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``.ci/run`` passes in 23 minutes beside ECO runs, with the DRAIN patch's bench, coverage and mutants

@@ -1,7 +1,7 @@
-DRAIN as an ECO on release 1.1's routed database (runs eco-1 and eco-2)
-=======================================================================
+DRAIN as an ECO on release 1.1's routed database (runs eco-1 to eco-3)
+======================================================================
 
-Release 1.2 adds CTRL.DRAIN by an ECO on release 1.1's final database (run freeze-8). These two
+Release 1.2 adds CTRL.DRAIN by an ECO on release 1.1's final database (run freeze-8). These
 runs built the ECO stage on a copy of freeze-8's build. The release run that rebuilt it from the
 committed files is freeze-9 (``runs/freeze9.rst``).
 
@@ -74,8 +74,52 @@ The router then routed 45 nets in four iterations::
 In the final DEF, 35 nets of release 1.1 have other wires and 10 are new, which are exactly the
 45 that were routed. Every other net's wiring is release 1.1's line for line. The final stage's
 extraction gave setup +9.33 ps and hold +0.48 ps with the flow's SDC (release 1.1: +9.27 and
-+0.48 ps), so its swap ECO changed no cell.
++0.48 ps), so its swap ECO changed no cell. From release 1.1's final database to the GDS,
+``make eco`` took 11 minutes 43 seconds on 8 threads beside a CI run.
 
-From release 1.1's final database to the GDS, ``make eco`` took 11 minutes 43 seconds on 8
-threads beside a CI run (edits and global routing 3 minutes, detailed routing 4, the final stage
-and GDS 5), against 3 hours 18 minutes for freeze-8's whole run.
+Sign-off of eco-2
+-----------------
+
+``signoff run signoff/wcb_drain.toml`` on eco-2 passed 26 checks and failed five::
+
+    FAIL  frozen       8 of 9 items passed, 138 s
+            fail clock_tree: 1 changes: u_regs.drain$_SDFFE_PP0P_ (added)
+    FAIL  routing      5 of 7 items passed, 722 s
+            fail rules/Corner_Spacing/M2: 28 in .../routing/violations.txt: _07422_ and net8449 at 142.623 11.169 um, ...
+            fail rules/Corner_Spacing/M3: 9 in .../routing/violations.txt: _06973_ and net6718 at 102.411 26.055 um, ...
+    FAIL  drc          3 of 4 items passed, 960 s
+            fail rule/M2.S.6: 2 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (119.78, 26.05) in wcb, (119.40, 23.32) in wcb
+    FAIL  equiv        5 of 6 items passed, 1018 s
+            fail registers: 56 of 12062 registers' next states differ from the synthesised netlist: _35804_$_DFF_P_, ...
+    ERROR record       runs/signoff.csv has no row for wcb_drain
+
+The added flop is the clock tree's one new sink, and ``[frozen]`` now excuses it by name. The
+equivalence check pairs registers by name, and the scan swap names a flop that Yosys left unnamed
+after its output wire (``_35804_$_DFF_P_``). Yosys numbers those wires afresh in each run, so in
+the patched netlist ``_35804_`` is the output of ``u_ingress.req_data[501]``, and twelve such
+registers were paired with the wrong partners. The netlist that the check reads now has its
+unnamed wires renumbered apart from release 1.1's (``_patched35804_``), and ``--only equiv``
+then passed 6 of 6 items in 39 s. The rtl check, against the patched RTL itself, passed in the
+same run.
+
+Every corner-spacing fault lies between a net that the ECO routed and a held one. The router
+checks none of them against the special wires, and its own rule check on the routed area, with
+the held wires back in place, reported only three end-of-line keep-outs and none of these.
+
+Neighbours routed again (eco-3)
+-------------------------------
+
+A second pass routed the first pass's nets again together with every signal net that had metal
+within 0.2 um of theirs, so that both sides of such a corner would be routed wires. Those
+neighbours' guides from release 1.1 no longer reached their pins
+(``DRT-0218 Guide is not connected to design``), since repair after global routing had changed
+their nets. Guides built over the cells that each neighbour's own wires cross gave the same
+error, and with a cell of margin the router ran out of the machine's 48 GB on the several
+thousand nets involved::
+
+    Out of memory: Killed process 5996 (openroad.bin) total-vm:50477260kB, anon-rss:48914452kB
+
+So the ECO now routes the whole block in detail from its wires, as eco-1 began to. The cells,
+their places, the tree and the power grid stay release 1.1's, which the ``[frozen]`` check
+holds. Only the rerouted count grows. The release run freeze-9 made that ECO
+(``runs/freeze9.rst``).

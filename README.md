@@ -15,6 +15,20 @@ macros, the free M7 tracks and the pins by interface, drawn from run freeze-8's 
 The power grid, unchanged since release 1.0, is drawn apart in `doc/images/power_grid.png` (run
 freeze-6). Both by `scripts/layout_picture.py`.
 
+## Release 1.2
+
+Release 1.2 adds CTRL bit 1, DRAIN, which closes every open line on demand, so that software can
+empty the bridge before it resets or stops a link (interface specification, section Emptying the
+bridge; integration notes, section Emptying the bridge before a link reset). It is an ECO on
+release 1.1's routed database. The RTL, testbench, models and flow scripts of release 1.1 stay as
+they were, so `make` still rebuilds release 1.1, and `eco/drain.patch` carries the change to the
+RTL, the bench and the models, which `make` applies to a copy in `build/drain`. The ECO stage
+(`flow/scripts/eco_drain.tcl` and `flow/scripts/eco_route.py`) adds the new logic to release 1.1's
+final database by query, and `signoff/wcb_drain.toml` signs it off with the same limits, a
+`[frozen]` table and its own goals.
+
+@@RELEASE12@@
+
 ## Release 1.1
 
 Release 1.1 is the routed database of run freeze-8 (`runs/freeze8.rst`). It was built by one
@@ -159,10 +173,13 @@ Verilog, KLayout, Python 3 with pytest, and rumur for the Murphi models.
 | `make test` | the CI test command: model and script tests, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its constraint, legality and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make model` | the Murphi models (about six minutes, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages to the final database and GDS; a stage is cleaned first when the content of its hook scripts, settings or constraints changes (ORFS itself follows the RTL and its settings file by date) |
-| `make signoff` | rebuilds to GDS, runs the whole `signoff run` in both modes at every corner, then the project's own checks: clock tree routed and on the tree's estimates (insertion, skew, port-register windows, slew), hold cells against the 8% limit and release 1.1's target, SLVT share and utilization, M7 reservation, the floorplan and scan check on the final database, scan shift simulation, four-state simulation, the bench on the final netlist, and power with static drop. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | rebuilds release 1.1 to GDS and makes the ECO, then runs the whole `signoff run` in both modes at every corner on each (`signoff/wcb.toml` and `signoff/wcb_drain.toml`), and the project's own checks on each: clock tree routed and on the tree's estimates (insertion, skew, port-register windows, slew), hold cells against the 8% limit and release 1.1's target, SLVT share and utilization, M7 reservation, the floorplan and scan check on the final database, scan shift simulation, four-state simulation, the bench on the final netlist, and power with static drop. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make signoff-scripts` | the project's own checks alone, on the final database; a miss that stands in `signoff/pending` is reported as open |
 | `make ir-place` | the static drop on the database after the clock tree, with placement parasitics and the activity of an earlier final netlist's workload (`IR_SAIF`), to judge the grid before routing |
 | `make ir-corners` | the own static-drop analysis at SS and FF on the final database, with the workload's activity from `make signoff-scripts` (`runs/ir-corners-f7.rst`, release 1.0) |
+| `make eco` | release 1.2's ECO: `eco/drain.patch` applied to a copy in `build/drain`, that copy synthesized for the equivalence check, then the DRAIN logic added to release 1.1's final database, routed, extracted and streamed to GDS in `build/flow/results/asap7/wcb/drain` |
+| `make bench-drain`, `make model-test-drain`, `make model-drain` | sign-off's lock, design, bench, coverage and mutant checks on the patched design, its reference-model tests, and its Murphi checks |
+| `make views-drain` | the hand-off views of the ECO's database in `build/views_drain`, read back as for `make views` |
 | `make views` | the hand-off views in `build/views`: database, GDS, LEF abstract with the free M7 tracks open, a late and an early Liberty view at SS, TT and FF (func) with the block's on-chip variation, netlist, SPEF and both modes' SDC, then `scripts/check_views.py` reads them back against the database (`runs/views-f7.rst` for release 1.0; run views-f8 in `runs/freeze8.rst` for release 1.1) |
 
 On 12 threads, synthesis to placement takes about 22 minutes, the clock tree 11, global routing
@@ -190,9 +207,27 @@ report per run (`runs/hold_buffers.rst`); the hand-off views with early and late
 their read-back (runs views-f7 and views-f8); one `make signoff` from an empty `build/` to
 SIGNOFF PASS for each release (runs freeze-7 and freeze-8); the recovery of release 1.1 with its
 targets met (hold cells, standard-cell power and area); the integration notes (`doc/integration.rst`) with a generated pin map and list of free M7
-tracks (`scripts/pin_map.py`).
+tracks (`scripts/pin_map.py`); release 1.2's DRAIN as an ECO on release 1.1's database, with its
+patch to the RTL, bench and models, seven faults in the new logic that the patched bench catches
+(sign-off `faults`), the Murphi check that DRAIN alone empties the bridge, the review of the
+changed plan (R8-1 to R8-10), its own sign-off configuration, and one `make signoff` that signs
+off both designs (run freeze-9).
 
 Open or weak:
+- Release 1.2's ECO routes the whole block in detail again, since the router takes up every net
+  that has guides. Holding the untouched nets as fixed metal routed only the 45 changed and nearby
+  nets (run eco-2), but left 37 corner-spacing faults against the held wires that sign-off found
+  and the router's own check did not, and a second pass over the neighbours could not be given
+  guides that reach their pins (run eco-3, `runs/eco-drain.rst`). The cells, their places, the
+  clock tree and the power grid are still release 1.1's, as sign-off's frozen check shows.
+- The bridge shows no link credit count, so IDLE can read 1 while the link adapter still holds
+  flits, and the emptying sequence asks software to wait for the adapter too (R8-4). A status bit
+  would need a new crossing from `clk_link`, which this ECO does not add.
+- There are no spare cells, so a change after tape-out would have nothing to use in a metal-only
+  fix. Release 1.2 is a placement ECO for that reason.
+- Chain 11 holds 782 flops against 766 to 769 for the other `clk_fab` chains, so one load takes
+  781 cycles where 768 would do. Balancing the chains is a change to the base flow for a later
+  release.
 - The one surviving mutant (the order-table read enable stuck at 1) only adds macro reads whose
   data nothing uses, so no test at the pins can catch it. A test that checks the macro's read
   enable inside the design (an assertion that the order table is read only in the cycle a grant
