@@ -119,7 +119,25 @@ thousand nets involved::
 
     Out of memory: Killed process 5996 (openroad.bin) total-vm:50477260kB, anon-rss:48914452kB
 
-So the ECO now routes the whole block in detail from its wires, as eco-1 began to. The cells,
-their places, the tree and the power grid stay release 1.1's, which the ``[frozen]`` check
-holds. Only the rerouted count grows. The release run freeze-9 made that ECO
-(``runs/freeze9.rst``).
+Whole block (freeze-9) and wider held metal (eco-4)
+--------------------------------------------------
+
+The first release run, freeze-9, routed the whole block in detail from its wires, as eco-1 began
+to. Two passes took 40 minutes on 10 threads (1,150 and 1,061 violations), and the third stopped
+on a pin that had lost its access point among the old wires, as the tool notes warn for an ECO on
+a routed block::
+
+    [ERROR DRT-1231] Pin u_buffer_read.g_capture\[6\].word\[39\]$_DFF_P_/SE does not have access point
+
+A run of the held-net routing with every held shape on M2 and up drawn 3 nm wider, so that the
+plain spacing would also keep the corners 21 nm apart, did not converge: 1,234 violations after
+the first pass and still 449 after the sixth, since the wider metal took the tracks beside every
+held wire (eco-4). It was stopped.
+
+Rerouted nets from sign-off (eco-5)
+-----------------------------------
+
+The held-net routing of eco-2 is kept, and the 37 held nets that eco-2's sign-off found at corner
+spacing against the new wires (``flow/scripts/eco_drain_reroute.txt``) are routed with the
+changed nets. They keep their own guides, so the router routes both sides of each of those
+corners.
