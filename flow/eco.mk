@@ -39,15 +39,13 @@ drain-synth: drain-copy
 # timing swaps and extraction, and the GDS follow.
 eco: final drain-synth $(DRAIN_RESULTS)/6_final.gds
 
-$(DRAIN_RESULTS)/6_final.gds: flow/scripts/eco_drain.tcl flow/scripts/eco_route.py flow/scripts/eco_drain_reroute.txt \
-  $(DRAIN)/design.json \
+$(DRAIN_RESULTS)/6_final.gds: flow/scripts/eco_drain.tcl flow/scripts/eco_route.py $(DRAIN)/design.json \
   $(wildcard $(FLOW_RESULTS)/6_final.odb $(DRAIN_RESULTS)/1_2_yosys.v) | final drain-synth
 	mkdir -p $(DRAIN_RESULTS) $(DRAIN_LOGS)
 	$(DRAIN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_drain.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  WCB_ECO_START=$(FLOW_RESULTS)/6_final.odb WCB_ECO_SDC=$(FLOW_RESULTS)/6_final.sdc \
 	  WCB_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef WCB_ECO_CHAINS=$(FLOW_RESULTS)/4_scan_chains.json
-	$(DRAIN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.py RUN_LOG_NAME_STEM=6_0_eco_route \
-	  WCB_ECO_REROUTE=$(CURDIR)/flow/scripts/eco_drain_reroute.txt
+	$(DRAIN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.py RUN_LOG_NAME_STEM=6_0_eco_route
 	cp $(FLOW_RESULTS)/6_final.sdc $(DRAIN_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(DRAIN_RESULTS)/6_final.sdc
 	$(DRAIN_ORFS) do-6_report do-gds

@@ -5,7 +5,9 @@
 # special wires and without its guides, which the router then treats as fixed metal. Their own
 # wires are detached meanwhile, since the router rewrites the wires of every net. Signal nets
 # with metal on M1 or M2 over a new cell are routed again too, so that the router can reach the new
-# pins. The held nets get back their own wires afterwards.
+# pins. The held nets get back their own wires afterwards. The router keeps its plain spacing to the
+# held metal but not the 20 nm corner spacing, and sign-off finds a few such corners along the new
+# wires (signoff/pending, runs/eco-drain.rst).
 
 import os
 import sys
@@ -31,13 +33,6 @@ def fail(message):
 
 
 changed = set(open(f"{results}/eco_changed_nets.txt").read().split())
-
-# Nets that sign-off found at corner spacing against the new wires are routed with them
-reroute_file = os.environ["WCB_ECO_REROUTE"]
-reroute = {line.strip() for line in open(reroute_file) if line.strip() and not line.startswith("#")}
-missing = sorted(name for name in reroute if block.findNet(name) is None)
-if missing:
-    fail(f"{len(missing)} nets of {reroute_file} are not in the database, for example {missing[0]}")
 new_cells = [block.findInst(name) for name in open(f"{results}/eco_cells.txt").read().split()]
 if None in new_cells or not new_cells:
     fail("the list of new cells does not match the database")
@@ -69,10 +64,6 @@ held = []
 released = []
 for net in block.getNets():
     if net.getName() in changed or net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
-        continue
-    if net.getName() in reroute and net.getWire() is not None:
-        odb.dbWire_destroy(net.getWire())
-        released.append(net.getName())
         continue
     wire = net.getWire()
     if wire is None:
@@ -113,8 +104,7 @@ for net in block.getNets():
     wire.detach()
     held.append((net, special, wire))
 
-print(f"Held {len(held)} nets, routing {len(changed)} changed nets and {len(released)} near the new cells or "
-      f"on the reroute list: "
+print(f"Held {len(held)} nets, routing {len(changed)} changed nets and {len(released)} near the new cells: "
       f"{' '.join(sorted(released))}", flush=True)
 with open(f"{results}/eco_routed_nets.txt", "w") as listing:
     listing.write("".join(f"{name}\n" for name in sorted(changed | set(released))))
