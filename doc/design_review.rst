@@ -501,7 +501,7 @@ them.
    * - R8-2
      - major
      - The new AND sits on the P0 path from ``evict_mode`` into the age matrix, which the plan says fills the ``clk_fab`` cycle.
-     - Measured instead of moved. ``evict_mode`` reaches the age matrix only through the candidate AND with ``entry_active``, which arrives later, so its QN had 160.0 ps of setup slack on release 1.1's extracted database, and the new gate's output has 310.6 ps on the ECO's global-route estimates (runs eco-2 and freeze-9).
+     - Measured instead of moved. ``evict_mode`` reaches the age matrix only through the candidate AND with ``entry_active``, which arrives later, so its QN had 160.0 ps of setup slack on release 1.1's extracted database, and the new gate's output has 310.6 ps on the ECO's global-route estimates (runs eco-2 and freeze-10).
      - sign-off ``slack`` (setup at SS), ECO record
    * - R8-3
      - minor

@@ -10,7 +10,11 @@ scan and test pins are on the west edge. Signals use M1 to M7, M8 and M9
 carry only the supplies, and a third of the M7 tracks is left free for the
 top-level link bundle that passes over the block.
 
-Every figure below names the run that made it. The database of release 1.1
+Every figure below names the run that made it. The database of release 1.2
+is run freeze-10's: release 1.1's database with the DRAIN ECO (the design
+plan's section Release 1.2). The ECO keeps release 1.1's pins, outline,
+cell places, clock tree and power grid, so every figure of those below
+holds for both releases. The database of release 1.1
 is run freeze-8's, built by one ``make signoff`` from an empty ``build/`` at
 commit 72f3abd in a checkout beside the locked copies, so sign-off's lock
 check ran as well (*Release 1.1 run from an empty build (run freeze-8)*).
@@ -592,9 +596,12 @@ is held off, so shifting leaves the macros unchanged. Sign-off covers the
 functional and shift modes only, and capture with ``test_mode`` at 1 and
 ``scan_en`` at 0 is timed by the flow alone.
 
-The 16 chains of run freeze-8 hold 12,052 flops, each chain within one
-clock domain, with its falling-edge flops first. They are ordered again
-after the clock tree, so their lengths differ from release 1.0's. The shift
+The 16 chains of release 1.2 (run freeze-10) hold 12,053 flops, each chain
+within one clock domain, with its falling-edge flops first. They were ordered
+again after the clock tree in release 1.1, so their lengths differ from
+release 1.0's, and release 1.2's ECO put the DRAIN flop
+(``u_regs.drain``) into chain 1 right after ``u_regs.enable``, so chain 1
+has one flop more than in release 1.1 and its output is now inverted. The shift
 count is the number of ``scan_clk`` cycles from a bit entering ``scan_in`` to
 it leaving ``scan_out``, which is one less than the length when the chain
 starts with a falling-edge flop. In freeze-8 every flop holds the value of
@@ -619,9 +626,9 @@ clock tree and the project's scan shift simulation of the final netlist.
      - no
    * - 1
      - ``clk_fab``
+     - 769
      - 768
-     - 767
-     - no
+     - yes
    * - 12
      - ``clk_fab``
      - 767

@@ -1147,14 +1147,20 @@ estimates against the flow's margins, and stops if one falls short, since
 the only repair that the final stage makes is a swap of Vt flavour.
 
 On a routed block the detailed router routes every net that has guides
-again, starting from the wires that it finds, so the ECO routes the whole
-block in detail. Holding every untouched net as fixed metal made the router
-route only the changed nets, but sign-off then found corner-spacing faults
-between the new wires and the held ones, which the router's own check did
-not report, and a second pass over their neighbours could not be given
-guides that reach their pins (``runs/eco-drain.rst``). Fill goes in
-before the router runs, as in the base flow. The base flow's final stage then
-extracts the block and makes its swaps, and the GDS is written as before.
+again. So every net that the ECO does not touch is held for the run as a
+special net, with its shapes as special wires and without its guides, and
+the router treats it as fixed metal. Signal nets with metal on M1 or M2 over
+a new cell are routed with the changed nets, to give the router access to
+the new pins, and the held nets get their own wires back afterwards. Fill
+goes in before the router runs, as in the base flow. The base flow's final
+stage then extracts the block and makes its swaps, and the GDS is written
+as before.
+
+The router keeps its plain spacing to the held metal but not the 20 nm
+corner spacing, so sign-off finds a few corners under 20 nm along the new
+wires. They stand in the pending list. Routing the whole block again stopped
+on a pin without an access point, and the other ways tried are in the ECO
+record (``runs/eco-drain.rst``).
 
 The new AND gate sits between ``evict_mode`` and the age-matrix reduction
 of P0, which fills the ``clk_fab`` cycle. ``evict_mode`` and DRAIN both come

@@ -695,3 +695,63 @@ stage did not report it.
      - \-
      - \-
      - ``.ci/run`` passes in 23 minutes beside ECO runs, with the DRAIN patch's bench, coverage and mutants
+   * - freeze-9
+     - release run at 170072e, stopped in the ECO's detailed routing of the whole block
+     - 32
+     - 57,796
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,061 after the second pass
+     - \-
+     - \-
+     - `DRAIN ECO <eco-drain.rst>`_: release 1.1 signed off again (SIGNOFF PASS, 28 checks, figures unchanged); the ECO stopped on ``DRT-1231`` in the router's third pass
+   * - eco-4
+     - ECO routing with the held metal drawn 3 nm wider (stopped)
+     - 32
+     - 57,796
+     - \-
+     - \-
+     - \-
+     - \-
+     - 449 after the sixth pass
+     - \-
+     - \-
+     - `DRAIN ECO <eco-drain.rst>`_: did not converge
+   * - eco-5
+     - ECO to GDS with eco-2's faulted nets routed too
+     - 32
+     - 57,796
+     - \-
+     - \-
+     - \-
+     - \-
+     - 27 corner spacing (sign-off routing), 4 (deck)
+     - \-
+     - \-
+     - `DRAIN ECO <eco-drain.rst>`_: 82 nets routed, the faults moved one ring out
+   * - freeze-10
+     - sign-off, release 1.2 (``make signoff`` at 34bb0d1 on a copy of freeze-8's build)
+     - 32
+     - 57,796
+     - +9.8 / +179.0 (func, SS / TT)
+     - 0
+     - +1.1 (FF, shift)
+     - 0
+     - 37 corner spacing (sign-off routing), 2 (deck), both pending
+     - 8,595
+     - 2.34% (2,826 cells)
+     - `release 1.2 run <freeze10.rst>`_: wcb SIGNOFF PASS (28 checks, figures unchanged); wcb_drain SIGNOFF OPEN, 28 checks pass, routing and drc open; 10 cells added, 0 moved, 45 nets routed
+   * - views-f10
+     - hand-off views of freeze-10's ECO database
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `release 1.2 run <freeze10.rst>`_: ``check_views`` PASS, 7 views read, 14 minutes on 3 threads

@@ -137,7 +137,28 @@ held wire (eco-4). It was stopped.
 Rerouted nets from sign-off (eco-5)
 -----------------------------------
 
-The held-net routing of eco-2 is kept, and the 37 held nets that eco-2's sign-off found at corner
-spacing against the new wires (``flow/scripts/eco_drain_reroute.txt``) are routed with the
-changed nets. They keep their own guides, so the router routes both sides of each of those
-corners.
+The held-net routing of eco-2 was then run with the 37 held nets that eco-2's sign-off had found
+at corner spacing routed too, with their own guides, so that the router would route both sides
+of each of those corners. It routed 82 nets with no violation, and sign-off's routing check then
+found 27 other corners, between those nets' new wires and the next held ones, and the deck four
+M2.S.6 markers::
+
+    FAIL  routing      5 of 7 items passed, 394 s
+            fail rules/Corner_Spacing/M2: 13 in .../routing/violations.txt: _06893_ and _24776_ at 120.591 14.175 um, ...
+            fail rules/Corner_Spacing/M3: 14 in .../routing/violations.txt: _03440_ and net9292 at 157.671 14.679 um, ...
+    FAIL  drc          3 of 4 items passed, 267 s
+            fail rule/M2.S.6: 4 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (172.79, 13.60) in wcb, ...
+
+Each ring of nets routed again moves the faults one ring out, so the list was dropped.
+
+Where it stands
+---------------
+
+Release 1.2 keeps eco-2's routing (``flow/scripts/eco_route.py``), which changes the fewest nets.
+Its corner-spacing faults stand in ``signoff/pending`` with their counts, so ``wcb_drain`` is not
+signed off on routing and the deck. Three ways to clear them failed: a second pass over the
+neighbours (eco-3), the whole block routed again (freeze-9), and the held metal drawn wider
+(eco-4). A fourth, routing the faulted nets again (eco-5), moved them. What should clear them is
+a router pass that checks corner spacing against held metal, or a whole-block reroute that first
+takes the wires off the nets whose pins lose their access points, as the tool notes advise. That
+reroute takes about as long as the base flow's detailed routing.

@@ -181,6 +181,19 @@ extracted parasitics, 5% OCV and 8 ps of hold uncertainty.
      - +23.5
      - +13.6
      - +1.1
+   * - freeze-10
+     - sign-off (ECO)
+     - 2,826 (538 of them from the scan-input pass)
+     - 200.8
+     - 2.34% of 8,595.2 um2
+     - BUFx2 LVT 2,288; HB1xp67 406, HB2xp67 90, HB3xp67 34, HB4xp67 8 (RVT)
+     - +0.48 extracted with the flow's SDC
+     - +23.5
+     - +14.3
+     - +1.5
+     - +23.5
+     - +13.6
+     - +1.1
 
 Dashes mark figures that the runs did not record (the area and cell types of the hold buffers
 before freeze-3, except the area of full-1 and freeze-2, the count of cts-3, and every hold
@@ -238,3 +251,6 @@ repair margin: 8% of freeze-3's standard-cell area is 699 um2, against 469 um2 u
 - freeze-8: the same script on the run's ``6_final.odb`` in release 1.1's ``make signoff`` from an
   empty ``build/`` (*Release 1.1 run from an empty build (run freeze-8)*), with sign-off's hold
   items. Release 1.1's target is 4,500 cells and 4.0% at most.
+- freeze-10: the same script on the ECO's ``6_final.odb`` in release 1.2's ``make signoff``
+  (*Release 1.2 run with the DRAIN ECO (run freeze-10)*). The ECO added no hold cell, and its
+  final stage swapped none, so the figures are freeze-8's.

@@ -20,3 +20,24 @@ wcb,setup_slack_ns,0.009689
 wcb,synth_cells,51598
 wcb,timed_endpoints,52502
 wcb,wire_length_um,385332
+wcb_drain,bench_cycles,20480
+wcb_drain,bench_evict_accept_pct,99.8
+wcb_drain,bench_fab_accept_pct,100
+wcb_drain,bench_partial_accept_pct,70.6
+wcb_drain,bench_two_writes_accept_pct,100
+wcb_drain,bench_workload_end_ns,25693
+wcb_drain,bench_workload_start_ns,90
+wcb_drain,cell_area_um2,8595.2
+wcb_drain,cell_power_mw,24.7068
+wcb_drain,core_area_um2,20933.2
+wcb_drain,die_area_um2,21600
+wcb_drain,excepted_endpoints,1418
+wcb_drain,exceptions,16
+wcb_drain,hold_slack_ns,0.001074
+wcb_drain,max_delays_ns,10.8889
+wcb_drain,period_ns,0.8889
+wcb_drain,power_mw,93.7858
+wcb_drain,setup_slack_ns,0.00975
+wcb_drain,synth_cells,51453
+wcb_drain,timed_endpoints,52506
+wcb_drain,wire_length_um,385497

@@ -8,10 +8,11 @@ credit flow control and ordering fences. A tenth macro holds the per-stream orde
 is a 32-bit AHB-Lite slave. The specification is in `doc/` (`plan.rst`, `interface.rst`,
 `design_review.rst`).
 
-![Routed standard cells of release 1.1 (run freeze-8) by clock domain, clk_link north and clk_fab south, with the ten macros, the free M7 tracks and the pins on the die edge](doc/images/layout.png)
+![Routed standard cells of release 1.2 (run freeze-10) by clock domain, clk_link north and clk_fab south, with the ten macros, the free M7 tracks and the pins on the die edge](doc/images/layout.png)
 
-Routed standard cells of release 1.1 coloured by the clock domain of the flops they feed, the ten
-macros, the free M7 tracks and the pins by interface, drawn from run freeze-8's final database.
+Routed standard cells of release 1.2 coloured by the clock domain of the flops they feed, the ten
+macros, the free M7 tracks and the pins by interface, drawn from run freeze-10's final database
+(the ECO's).
 The power grid, unchanged since release 1.0, is drawn apart in `doc/images/power_grid.png` (run
 freeze-6). Both by `scripts/layout_picture.py`.
 
@@ -27,7 +28,44 @@ RTL, the bench and the models, which `make` applies to a copy in `build/drain`. 
 final database by query, and `signoff/wcb_drain.toml` signs it off with the same limits, a
 `[frozen]` table and its own goals.
 
-@@RELEASE12@@
+Release 1.2 is run freeze-10 (`runs/freeze10.rst`): one `make signoff THREADS=8 FLOW_THREADS=8
+SIGNOFF_ARGS=--record` at commit 34bb0d1 in a checkout beside the locked copies, whose `build/`
+held a copy of release 1.1's build (run freeze-8) dated after the checkout. Every stage of release
+1.1 was found current (the flow's content stamps and ORFS's dates), and the ECO, both sign-off runs
+and both sets of the project's checks ran. Release 1.1's database gave
+**SIGNOFF PASS wcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record**,
+with its figures in `runs/signoff.csv` unchanged. The ECO's database gave
+**SIGNOFF OPEN wcb_drain (not signed off): 28 passed; open: routing, drc; not applicable: antenna, rebuilt, levels, record**, and all 9 of the project's checks passed on it. The run took 44 minutes, and the ECO itself, from release 1.1's final database to the GDS, 13 minutes against release 1.1's 3 hours 18 minutes. `signoff run --release` on the ECO's database gives @@RELEASEVERDICT@@ (run release-f10).
+
+**Release 1.2 is not signed off**: sign-off's routing check finds 37 corners under the
+20 nm corner spacing between wires that the ECO routed and held ones, and the deck 2 of them
+(`signoff/pending`). Everything else passes, the ECO's own targets included.
+
+| ECO target | bound | release 1.2 (freeze-10) | state |
+|---|---|---|---|
+| cells added (sign-off `cells_added`) | at most 100 | 10 | met |
+| cells moved (sign-off `cells_moved`) | 0 | 0 | met |
+| cells removed, resized; nets routed again | recorded | 0, 0; 45 | recorded |
+| standard-cell power, func at TT | at most 25.1 mW | 24.71 mW | met |
+| standard-cell area | at most 8,830 um2 | 8,595.2 um2 | met |
+| hold cells (own check) | at most 4,500 and 4.0% | 2,826, 2.34% | met |
+| setup and hold no closer to zero than release 1.1 | as release 1.1 | every slack as in release 1.1 or further from zero, except setup in shift at TT, 1.0 ps nearer at +850.4 ps | met but for that 1.0 ps, recorded |
+| frozen pins, outline, placement, clock tree, M8 and M9 | unchanged | unchanged, the DRAIN flop excused as the tree's one new sink | met |
+| equivalence with the patched RTL's netlist, and with the patched RTL | pass | `equiv` 6 of 6, `rtl` 6 of 6 | met |
+| patched bench, coverage, mutants; faults in the new logic | pass at the locked bars | 17 of 17 runs, 99.6% / 98.8%, 29 of 30 and 20 of 20; 7 of 7 faults caught | met |
+| scan shift, four-state simulation with DRAIN watched, clock tree, floorplan and scan, M7, SLVT, static drop (own checks) | pass | all pass: chain 1 of 769 flops, DRAIN known 3 cycles after reset, 311.5 ps insertion, 62.1 ps skew, 2,369 M7 tracks free, SLVT 8.3%, 1.66% / 2.25% | met |
+| routing and DRC (sign-off `routing`, `drc`) | clean | 37 corner-spacing faults, 2 deck markers | open |
+
+The change as a patch, the review of the changed plan (R8-1 to R8-10 in `doc/design_review.rst`),
+the bench's new tests and seven faults in the new logic, and the ECO's runs are in
+`runs/eco-drain.rst`. The hand-off views of the ECO's database were built and read back (run
+views-f10).
+
+To rebuild release 1.2, check out its commit beside the locked copies and run `make signoff`: it
+rebuilds release 1.1 from an empty `build/` (about three hours) and then makes the ECO (about a
+quarter of an hour) and both sign-offs. To rebuild release 1.1 alone, run `make signoff` at
+commit 72f3abd, or `make final` at any later commit, since the base flow has not changed since.
+
 
 ## Release 1.1
 
@@ -99,6 +137,8 @@ flow, and read back (run views-f7, `runs/views-f7.rst`). The integration notes a
 Runs are described in `runs/`, whose table names every run. The timing figures are sign-off's, on
 freeze-7 for release 1.0 and on freeze-8 for release 1.1, with extracted parasitics, 5% OCV and the
 specification's uncertainties. The project's own checks ran in the same `make signoff` as each.
+Release 1.2's figures (run freeze-10) are release 1.1's except where the table of the ECO's targets
+above gives another value, and except routing and the deck, which are open there.
 
 | target | limit | release 1.0 (freeze-7) | release 1.1 (freeze-8) | state |
 |---|---|---|---|---|
@@ -214,12 +254,14 @@ changed plan (R8-1 to R8-10), its own sign-off configuration, and one `make sign
 off both designs (run freeze-9).
 
 Open or weak:
-- Release 1.2's ECO routes the whole block in detail again, since the router takes up every net
-  that has guides. Holding the untouched nets as fixed metal routed only the 45 changed and nearby
-  nets (run eco-2), but left 37 corner-spacing faults against the held wires that sign-off found
-  and the router's own check did not, and a second pass over the neighbours could not be given
-  guides that reach their pins (run eco-3, `runs/eco-drain.rst`). The cells, their places, the
-  clock tree and the power grid are still release 1.1's, as sign-off's frozen check shows.
+- Release 1.2 is not signed off on routing and the deck. The ECO routes the changed nets and
+  those over the new cells with every other net held as fixed metal (45 nets), and the router
+  keeps its plain spacing to the held metal but not the 20 nm corner spacing. Sign-off's routing
+  check finds 37 such corners and the deck 2 (`signoff/pending`). A second pass over the
+  neighbours, the whole block routed again, the held metal drawn wider and the faulted nets routed
+  again all failed or moved the faults (runs eco-3, freeze-9, eco-4 and eco-5,
+  `runs/eco-drain.rst`). The cells, their places, the clock tree and the power grid are release
+  1.1's, as sign-off's frozen check shows.
 - The bridge shows no link credit count, so IDLE can read 1 while the link adapter still holds
   flits, and the emptying sequence asks software to wait for the adapter too (R8-4). A status bit
   would need a new crossing from `clk_link`, which this ECO does not add.
