@@ -14,7 +14,10 @@ Every figure below names the run that made it. The database of release 1.2
 is run freeze-10's: release 1.1's database with the DRAIN ECO (the design
 plan's section Release 1.2). The ECO keeps release 1.1's pins, outline,
 cell places, clock tree and power grid, so every figure of those below
-holds for both releases. The database of release 1.1
+holds for both releases. Release 1.2 is not signed off: sign-off finds 37
+corners under the 20 nm corner spacing between wires that the ECO routed and
+older ones, which stand open in the pending list. Everything else passed in
+run freeze-10, and its hand-off views were read back (run views-f10). The database of release 1.1
 is run freeze-8's, built by one ``make signoff`` from an empty ``build/`` at
 commit 72f3abd in a checkout beside the locked copies, so sign-off's lock
 check ran as well (*Release 1.1 run from an empty build (run freeze-8)*).

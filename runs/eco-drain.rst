@@ -5,6 +5,19 @@ Release 1.2 adds CTRL.DRAIN by an ECO on release 1.1's final database (run freez
 runs built the ECO stage on a copy of freeze-8's build. The release run that rebuilt it from the
 committed files is freeze-9 (``runs/freeze9.rst``).
 
+The patch
+---------
+
+``eco/drain.patch`` changes three RTL files (the DRAIN flop and its read-back in ``wcb_regs``, its
+term in the candidates and the eviction flag in ``wcb_flush_select``, the wiring in ``wcb``), the
+bench's tests, the Murphi message model and the reference model. On the patched copy, sign-off's
+bench passes 17 of 17 runs, coverage 99.6% of lines and 98.8% of branches, and mutants 29 of 30
+over all modules and 20 of 20 in control logic (the survivor is release 1.1's, the order-table
+read enable). The draw put no mutant into the new logic, so seven faults planted there stand in
+for it (``tests/cases/drain_faults``), and sign-off's ``faults`` check sees the patched bench catch
+all seven. ``make model-drain`` passes 13 of 13 Murphi checks, the new ``messages_drain`` among
+them, and ``make model-test-drain`` 32 reference-model tests.
+
 The edits
 ---------
 

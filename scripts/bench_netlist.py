@@ -115,9 +115,12 @@ def main():
     if shutil.which("verilator") is None:
         raise SystemExit("verilator is not installed")
     design = json.loads(args.design.read_text())
-    # Paths in a design file count from the project's root, wherever the file lies
-    root = ROOT
     bench = design["bench"]
+    # Bench paths count from the design file's folder. A design file that sign-off reads from
+    # elsewhere (the ECO's copy in build/drain) gives them from the project's root instead.
+    root = args.design.resolve().parent
+    if not all((root / path).exists() for path in bench["files"]):
+        root = ROOT
     period = design["clocks"][0]["period_ns"]
     starts = [start for start in args.starts.split(",") if start]
     unknown = [start for start in starts if start not in STARTS]

@@ -222,7 +222,8 @@ Verilog, KLayout, Python 3 with pytest, and rumur for the Murphi models.
 | `make views-drain` | the hand-off views of the ECO's database in `build/views_drain`, read back as for `make views` |
 | `make views` | the hand-off views in `build/views`: database, GDS, LEF abstract with the free M7 tracks open, a late and an early Liberty view at SS, TT and FF (func) with the block's on-chip variation, netlist, SPEF and both modes' SDC, then `scripts/check_views.py` reads them back against the database (`runs/views-f7.rst` for release 1.0; run views-f8 in `runs/freeze8.rst` for release 1.1) |
 
-On 12 threads, synthesis to placement takes about 22 minutes, the clock tree 11, global routing
+Release 1.2's `make signoff` took 44 minutes on 8 threads with release 1.1's build in place,
+13 of them for the ECO (run freeze-10). On 12 threads, synthesis to placement takes about 22 minutes, the clock tree 11, global routing
 7, detailed routing 97 (26.8 GB at the peak), the final stage about 12, sign-off about 16 and
 the project's own checks about 26 (run freeze-8). `make views` takes 14 minutes on 3 threads
 (run views-f8). CI (`.ci/run`) runs the bench checks and the flow through placement side by side.
@@ -265,6 +266,10 @@ Open or weak:
 - The bridge shows no link credit count, so IDLE can read 1 while the link adapter still holds
   flits, and the emptying sequence asks software to wait for the adapter too (R8-4). A status bit
   would need a new crossing from `clk_link`, which this ECO does not add.
+- The interface specification says that a clearing write to an event counter wins over an event in
+  the same cycle, while `wcb_regs` counts that event (the counter reads 1). No bench test hits that
+  cycle, so neither release catches it. It was found by reading the RTL for release 1.2 and is not
+  changed by the ECO.
 - There are no spare cells, so a change after tape-out would have nothing to use in a metal-only
   fix. Release 1.2 is a placement ECO for that reason.
 - Chain 11 holds 782 flops against 766 to 769 for the other `clk_fab` chains, so one load takes
