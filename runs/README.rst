@@ -755,3 +755,15 @@ stage did not report it.
      - \-
      - \-
      - `release 1.2 run <freeze10.rst>`_: ``check_views`` PASS, 7 views read, 14 minutes on 3 threads
+   * - ci-20
+     - CI on a clean clone of 3fbb9ad (failed)
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``.ci/run`` fails: two tests of ``scripts/bench_netlist.py`` broke when it took bench paths from the project root only; fixed in 72f0d67

@@ -167,6 +167,12 @@ The views
 What was not run
 ----------------
 
+The release commit 34bb0d1 had ``scripts/bench_netlist.py`` take every design file's bench paths
+from the project's root. That served both of the run's designs, but broke two of the project's
+own tests of the script, which take theirs from the design file's folder (run ci-20). Commit
+72f0d67 takes them from the design file's folder, and from the root only when they are not
+there, which gives both designs of this run the same files.
+
 Run freeze-10 did not rebuild release 1.1 from an empty ``build/``; freeze-8 did that at 72f3abd,
 and the base flow has not changed since. ``signoff run --release`` on the ECO's database is run
 release-f10.
