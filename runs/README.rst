@@ -767,3 +767,15 @@ stage did not report it.
      - \-
      - \-
      - ``.ci/run`` fails: two tests of ``scripts/bench_netlist.py`` broke when it took bench paths from the project root only; fixed in 72f0d67
+   * - release-f10
+     - ``signoff run --release`` on freeze-10's ECO database
+     - 32
+     - 57,796
+     - +9.8 (func, SS)
+     - 0
+     - +1.1 (FF, shift)
+     - 0
+     - 37 corner spacing, 2 (deck)
+     - 8,595
+     - 2.34%
+     - `release 1.2 run <freeze10.rst>`_: SIGNOFF FAIL, 29 checks pass, routing and drc fail

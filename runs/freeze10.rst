@@ -174,5 +174,9 @@ own tests of the script, which take theirs from the design file's folder (run ci
 there, which gives both designs of this run the same files.
 
 Run freeze-10 did not rebuild release 1.1 from an empty ``build/``; freeze-8 did that at 72f3abd,
-and the base flow has not changed since. ``signoff run --release`` on the ECO's database is run
-release-f10.
+and the base flow has not changed since.
+
+``signoff run signoff/wcb_drain.toml --release`` on the same database (run release-f10, 20 minutes
+on 12 threads) fails on the two open checks, since the release bars take no pending row::
+
+    SIGNOFF FAIL wcb_drain (not signed off): 29 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels

@@ -35,7 +35,7 @@ held a copy of release 1.1's build (run freeze-8) dated after the checkout. Ever
 and both sets of the project's checks ran. Release 1.1's database gave
 **SIGNOFF PASS wcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record**,
 with its figures in `runs/signoff.csv` unchanged. The ECO's database gave
-**SIGNOFF OPEN wcb_drain (not signed off): 28 passed; open: routing, drc; not applicable: antenna, rebuilt, levels, record**, and all 9 of the project's checks passed on it. The run took 44 minutes, and the ECO itself, from release 1.1's final database to the GDS, 13 minutes against release 1.1's 3 hours 18 minutes. `signoff run --release` on the ECO's database gives @@RELEASEVERDICT@@ (run release-f10).
+**SIGNOFF OPEN wcb_drain (not signed off): 28 passed; open: routing, drc; not applicable: antenna, rebuilt, levels, record**, and all 9 of the project's checks passed on it. The run took 44 minutes, and the ECO itself, from release 1.1's final database to the GDS, 13 minutes against release 1.1's 3 hours 18 minutes. `signoff run --release` on the ECO's database gives **SIGNOFF FAIL wcb_drain (not signed off): 29 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels**, since the release bars leave nothing open (run release-f10).
 
 **Release 1.2 is not signed off**: sign-off's routing check finds 37 corners under the
 20 nm corner spacing between wires that the ECO routed and held ones, and the deck 2 of them
