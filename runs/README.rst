@@ -779,3 +779,15 @@ stage did not report it.
      - 8,595
      - 2.34%
      - `release 1.2 run <freeze10.rst>`_: SIGNOFF FAIL, 29 checks pass, routing and drc fail
+   * - ci-21
+     - placement (CI on a clean clone of 72f0d67)
+     - 32
+     - 51,598 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``.ci/run`` passes in 23 minutes beside the release run of the ECO, with the DRAIN patch's bench, coverage and mutants

@@ -66,7 +66,6 @@ rebuilds release 1.1 from an empty `build/` (about three hours) and then makes t
 quarter of an hour) and both sign-offs. To rebuild release 1.1 alone, run `make signoff` at
 commit 72f3abd, or `make final` at any later commit, since the base flow has not changed since.
 
-
 ## Release 1.1
 
 Release 1.1 is the routed database of run freeze-8 (`runs/freeze8.rst`). It was built by one
