@@ -9,7 +9,7 @@ THREADS ?= 8
 all: test
 
 # Continuous integration
-# The patched design's bench (release 1.2) runs beside the frozen design's.
+# The patched design's bench runs beside the frozen design's, and the flow builds the patched design.
 test: flow-ci bench bench-drain model-test model-test-drain early check-floorplan
 
 model-test:
@@ -25,34 +25,33 @@ model:
 	$(MAKE) -C model/murphi
 
 include flow/flow.mk
-include flow/eco.mk
+include flow/patch.mk
 
 early: place
-	$(SIGNOFF) run signoff/wcb.toml --early $(PLACED_ODB) --out build/signoff/early
+	$(SIGNOFF) run signoff/wcb_drain.toml --early $(PLACED_ODB) --out build/signoff/early
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_ODB)
 
-# Sign-off: release 1.1 rebuilt to GDS and the DRAIN ECO on its database, then for each the whole
-# signoff run in both modes and the project's own checks. Every part runs whatever another gives:
-# the frozen design's run and checks beside the ECO, and the ECO's run after the frozen design's,
-# since each renews its own rows of runs/signoff.csv with SIGNOFF_ARGS=--record.
+# Sign-off: the whole signoff run in both modes at every corner, and the project's own checks, side
+# by side on the final database. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_STATUS = build/signoff/status
 
-.PHONY: signoff-all signoff-wcb-run signoff-drain-run
+.PHONY: signoff-all signoff-run
 
 signoff: final
 	rm -rf $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory -o final -k -j3 signoff-all; status=$$?; \
-	for name in wcb wcb_drain; do test "$$(cat $(SIGNOFF_STATUS)/$$name 2>/dev/null)" = 0 || status=1; done; \
+	$(MAKE) --no-print-directory -o final -k -j2 signoff-all; status=$$?; \
+	test "$$(cat $(SIGNOFF_STATUS)/wcb_drain 2>/dev/null)" = 0 || status=1; \
 	exit $$status
 
-signoff-all: signoff-wcb-run signoff-scripts signoff-drain-run signoff-scripts-drain
+signoff-all: signoff-run signoff-scripts
 
-signoff-wcb-run:
+signoff-run:
 	mkdir -p $(SIGNOFF_STATUS)
-	$(SIGNOFF) run signoff/wcb.toml --out build/signoff/wcb -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)/wcb
+	$(SIGNOFF) run signoff/wcb_drain.toml --out build/signoff/wcb_drain -j $(THREADS) $(SIGNOFF_ARGS); \
+	echo $$? > $(SIGNOFF_STATUS)/wcb_drain
 
 clean:
 	rm -rf build/*

@@ -110,8 +110,8 @@ signoff-scripts: final
 	$(call own_check,m7_reservation,$(PYTHON) scripts/check_m7.py $(CHECK_ODB))
 	$(call own_check,floorplan_scan,$(PYTHON) scripts/check_floorplan.py $(CHECK_ODB))
 	$(call own_check,scan_shift,$(PYTHON) scripts/scan_shift_sim.py $(CHECK_NETLIST) --chains $(FLOW_RESULTS)/4_scan_chains.json)
-	$(call own_check,xprop,$(PYTHON) scripts/xprop_sim.py $(CHECK_NETLIST))
-	$(call own_check,bench_netlist,$(PYTHON) scripts/bench_netlist.py $(CHECK_NETLIST) --work $(CURDIR)/build/bench_netlist \
-	  --saif $(WORKLOAD_SAIF))
+	$(call own_check,xprop,$(PYTHON) scripts/xprop_sim.py $(CHECK_NETLIST) --watch u_regs.drain)
+	$(call own_check,bench_netlist,$(PYTHON) scripts/bench_netlist.py $(CHECK_NETLIST) --design $(DRAIN_DESIGN) \
+	  --work $(CURDIR)/build/bench_netlist --saif $(WORKLOAD_SAIF))
 	$(call own_check,ir_drop,$(POWER_RUN) $(POWER_FINAL) && $(PYTHON) scripts/ir_report.py $(FLOW_WORK)/logs/asap7/wcb/base/7_power_ir.log)
 	@! test -e $(OWN_CHECKS)/failed

@@ -7,7 +7,8 @@ WCB_SCRIPTS = $(WCB_ROOT)/flow/scripts
 export DESIGN_NAME = wcb
 export DESIGN_NICKNAME = wcb
 export PLATFORM = asap7
-export VERILOG_FILES = $(addprefix $(WCB_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(WCB_ROOT)/design.json"))["files"]))'))
+# The flow builds the patched design in build/drain (flow/patch.mk), whose file list names its own copy.
+export VERILOG_FILES = $(addprefix $(WCB_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(WCB_ROOT)/build/drain/design.json"))["files"]))'))
 export SDC_FILE = $(WCB_ROOT)/constraints/flow.sdc
 export WCB_SDC = $(SDC_FILE)
 

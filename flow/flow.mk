@@ -48,7 +48,7 @@ endef
 
 .PHONY: synth floorplan place cts route final gds flow-ci
 
-synth:
+synth: drain-copy
 	$(call clean_if_changed,1_synth.odb,$(SYNTH_INPUTS),$(ORFS) clean_synth,hooks)
 	$(call clean_if_changed,1_synth.odb,$(CONSTRAINTS),rm -f $(FLOW_RESULTS)/1_synth.odb,sdc)
 	$(ORFS) synth

@@ -1,9 +1,5 @@
-# Sign-off configuration of the bridge: what follows the implementation
+# Sign-off configuration of release 1.1's RTL and bench, which the flow no longer builds: CI runs its
+# bench, coverage and mutant checks
 include = ["signoff/wcb.limits.toml", "signoff/wcb_common.toml"]
 design = "design.json"
 patience = 8
-
-[files]
-synth = "build/flow/results/asap7/wcb/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/wcb/base/6_final.odb"
-gds = "build/flow/results/asap7/wcb/base/6_final.gds"
