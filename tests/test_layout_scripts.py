@@ -101,19 +101,39 @@ def test_odb_script_fails_on_unreadable_database(tmp_path):
 
 
 # M7 reservation
-def test_check_m7_counts_free_tracks_around_a_strap_and_a_wire(tmp_path):
+def test_check_m7_fails_on_a_signal_wire_in_the_band(tmp_path):
     code, output = run("check_m7.py", CASES / "m7_band_wire.def", "--out", tmp_path / "m7.csv")
-    assert code == 0, output
-    assert re.search(r"^  free run of 232 tracks, x 15\.120 to 29\.904 um$", output, re.M), output
+    assert code == 1, output
+    assert re.search(r"^  signal shape of crossing in the band, x 15\.008 to 15\.040 um$", output, re.M), output
     line = verdict(output, "check_m7")
-    assert line == "check_m7: PASS, 456 of 468 M7 tracks free (97.4%, at least a third needed), in 3 runs (detailed routes)"
+    assert line == ("check_m7: FAIL, 207 of 468 M7 tracks free in the band x = 8.000 to 22.000 um (156 needed), "
+                    "2 signal, clock or pin shapes in it; 456 free in all, in 3 runs (detailed routes)")
 
 
-def test_check_m7_fails_below_a_third(tmp_path):
+def test_check_m7_passes_with_straps_alone_in_the_band(tmp_path):
+    code, output = run("check_m7.py", CASES / "m7_band_straps.def", "--out", tmp_path / "m7.csv")
+    assert code == 0, output
+    assert re.search(r"^  free run of 197 tracks, x 12\.368 to 24\.912 um$", output, re.M), output
+    line = verdict(output, "check_m7")
+    assert line == ("check_m7: PASS, 209 of 468 M7 tracks free in the band x = 8.000 to 22.000 um (156 needed), "
+                    "0 signal, clock or pin shapes in it; 456 free in all, in 3 runs (detailed routes)")
+
+
+def test_check_m7_fails_below_a_third_in_the_band(tmp_path):
     code, output = run("check_m7.py", CASES / "m7_crowded.def", "--out", tmp_path / "m7.csv")
     assert code == 1, output
     line = verdict(output, "check_m7")
-    assert line == "check_m7: FAIL, 149 of 468 M7 tracks free (31.8%, at least a third needed), in 5 runs (detailed routes)"
+    assert line == ("check_m7: FAIL, 47 of 468 M7 tracks free in the band x = 10.000 to 13.000 um (156 needed), "
+                    "0 signal, clock or pin shapes in it; 149 free in all, in 5 runs (detailed routes)")
+
+
+def test_check_m7_fails_without_a_band(tmp_path):
+    unblocked = tmp_path / "unblocked.def"
+    text = (CASES / "m7_band_straps.def").read_text()
+    unblocked.write_text(re.sub(r"BLOCKAGES .*?END BLOCKAGES\n", "", text, flags=re.S))
+    code, output = run("check_m7.py", unblocked, "--out", tmp_path / "m7.csv")
+    assert code == 1, output
+    assert verdict(output, "check_m7").endswith("has no M7 routing blockage, so it has no reserved band"), output
 
 
 def test_check_m7_fails_without_detailed_routes(tmp_path):
@@ -138,7 +158,8 @@ def test_check_views_fails_on_m7_covered_as_a_whole(tmp_path):
     case = tmp_path / "m7_band_wire.def"
     supply_pin = ("PINS 1 ;\n    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER\n"
                   "      + PORT + LAYER M9 ( -800 -4000 ) ( 800 4000 ) + FIXED ( 3000 5000 ) N ;\nEND PINS\n")
-    case.write_text((CASES / "m7_band_wire.def").read_text().replace("SPECIALNETS", supply_pin + "SPECIALNETS", 1))
+    text = re.sub(r"BLOCKAGES .*?END BLOCKAGES\n", "", (CASES / "m7_band_wire.def").read_text(), flags=re.S)
+    case.write_text(text.replace("SPECIALNETS", supply_pin + "SPECIALNETS", 1))
     database = tmp_path / "6_final.odb"
     lefs = " ".join(str(PLATFORM / "lef" / name)
                     for name in ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef"))

@@ -10,6 +10,10 @@ COMPONENTS 2 ;
     - u_driver BUFx2_ASAP7_75t_L + PLACED ( 2052 1080 ) N ;
     - u_load BUFx2_ASAP7_75t_L + PLACED ( 27000 1080 ) N ;
 END COMPONENTS
+BLOCKAGES 2 ;
+    - LAYER M7 RECT ( 8000 0 ) ( 11744 10000 ) ;
+    - LAYER M7 RECT ( 12288 0 ) ( 22000 10000 ) ;
+END BLOCKAGES
 SPECIALNETS 1 ;
     - VDD + ROUTED M7 544 + SHAPE STRIPE ( 12016 0 ) ( 12016 10000 )
       + USE POWER ;

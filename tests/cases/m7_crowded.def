@@ -10,6 +10,9 @@ COMPONENTS 2 ;
     - u_driver BUFx2_ASAP7_75t_L + PLACED ( 2052 1080 ) N ;
     - u_load BUFx2_ASAP7_75t_L + PLACED ( 27000 1080 ) N ;
 END COMPONENTS
+BLOCKAGES 1 ;
+    - LAYER M7 RECT ( 10000 0 ) ( 13000 10000 ) ;
+END BLOCKAGES
 SPECIALNETS 2 ;
     - VDD + ROUTED M7 8000 + SHAPE STRIPE ( 5000 0 ) ( 5000 10000 )
       NEW M7 8000 + SHAPE STRIPE ( 25000 0 ) ( 25000 10000 )
