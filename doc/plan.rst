@@ -92,7 +92,7 @@ Units
    * - ``wcb_async_fifo`` x 3
      - both
      - Flush queue (fab to link, 16 x 55 bits), slot return (link to fab,
-       32 x 6 bits), fence completion (link to fab, 8 x 38 bits)
+       32 x 6 bits), fence completion (link to fab, 16 x 38 bits)
    * - wrappers
      -
      - ``wcb_sram_64x64``, ``wcb_clock_gate``, ``wcb_clock_mux``,
@@ -157,12 +157,16 @@ Pipeline
      - Capture, zero invalid bytes, new order word, slot return push
      -
    * - L3
-     - Flit register drives the pins, order table written, completion
-       pushed
+     - Flit register drives the pins, order table written
      - The 355 ps output budget needs the pins straight from a flop
    * - L4
      - Data flit of a partial line
      -
+   * - L3 to L6
+     - A fence completion waits, and is pushed at L6
+     - A link reset that falls while the line's last flit is on the pins
+       takes effect here within 3 cycles and clears the wait, so no
+       completion counts a flit that the adapter lost
 
 Grant to first flit is 3 ``clk_link`` cycles against the limit of 5. Every
 record, line or marker, passes L1 to L3 because its order-table word is a
@@ -355,6 +359,17 @@ sequence numbers and counts are kept. After a link reset ``wcb_order``
 sweeps macro 9 for 64 cycles, writing zero to every word, and the scheduler
 grants nothing and ignores ``link_credit`` until the sweep ends.
 
+A fence completion must not reach the fabric side as a normal one when the
+link reset cut off its line, because the adapter resets too and loses the
+flits that are on the pins after the fall. The last flit of a line is on
+the pins at L4 at the latest, and the link side sees the pin within 3
+cycles, so a completion formed at L2 waits in four stages that the link
+reset clears and is written into the FIFO at L7. A completion that a reset
+catches there is dropped, and its fence gets the reset's error completion.
+A marker's completion waits the same way. STATUS.LINK_RESET is the fabric
+side's hold (``wcb_fence``), which lasts from the synchronized pin until the
+last error completion is out.
+
 Test
 ====
 
@@ -508,14 +523,15 @@ Flops
      - map 64 x 7, counters 4 x 32, control, AHB
      - 0.65k
    * - link side
-     - scheduler, order pipeline, read capture 576, flit register 577
-     - 1.72k
+     - scheduler, order pipeline, completion wait 4 x 38, read capture 576,
+       flit register 577
+     - 1.88k
    * - FIFOs
-     - 16 x 55, 32 x 6, 8 x 38, pointers and synchronizers
-     - 1.49k
+     - 16 x 55, 32 x 6, 16 x 38, pointers and synchronizers
+     - 1.79k
    * - Total
      -
-     - 14.7k
+     - 15.2k
 
 This is a little above the earlier figure of about 14k, because the loss
 and completion counts of the fence unit came in after it.
@@ -620,14 +636,18 @@ one per ``clk_fab`` cycle, plus the 3 records in P0 to P2. Sixteen leaves
 room to hold a burst of partial lines while credits are short, matches the
 adapter's 16 credits, and is a power of two for the Gray pointers.
 
-The fence-completion FIFO is 8 deep. The link side can push a completion in
+The fence-completion FIFO is 16 deep. The link side can push a completion in
 every issue cycle (a run of markers), while the fabric side drains one per
 ``clk_fab`` cycle, so the FIFO does fill. A record with the fence flag is
 granted only when the FIFO has room for it and for every fence record
-granted but not yet pushed, up to 4 in L0 to L3. The writer sees the free
-space about 3 ``clk_link`` cycles late, which makes the check conservative.
-Eight covers the 4 in flight and the late view, so a run of markers goes out
-at the fabric's drain rate with nothing lost.
+granted but not yet written, up to 8 in L0 to L7, since a completion waits
+in L3 to L6. The writer sees the free space about 3 ``clk_link`` cycles
+late, which makes the check conservative. A completion's room is thus held
+for about 14 ``clk_link`` cycles from grant to the free space being seen
+again, which at the fabric's drain rate of 0.71 per ``clk_link`` cycle is
+10 entries. With 8 entries a stream that fences every full line was taken
+at 71% of the write rate (run bench-lr1), and 16 keep it at one write per
+cycle.
 
 The slot-return FIFO is 32 deep. The grant also waits for room there, so it
 cannot overflow, and 32 holds every slot that the flush queue and the
@@ -1089,83 +1109,21 @@ Software clears ENABLE and sets DRAIN in one write, waits for IDLE, then
 resets or stops the link, and afterwards writes CTRL = 1. The integration
 notes give the sequence.
 
-ECO
----
+Build
+-----
 
-Release 1.1 is signed off and routed, so DRAIN goes in as an ECO on its
-routed database. The RTL, the testbench, the models and the flow scripts of
-release 1.1 stay as they are, and ``make`` still rebuilds release 1.1. The
-change to the RTL, the testbench and the models is one patch,
-``eco/drain.patch``, which ``make`` applies to a copy in ``build/drain``.
-That copy is synthesized only to give the netlist that the equivalence check
-compares with.
+Release 1.1's RTL, testbench and models stay as they are. The change to the
+RTL, the testbench and the models is one patch, ``eco/drain.patch``, which
+``make`` applies to a copy in ``build/drain``, and the flow builds that copy
+from synthesis on. The ECO that put DRAIN into release 1.1's routed database
+for release 1.2 is recorded in ``runs/eco-drain.rst``.
 
-The ECO script edits release 1.1's final database by query. No tool computes
-the patch here, so the gates are chosen by hand from the synthesized
-structure around three registers, and the equivalence check against the
-patched RTL's netlist proves the result. The change is:
+Release 1.3: link-reset mends
+=============================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 12 58
-
-   * - Logic
-     - Cells
-     - How
-   * - DRAIN register
-     - 1
-     - ``SDFHx1`` named ``u_regs.drain``, on the same ``clk_fab`` leaf net
-       and scan-enable net as ``u_regs.enable``, and stitched into that
-       flop's chain right after it
-   * - Write
-     - 3
-     - The next value is ``!reset & (write ? hwdata[1] : drain)``. The write
-       select is the AND of the two nets that select ENABLE's write, found
-       in ENABLE's next-state cone
-   * - Read-back
-     - 3
-     - One inverter gives DRAIN's true value. Bit 1 of the read data
-       register takes an OR of that value with a read of CTRL, formed from
-       the nets that already select ENABLE's read-back
-   * - Candidate term
-     - 1
-     - The inverted output of ``evict_mode`` feeds the candidate logic in
-       both polarities. An AND with DRAIN's inverted output takes its
-       place there, so that term becomes ``evict_mode | drain``. The scan
-       path keeps the flop's own output
-   * - Eviction count
-     - 2
-     - The next value of ``count_evict`` (the P1 eviction flag) is ANDed
-       with ``evict_mode`` taken from the flop itself
-
-About ten cells are added against a limit of 100, and none of the existing
-cells moves. The new cells go into free sites next to their logic after the
-filler cells are taken out, with every existing cell locked. The changed
-nets are routed globally in incremental mode. The script then checks hold
-and setup at every endpoint that the change touched, on global-route
-estimates against the flow's margins, and stops if one falls short, since
-the only repair that the final stage makes is a swap of Vt flavour.
-
-On a routed block the detailed router routes every net that has guides
-again. So every net that the ECO does not touch is held for the run as a
-special net, with its shapes as special wires and without its guides, and
-the router treats it as fixed metal. Signal nets with metal on M1 or M2 over
-a new cell are routed with the changed nets, to give the router access to
-the new pins, and the held nets get their own wires back afterwards. Fill
-goes in before the router runs, as in the base flow. The base flow's final
-stage then extracts the block and makes its swaps, and the GDS is written
-as before.
-
-The router keeps its plain spacing to the held metal but not the 20 nm
-corner spacing, so sign-off finds a few corners under 20 nm along the new
-wires. They stand in the pending list. Routing the whole block again stopped
-on a pin without an access point, and the other ways tried are in the ECO
-record (``runs/eco-drain.rst``).
-
-The new AND gate sits between ``evict_mode`` and the age-matrix reduction
-of P0, which fills the ``clk_fab`` cycle. ``evict_mode`` and DRAIN both come
-straight from flops, so the gate adds its own delay to a path that starts
-early. The ECO record gives the slack on that path before and after.
-
-Chain 1, which holds ``u_regs.enable``, grows from 768 to 769 flops. Chain
-11 stays the longest at 782.
+Release 1.3 keeps release 1.2's function and mends two faults of the link
+reset in the same patch. A fence completion waits in L3 to L6, so that a
+link reset that cuts off its line also drops it (section Resets), and the
+fence-completion FIFO has 16 entries to keep a stream that fences every line
+at one write per cycle (section Queues). STATUS.LINK_RESET reads the fabric
+side's hold, which lasts until the last error completion is out.

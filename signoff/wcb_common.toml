@@ -41,7 +41,7 @@ reason = "asynchronous resets, asserted and released in each domain through a tw
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fence_completion.storage", "u_flush_queue.storage", "u_slot_return.storage"]
+from = ["u_fence_completion.g_gated.g_word*", "u_flush_queue.storage", "u_slot_return.storage"]
 reason = "FIFO words, which the reader takes only once the synchronized write pointer has passed them"
 
 # Inputs that the design does not read
