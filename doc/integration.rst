@@ -573,8 +573,10 @@ Software empties the bridge in this order:
    LINK_RESET (bit 16) at 0. The link must keep returning credits meanwhile.
 #. Wait until the link adapter has sent on every flit that it holds. IDLE
    covers the bridge only.
-#. Assert ``rst_link_n`` with the adapter's reset for at least 20 ns, or
-   stop the link.
+#. Assert ``rst_link_n`` with the adapter's reset for at least 20 ns, with
+   both clocks running, or stop the link. Once the bridge is empty,
+   ``clk_link`` may stop with ``rst_link_n`` high, and the bridge goes on
+   when the clock runs again, with or without a link reset.
 #. After the link is back, write CTRL = 0x1 (ENABLE 1, DRAIN 0).
 
 A link reset keeps CTRL, so DRAIN is still 1 after it and a line opened
@@ -709,7 +711,8 @@ link reset. A full line takes one credit
 and a partial line two, and the bridge grants a line only with all of its
 credits in hand. Every cycle with ``link_credit`` high returns one credit,
 usable by a grant within 2 cycles, so the adapter must return each credit
-within 11 cycles of taking the flit to keep one flit per cycle. The adapter
+within 11 cycles of taking a flit of a full line, and within 10 cycles of
+taking a flit of a partial line, to keep one flit per cycle. The adapter
 must never return more credits than flits it has taken.
 
 Estimates

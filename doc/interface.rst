@@ -40,7 +40,9 @@ flops described under `AHB-Lite slave`_. Edges refer to the macro outline.
      - in
      -
      - south
-     - Fabric clock, 800 MHz (1250 ps)
+     - Fabric clock, 800 MHz (1250 ps). The rules of this specification
+       hold with each clock at its rated frequency or up to 10% below it,
+       so ``clk_link`` is always the faster clock
    * - ``rst_fab_n``
      - 1
      - in
@@ -624,13 +626,15 @@ link-bound rate as a figure, not as a goal.
 The full link rate needs credits to come back in time. The bridge's own
 part of the credit loop is 5 ``clk_link`` cycles (3 from grant to flit and 2
 from ``link_credit`` to the next grant), so the adapter must return a credit
-within 11 cycles of taking a flit to keep one flit per cycle.
+within 11 cycles of taking a flit of a full line, and within 10 cycles of
+taking a flit of a partial line, to keep one flit per cycle. A partial line
+is granted only with both of its credits in hand.
 
 From flush grant to the first flit is 3 ``clk_link`` cycles, within the
 specification's limit of 5. The data flit of a partial line follows one
-cycle later. From the write that fills a line to its flit is about 4
-``clk_fab`` cycles plus 7 ``clk_link`` cycles on an idle bridge (est.), most
-of it in the clock-domain crossing.
+cycle later. On an idle bridge with credits in hand, the flit of a line
+leaves no later than 9 ``clk_fab`` cycles plus 10 ``clk_link`` cycles after
+the write that fills it, most of it in the clock-domain crossing.
 
 AHB-Lite slave
 ==============
@@ -688,8 +692,8 @@ Registers
 Offsets are from the bridge's AHB window. Bits not listed read as 0 and
 ignore writes. A write to STATUS or ID is ignored and answered OKAY. The
 event counters wrap at 2^32, and a write of any value clears the counter.
-When an event and a clearing write meet in one cycle, the clear wins and the
-event is not counted.
+When an event and a clearing write meet in one cycle, the event is counted
+after the clear, so the counter reads 1.
 
 .. list-table::
    :header-rows: 1
@@ -730,7 +734,10 @@ event is not counted.
      - WRITES
      - RO, W clears
      - 0
-     - Writes taken with at least one byte enable
+     - Writes taken with at least one byte enable, counted when the merge
+       stage takes them from the ingress. Through a stall, up to two writes
+       taken before a clearing write are counted after it, and a read does
+       not yet see them
    * - 0x014
      - LINES
      - RO, W clears
@@ -740,7 +747,8 @@ event is not counted.
      - FENCES
      - RO, W clears
      - 0
-     - Fences taken, pure or with bytes
+     - Fences taken, pure or with bytes, counted when the merge stage takes
+       them from the ingress, as for WRITES
    * - 0x01C
      - EVICTIONS
      - RO, W clears
@@ -847,9 +855,12 @@ No port takes a transfer while the logic behind it is in reset.
        however long the reset lasts, and no transfer completes or starts an
        ERROR while the reset is seen. An ERROR response whose first cycle is
        on the pins when the reset is first seen shows its second cycle in
-       the next cycle, and ``ahb_hresp`` is low from then on. A link reset
-       does not affect the slave
-     - The held transfer ends with OKAY, read data 0 and no write done. A
+       the next cycle, and ``ahb_hresp`` is low from then on. At power-up
+       the response flops start unknown and the held-transfer rule keeps
+       them, so ``ahb_hreadyout`` can be low through the whole power-up
+       reset. A link reset does not affect the slave
+     - The held transfer ends with OKAY, read data 0 and no write done.
+       ``ahb_hreadyout`` is 1 by the first cycle after the reset. A
        transfer started in the first cycle after the reset gets the usual
        wait state and sees the reset values
    * - ``link_valid``
@@ -883,8 +894,9 @@ reported through the fence completions by this rule:
 * Every fence taken and not yet completed gets an error completion
   (``fab_fence_error`` 1, seq 0, lines 0). These are given one per cycle,
   streams in ascending order, while ``fab_ready`` is low.
-* A stream that had a write with byte enables taken after its last fence is
-  marked. Its next normal completion has ``fab_fence_error`` 1, and the mark
+* A stream that had a write with byte enables reach the open-line table
+  after its last fence is marked. A write still waiting in the ingress does
+  not mark its stream. Its next normal completion has ``fab_fence_error`` 1, and the mark
   is then cleared.
 
 The error is conservative. A completion without the error flag means that no
@@ -942,9 +954,10 @@ order.
    * - A write that misses while the table is full
      - The merge stage waits and ``fab_ready`` falls, with no loss. The
        table reserve (eviction below 4 free entries) keeps this rare
-   * - Free slots below 12
-     - The oldest open lines are evicted, one per cycle, until 12 are free
-       again. Their writes are not lost
+   * - More than 52 lines open
+     - The oldest open lines are evicted, one per cycle, until 52 remain.
+       Their writes are not lost. Slots held by queued records can still
+       run out, and the merge stage then waits, with no loss
    * - Credits at zero, or one credit for a partial line
      - The grant waits. Records wait in the 16-entry flush queue, and
        when it is full open lines stay open and keep merging
@@ -995,4 +1008,4 @@ order.
    * - ``link_credit`` high in the cycle of a grant
      - Both count. The credit is added and the grant's credits are taken
    * - Counter event in the cycle of a clearing write
-     - The clear wins
+     - The event is counted after the clear (the counter reads 1)

@@ -647,7 +647,8 @@ for about 14 ``clk_link`` cycles from grant to the free space being seen
 again, which at the fabric's drain rate of 0.71 per ``clk_link`` cycle is
 10 entries. With 8 entries a stream that fences every full line was taken
 at 71% of the write rate (run bench-lr1), and 16 keep it at one write per
-cycle.
+cycle. Most cycles write no completion, so each of the 16 words has a
+clock gate of its own.
 
 The slot-return FIFO is 32 deep. The grant also waits for room there, so it
 cannot overflow, and 32 holds every slot that the flush queue and the
@@ -659,7 +660,11 @@ Credit loop
 Grant to flit is 3 cycles, and a credit returned on ``link_credit`` is
 sampled and usable for a grant within 2 more, so the bridge's part of the
 loop is 5 ``clk_link`` cycles. With 16 credits the adapter has the other 11
-cycles to return each credit if the link is to carry one flit per cycle.
+cycles to return each credit if the link is to carry one flit per cycle. A
+partial line is granted only with both of its credits in hand, so when
+every credit comes back 11 cycles after its flit, the second credit of each
+pair is a cycle late and the link carries 16 flits in 17 cycles. Partial
+lines therefore need each credit back within 10 cycles.
 The interface specification, section Throughput and latency, states this as
 the rule for the adapter.
 
