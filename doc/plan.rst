@@ -162,8 +162,8 @@ Pipeline
    * - L4
      - Data flit of a partial line
      -
-   * - L3 to L6
-     - A fence completion waits, and is pushed at L6
+   * - L3 to L7
+     - A fence completion waits, and is written into the FIFO at L8
      - A link reset that falls while the line's last flit is on the pins
        takes effect here within 3 cycles and clears the wait, so no
        completion counts a flit that the adapter lost
@@ -363,8 +363,10 @@ A fence completion must not reach the fabric side as a normal one when the
 link reset cut off its line, because the adapter resets too and loses the
 flits that are on the pins after the fall. The last flit of a line is on
 the pins at L4 at the latest, and the link side sees the pin within 3
-cycles, so a completion formed at L2 waits in four stages that the link
-reset clears and is written into the FIFO at L7. A completion that a reset
+cycles, the last of them when the synchronizer's first flop settles late.
+A completion formed at L2 therefore waits in five stages that the link
+reset clears and is written into the FIFO at L8, one edge after the latest
+that a reset falling during L4 takes effect. A completion that a reset
 catches there is dropped, and its fence gets the reset's error completion.
 A marker's completion waits the same way. STATUS.LINK_RESET is the fabric
 side's hold (``wcb_fence``), which lasts from the synchronized pin until the
@@ -523,18 +525,22 @@ Flops
      - map 64 x 7, counters 4 x 32, control, AHB
      - 0.65k
    * - link side
-     - scheduler, order pipeline, completion wait 4 x 38, read capture 576,
-       flit register 577
-     - 1.88k
+     - scheduler, order pipeline, read capture 576, flit register 577
+     - 1.72k
    * - FIFOs
-     - 16 x 55, 32 x 6, 16 x 38, pointers and synchronizers
-     - 1.79k
+     - 16 x 55, 32 x 6, 8 x 38, pointers and synchronizers
+     - 1.49k
+   * - link-reset mends (release 1.3)
+     - completion wait 5 x 39, fence-completion FIFO from 8 to 16 words
+     - 0.50k
    * - Total
      -
      - 15.2k
 
 This is a little above the earlier figure of about 14k, because the loss
-and completion counts of the fence unit came in after it.
+and completion counts of the fence unit came in after it. The cell and size
+estimates below were made at 14.7k, before the link-reset mends, and the
+mends' 0.5k fit in the outline's margin (run synth-lr).
 
 Cells, area and outline
 -----------------------
@@ -640,12 +646,14 @@ The fence-completion FIFO is 16 deep. The link side can push a completion in
 every issue cycle (a run of markers), while the fabric side drains one per
 ``clk_fab`` cycle, so the FIFO does fill. A record with the fence flag is
 granted only when the FIFO has room for it and for every fence record
-granted but not yet written, up to 8 in L0 to L7, since a completion waits
-in L3 to L6. The writer sees the free space about 3 ``clk_link`` cycles
-late, which makes the check conservative. A completion's room is thus held
-for about 14 ``clk_link`` cycles from grant to the free space being seen
-again, which at the fabric's drain rate of 0.71 per ``clk_link`` cycle is
-10 entries. With 8 entries a stream that fences every full line was taken
+granted but not yet written, up to 9 in L0 to L8, since a completion waits
+in L3 to L7. The writer sees the free space about 3 ``clk_link`` cycles
+late, which makes the check conservative. A completion's room is held from
+the grant for 8 cycles to the write, 1 for the Gray pointer, about 4 for
+the pointer's synchronizer and the pop on the fabric side (3 ``clk_fab``
+cycles), 2 for the read pointer's synchronizer and 1 for the free count,
+about 16 ``clk_link`` cycles in all, which at the fabric's drain rate of
+0.71 per ``clk_link`` cycle is 12 entries. With 8 entries a stream that fences every full line was taken
 at 71% of the write rate (run bench-lr1), and 16 keep it at one write per
 cycle. Most cycles write no completion, so each of the 16 words has a
 clock gate of its own.
@@ -1126,8 +1134,8 @@ for release 1.2 is recorded in ``runs/eco-drain.rst``.
 Release 1.3: link-reset mends
 =============================
 
-Release 1.3 keeps release 1.2's function and mends two faults of the link
-reset in the same patch. A fence completion waits in L3 to L6, so that a
+Release 1.3 adds no feature to release 1.2 and mends two faults of the link
+reset in the same patch. A fence completion waits in L3 to L7, so that a
 link reset that cuts off its line also drops it (section Resets), and the
 fence-completion FIFO has 16 entries to keep a stream that fences every line
 at one write per cycle (section Queues). STATUS.LINK_RESET reads the fabric
