@@ -21,7 +21,9 @@ the requirements and the plan only, which gave R7-1 to R7-12. Their figures are 
 named in each row, and the release run of 1.1 (freeze-8) measures the routed design. Release 1.2
 adds CTRL.DRAIN by an ECO on release 1.1's routed database. The changed plan and the changed
 interface specification were reviewed in the same way, from the requirements and those two
-documents only, which gave R8-1 to R8-10.
+documents only, which gave R8-1 to R8-10. Release 1.3 mends two faults of the link reset in the fence
+completion path and STATUS.LINK_RESET, and the changed plan was reviewed in the same way, from the
+requirements and the plan only, which gave R9-1 to R9-8.
 
 Bench tests are named as run/test. The Murphi models are ``wcb_messages``
 and ``wcb_order_pipeline``, and flow runs are named by stage. Every bench
@@ -543,6 +545,69 @@ them.
      - "DRAIN alone empties the bridge" cannot hold while the fabric keeps writing or credits are withheld.
      - The message model's progress property is stated once the fabric stops sending, with the link side returning credits, and that is what the new check shows: with the timeout off it passes (381,056 states), and with DRAIN taken out of the candidates it fails on that property. The pipeline model holds the order table only, not the flush candidates, so DRAIN does not enter it.
      - ``make model-drain`` (check messages_drain), 13 of 13 checks
+   * - R9-1
+     - major
+     - With a wait of four cycles the completion was written at L7. A reset that falls just before
+       the end of L4, while a partial line's data flit is on the pins, takes effect at L8 when the
+       synchronizer's first flop settles late, so the completion was already written.
+     - The wait has five stages and the completion is written at L8, where that reset's FIFO reset
+       stops it. The room count covers L0 to L8.
+     - reset_link/cut_line_fence for the fall swept through the line's flits, which the bench's
+       synchronizer settles at once. The late settling itself is covered by the timing argument
+       only
+   * - R9-2
+     - minor
+     - LINK_RESET from the hold might read 0 during a long reset, or never start after a fabric
+       reset.
+     - No fault. The hold is the synchronized pin's level or pending error completions, so it is 1
+       for as long as the pin is low, and after a fabric reset it follows the pin.
+     - reset_link/status_link_reset, reset_link and reset_both runs
+   * - R9-3
+     - minor
+     - If the count of fence records in flight fell only on an accepted write, a fabric reset that
+       drops a write would leak room for good.
+     - No fault. The count is a shift register of the grants of the last nine cycles and does not
+       look at the FIFO's writes.
+     - fences/fence_rate, reset_fab run (in separate runs; no test runs fence_rate after fabric
+       resets)
+   * - R9-4
+     - minor
+     - Flits that the adapter holds when a link reset comes are lost too, and the completion stays
+       clean.
+     - No fault of the bridge. The specification says that a completion means the flits have left
+       the bridge and says nothing about the remote cache, and the emptying sequence tells software
+       to wait for the adapter. The missing credit status is R8-4, open.
+     - interface specification, Fence completion; integration notes
+   * - R9-5
+     - minor
+     - After DRAIN and IDLE a link reset still flags the next completion of every stream written
+       since its last fence, and IDLE might rise before the last completion now that it trails the
+       slot return.
+     - No fault. The loss mark is specified that way, and the integration notes tell software to
+       fence every stream before draining. IDLE includes every fence not yet completed.
+     - reset_link/drain_reset, evict/drain_fences
+   * - R9-6
+     - minor
+     - The build text mixed release 1.2's ECO with the whole run, and said that release 1.3 keeps
+       release 1.2's function although a register bit's timing changes.
+     - Restated: release 1.3 adds no feature and is built by the whole flow from the patched copy,
+       and release 1.2 rebuilds at its own commit (README).
+     - plan, Build; README
+   * - R9-7
+     - minor
+     - The new flops were not carried into the cell and size estimates, and the link-side chains
+       grow.
+     - The flop table has a row for the mends, and the plan says the other estimates predate them.
+       The chain lengths are given from the run in the integration notes.
+     - run synth-lr, run freeze-11
+   * - R9-8
+     - minor
+     - The time a completion holds its room was not derived, and the width of the uncompleted count
+       was not checked.
+     - Derived in the plan: about 16 ``clk_link`` cycles, 12 entries at the fabric's drain rate,
+       and at most 47 fences of a stream between the merge stage and the pins, under the count's
+       64.
+     - plan, Queues and Merge and close
 
 Every counterexample that the Murphi models find becomes a test case in
 tests/cases and is replayed by the bench's cases run.

@@ -219,7 +219,9 @@ entry of the fence's epoch is closing once P1 forms the record, so the epoch
 value can be reused from then on, and a stream that fences every write still
 runs at one write per cycle. The link reset clears ``pend``. ``uncompleted[S]`` (6 bits)
 counts fences taken and not completed, which is what the link reset must
-answer with error completions. ``written[S]`` is set by a write with byte
+answer with error completions. A stream has at most 47 such fences: 3
+pending, 2 in P1 and P2, 16 in the flush queue, 9 from grant to the FIFO,
+16 in the FIFO and 1 at the outputs. ``written[S]`` is set by a write with byte
 enables and cleared by a fence, and at a link reset it becomes
 ``loss[S]``, which flags the stream's next normal completion.
 
