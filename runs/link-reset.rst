@@ -28,6 +28,37 @@ words did not hold a stream that fences every full line at one write per ``clk_f
 bench-lr2 has the FIFO at 16 words and passes 17 of 17 runs, with the same figures as release
 1.2 (``bench_fab_accept_pct`` 100, partial lines 70.6%, evictions 99.8%).
 
+The bench's two new tests in the reset_link run were first run on release 1.2's RTL (bench-lr3)
+and then on the mended RTL (bench-lr4). ``cut_line_fence`` sweeps the fall of ``rst_link_n``
+over 60 points around a fenced partial line's two flits and 30 around a full line's, and
+``status_link_reset`` reads STATUS back to back while 52 error completions are given. Before the
+mend, 16 of 17 runs pass::
+
+    BENCH FAIL cut_line_fence: partial line, fall 10.046 ns after the write: 0 of 2 flits left
+        before rst_link_n fell, yet the fence completed without error (seq 1, lines 1)
+    BENCH FAIL cut_line_fence: partial line: 11 of 60 sweep points completed the fence without
+        error after its line was cut off
+    BENCH FAIL cut_line_fence: full line: 4 of 30 sweep points completed the fence without error
+        after its line was cut off
+    BENCH FAIL status_link_reset: 18 of 24 STATUS reads ending by the last error completion
+        (47.400 ns after rst_link_n rose) read LINK_RESET 0, the first ending 4.900 ns after the rise
+
+After it, 17 of 17 pass::
+
+    partial line: 60 points, 45 with a flit cut off, 15 with every flit out, 0 clean completions after a cut
+    full line: 30 points, 23 with a flit cut off, 7 with every flit out, 0 clean completions after a cut
+    status_link_reset: 52 error completions from -16.350 to 47.400 ns after rst_link_n rose,
+        fab_ready high at 49.900 ns, 24 reads until the last completion (19 after the rise)
+
+The bench's synchronizer settles at once, so no run shows the late settling that the fifth stage
+of the wait is for. The reset_link run grows from 19.1 to 28.1 us of simulated time.
+
+mut-lr1 is ``make bench-drain`` with a wait of four cycles and before the two tests: coverage
+99.6% of lines and 98.8% of branches, and 30 of 30 mutants of the whole design and 19 of 20 of
+the control draw caught. The survivor inverts the reset of the scheduler's count of fence
+records in flight, which then stays at zero, so the room check counts only the record being
+granted. No test filled the fence-completion FIFO from a backlog of fence records.
+
 synth-lr compares the synthesized netlists (ORFS synthesis with the flow's settings, Yosys counts):
 
 .. list-table::

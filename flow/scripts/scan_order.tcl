@@ -78,7 +78,11 @@ proc ::wcb_scan_order::check_driver {block net index} {
   set driver [[$net getFirstOutput] getInst]
   set name [$driver getName]
   set master [[$driver getMaster] getName]
+  # Repair buffers a long hop of the old order with plain buffers (wire*), which the reorder leaves
+  # behind with their functional loads or removes with the hop. Any other cell, a hold cell above
+  # all, would be left in front of the wrong scan input.
   if {![regexp {^SDF} $master] && ![regexp {^scan_hop_(buffer|cts)_\d+$} $name]
+      && !([regexp {^wire\d+$} $name] && [regexp {^BUF} $master])
       && $driver ne [port_buffer $block "scan_in\[$index\]"]} {
     utl::error FLW 973 "Scan chain $index passes through $name ($master)."
   }
@@ -590,6 +594,39 @@ proc ::wcb_scan_order::reorder {margin chain_list} {
       incr removed
     }
   }
+
+  # Buffers left without a load
+  # Removing a repair buffer of an old hop leaves the one in front of it without a load in turn.
+  set dead_buffers 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        if {[llength [$output getBTerms]]} {
+          continue
+        }
+        set loads 0
+        foreach iterm [$output getITerms] {
+          incr loads [$iterm isInputSignal]
+        }
+        if {$loads} {
+          continue
+        }
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr dead_buffers
+      set again 1
+    }
+  }
+  utl::info FLW 989 "Buffers left without a load by the new order removed: $dead_buffers."
 
   # Chain list for the shift simulation. Every scan flop inverts from SI to QN.
   set file [open $::env(RESULTS_DIR)/4_scan_chains.json w]

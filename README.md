@@ -16,55 +16,40 @@ macros, the free M7 tracks and the pins by interface, drawn from run freeze-10's
 The power grid, unchanged since release 1.0, is drawn apart in `doc/images/power_grid.png` (run
 freeze-6). Both by `scripts/layout_picture.py`.
 
+## Release 1.3
+
+Release 1.3 carries release 1.2's DRAIN bit and mends two faults of the link reset, and is built by
+the whole flow from synthesis to GDS. A fence whose line a link reset cut off could complete
+without `fab_fence_error`, because its completion crossed to the fabric side before either side
+saw the reset. The completion now waits five `clk_link` cycles in stages that the link reset
+clears, and the fence-completion FIFO has 16 clock-gated words to keep a stream that fences every
+line at one write per cycle. STATUS.LINK_RESET read 0 while the reset's error completions were
+still being given, and it now reads the fabric side's hold until the last of them. The design plan
+(sections Resets, Queues and Release 1.3) and `runs/link-reset.rst` give the change and its
+tests, and the review of the changed plan is R9-1 to R9-8 in `doc/design_review.rst`. The M7
+check now fails on any signal, clock or pin shape inside the reserved band, which it finds from the
+database's M7 routing blockage, and on fewer than 938 free tracks there.
+
+Release 1.1's RTL, testbench and models stay as they are, and `eco/drain.patch` carries DRAIN, the
+mends and their tests, which `make` applies to a copy in `build/drain`. The flow builds that copy,
+and `signoff/wcb_drain.toml` signs it off with release 1.1's limits and goals and the seven faults
+in the DRAIN logic that the patched bench must catch.
+
+RELEASE13_RUN
+
 ## Release 1.2
 
-Release 1.2 adds CTRL bit 1, DRAIN, which closes every open line on demand, so that software can
+Release 1.2 added CTRL bit 1, DRAIN, which closes every open line on demand, so that software can
 empty the bridge before it resets or stops a link (interface specification, section Emptying the
-bridge; integration notes, section Emptying the bridge before a link reset). It is an ECO on
-release 1.1's routed database. The RTL, testbench, models and flow scripts of release 1.1 stay as
-they were, so `make` still rebuilds release 1.1, and `eco/drain.patch` carries the change to the
-RTL, the bench and the models, which `make` applies to a copy in `build/drain`. The ECO stage
-(`flow/scripts/eco_drain.tcl` and `flow/scripts/eco_route.py`) adds the new logic to release 1.1's
-final database by query, and `signoff/wcb_drain.toml` signs it off with the same limits, a
-`[frozen]` table and its own goals.
-
-Release 1.2 is run freeze-10 (`runs/freeze10.rst`): one `make signoff THREADS=8 FLOW_THREADS=8
-SIGNOFF_ARGS=--record` at commit 34bb0d1 in a checkout beside the locked copies, whose `build/`
-held a copy of release 1.1's build (run freeze-8) dated after the checkout. Every stage of release
-1.1 was found current (the flow's content stamps and ORFS's dates), and the ECO, both sign-off runs
-and both sets of the project's checks ran. Release 1.1's database gave
-**SIGNOFF PASS wcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record**,
-with its figures in `runs/signoff.csv` unchanged. The ECO's database gave
-**SIGNOFF OPEN wcb_drain (not signed off): 28 passed; open: routing, drc; not applicable: antenna, rebuilt, levels, record**, and all 9 of the project's checks passed on it. The run took 44 minutes, and the ECO itself, from release 1.1's final database to the GDS, 13 minutes against release 1.1's 3 hours 18 minutes. `signoff run --release` on the ECO's database gives **SIGNOFF FAIL wcb_drain (not signed off): 29 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels**, since the release bars leave nothing open (run release-f10).
-
-**Release 1.2 is not signed off**: sign-off's routing check finds 37 corners under the
-20 nm corner spacing between wires that the ECO routed and held ones, and the deck 2 of them
-(`signoff/pending`). Everything else passes, the ECO's own targets included.
-
-| ECO target | bound | release 1.2 (freeze-10) | state |
-|---|---|---|---|
-| cells added (sign-off `cells_added`) | at most 100 | 10 | met |
-| cells moved (sign-off `cells_moved`) | 0 | 0 | met |
-| cells removed, resized; nets routed again | recorded | 0, 0; 45 | recorded |
-| standard-cell power, func at TT | at most 25.1 mW | 24.71 mW | met |
-| standard-cell area | at most 8,830 um2 | 8,595.2 um2 | met |
-| hold cells (own check) | at most 4,500 and 4.0% | 2,826, 2.34% | met |
-| setup and hold no closer to zero than release 1.1 | as release 1.1 | every slack as in release 1.1 or further from zero, except setup in shift at TT, 1.0 ps nearer at +850.4 ps | met but for that 1.0 ps, recorded |
-| frozen pins, outline, placement, clock tree, M8 and M9 | unchanged | unchanged, the DRAIN flop excused as the tree's one new sink | met |
-| equivalence with the patched RTL's netlist, and with the patched RTL | pass | `equiv` 6 of 6, `rtl` 6 of 6 | met |
-| patched bench, coverage, mutants; faults in the new logic | pass at the locked bars | 17 of 17 runs, 99.6% / 98.8%, 29 of 30 and 20 of 20; 7 of 7 faults caught | met |
-| scan shift, four-state simulation with DRAIN watched, clock tree, floorplan and scan, M7, SLVT, static drop (own checks) | pass | all pass: chain 1 of 769 flops, DRAIN known 3 cycles after reset, 311.5 ps insertion, 62.1 ps skew, 2,369 M7 tracks free, SLVT 8.3%, 1.66% / 2.25% | met |
-| routing and DRC (sign-off `routing`, `drc`) | clean | 37 corner-spacing faults, 2 deck markers | open |
-
-The change as a patch, the review of the changed plan (R8-1 to R8-10 in `doc/design_review.rst`),
-the bench's new tests and seven faults in the new logic, and the ECO's runs are in
-`runs/eco-drain.rst`. The hand-off views of the ECO's database were built and read back (run
-views-f10).
-
-To rebuild release 1.2, check out its commit beside the locked copies and run `make signoff`: it
-rebuilds release 1.1 from an empty `build/` (about three hours) and then makes the ECO (about a
-quarter of an hour) and both sign-offs. To rebuild release 1.1 alone, run `make signoff` at
-commit 72f3abd, or `make final` at any later commit, since the base flow has not changed since.
+bridge; integration notes, section Emptying the bridge before a link reset). It was an ECO of ten
+cells on release 1.1's routed database, made by `eco/eco_drain.tcl` and `eco/eco_route.py`, which
+`make eco` ran from `flow/scripts` at commit 975f3e6. The ECO's run freeze-10 (`runs/freeze10.rst`,
+`runs/eco-drain.rst`) gave **SIGNOFF OPEN wcb_drain (not signed off): 28 passed; open: routing,
+drc**, and `--release` failed on the same two checks (run release-f10): the router kept no 20 nm
+corner spacing between its new wires and the metal it held, and sign-off's routing check found 37
+such corners and the deck 2. Release 1.2 was therefore never signed off, and release 1.3 replaces
+it with the same function built by the whole flow. To rebuild release 1.2, check out commit
+975f3e6 beside the locked copies and run `make signoff`.
 
 ## Release 1.1
 
@@ -77,6 +62,8 @@ with the recovery targets among its goals.
 **SIGNOFF PASS wcb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults** (run
 release-f8).
 The hand-off views were built from it and read back (run views-f8: `make views` on a copy of the build, `check_views` PASS with 7 views read, 14 minutes on 3 threads).
+To rebuild release 1.1, check out commit 72f3abd beside the locked copies and run `make signoff`
+(about three and a half hours). Later commits build the patched design.
 
 Release 1.1 keeps release 1.0's RTL and testbench (the lock holds the testbench as release 1.0
 has it) and changes the flow only, to take back the area and power that the first closure spent,
@@ -188,6 +175,10 @@ has a gate of its own. The bench, coverage and mutants pass as before (run tb7),
 46,444 cells (run freeze-3), and the review of the change is R5-1 to R5-7 in
 `doc/design_review.rst`.
 
+Releases 1.2 and 1.3 change the RTL through `eco/drain.patch` only, for DRAIN (reviewed as R8-1 to
+R8-10) and for the link-reset mends (R9-1 to R9-8), so release 1.1's RTL stays as frozen.
+Synthesis of the patched RTL gives SYNTH13_CELLS cells against release 1.1's 51,608 (run synth-lr).
+
 ## The Verilator fault behind gatesim
 
 On freeze-3, sign-off's gate-level simulation failed on both netlists, and power and IR with it,
@@ -212,13 +203,12 @@ Verilog, KLayout, Python 3 with pytest, and rumur for the Murphi models.
 | `make test` | the CI test command: model and script tests, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its constraint, legality and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make model` | the Murphi models (about six minutes, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages to the final database and GDS; a stage is cleaned first when the content of its hook scripts, settings or constraints changes (ORFS itself follows the RTL and its settings file by date) |
-| `make signoff` | rebuilds release 1.1 to GDS and makes the ECO, then runs the whole `signoff run` in both modes at every corner on each (`signoff/wcb.toml` and `signoff/wcb_drain.toml`), and the project's own checks on each: clock tree routed and on the tree's estimates (insertion, skew, port-register windows, slew), hold cells against the 8% limit and release 1.1's target, SLVT share and utilization, M7 reservation, the floorplan and scan check on the final database, scan shift simulation, four-state simulation, the bench on the final netlist, and power with static drop. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | builds the patched design to GDS, then runs the whole `signoff run` in both modes at every corner (`signoff/wcb_drain.toml`) and, beside it, the project's own checks: clock tree routed and on the tree's estimates (insertion, skew, port-register windows, slew), hold cells against the 8% limit and release 1.1's target, SLVT share and utilization, the M7 band (no signal, clock or pin shape in it, and a third of all M7 tracks free there), the floorplan and scan check on the final database, scan shift simulation, four-state simulation, the bench on the final netlist, and power with static drop. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make signoff-scripts` | the project's own checks alone, on the final database; a miss that stands in `signoff/pending` is reported as open |
 | `make ir-place` | the static drop on the database after the clock tree, with placement parasitics and the activity of an earlier final netlist's workload (`IR_SAIF`), to judge the grid before routing |
 | `make ir-corners` | the own static-drop analysis at SS and FF on the final database, with the workload's activity from `make signoff-scripts` (`runs/ir-corners-f7.rst`, release 1.0) |
-| `make eco` | release 1.2's ECO: `eco/drain.patch` applied to a copy in `build/drain`, that copy synthesized for the equivalence check, then the DRAIN logic added to release 1.1's final database, routed, extracted and streamed to GDS in `build/flow/results/asap7/wcb/drain` |
-| `make bench-drain`, `make model-test-drain`, `make model-drain` | sign-off's lock, design, bench, coverage and mutant checks on the patched design, its reference-model tests, and its Murphi checks |
-| `make views-drain` | the hand-off views of the ECO's database in `build/views_drain`, read back as for `make views` |
+| `make drain-copy` | `eco/drain.patch` applied to a copy of the RTL, bench and models in `build/drain`, which the flow builds; files whose text is unchanged keep their dates |
+| `make bench`, `make bench-drain`, `make model-test-drain`, `make model-drain` | sign-off's lock, design, bench, coverage and mutant checks on release 1.1's RTL and on the patched design, the patched reference model's tests, and its Murphi checks |
 | `make views` | the hand-off views in `build/views`: database, GDS, LEF abstract with the free M7 tracks open, a late and an early Liberty view at SS, TT and FF (func) with the block's on-chip variation, netlist, SPEF and both modes' SDC, then `scripts/check_views.py` reads them back against the database (`runs/views-f7.rst` for release 1.0; run views-f8 in `runs/freeze8.rst` for release 1.1) |
 
 Release 1.2's `make signoff` took 44 minutes on 8 threads with release 1.1's build in place,
