@@ -59,6 +59,20 @@ the control draw caught. The survivor inverts the reset of the scheduler's count
 records in flight, which then stays at zero, so the room check counts only the record being
 granted. No test filled the fence-completion FIFO from a backlog of fence records.
 
+The new test fences/completion_fifo_full withholds credits until 16 fenced full lines wait in
+the flush queue and 24 more in the table, releases them to a fast adapter, and checks from the
+pins that no fenced grant leaves more than the FIFO's 16 words owed (grants 3 cycles ahead of
+their flits, against the completions given). On the mutant it fails::
+
+    BENCH FAIL completion_fifo_full: 18 fenced lines granted by 9910.872 ns and not yet
+        completed, more than the 16 words of the completion FIFO (at 10298.750 ns)
+
+The unmutated design peaks at 13. With 16 words no completion is lost even under the mutant,
+since at most 16 records can be granted in a burst, so the room rule is what the test holds the
+design to. mut-lr2 is ``make bench-drain`` on the final patch (five-cycle wait, both reset tests
+and this one): coverage 99.6% and 98.8%, 30 of 30 and 20 of 20 mutants caught, the former
+survivor by the fences run.
+
 synth-lr compares the synthesized netlists (ORFS synthesis with the flow's settings, Yosys counts):
 
 .. list-table::
