@@ -791,3 +791,99 @@ stage did not report it.
      - \-
      - \-
      - ``.ci/run`` passes in 23 minutes beside the release run of the ECO, with the DRAIN patch's bench, coverage and mutants
+   * - bench-lr1
+     - bench (patched design, wait of four cycles, completion FIFO of 8 words)
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `link-reset mends <link-reset.rst>`_: fences run fails, 1,000 fenced full lines taken in 1,403 cycles
+   * - bench-lr2
+     - bench (completion FIFO of 16 words)
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `link-reset mends <link-reset.rst>`_: 17 of 17 runs pass
+   * - synth-lr
+     - synthesis of release 1.1's RTL, of the mends with 16 plain and 16 gated words, and of the final patch (wait of five cycles)
+     - 32
+     - 51,608 / 53,115 / 52,060 / 51,905
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9,198.8 / 9,430.0 / 9,339.5 / 9,327.6 with macros
+     - \-
+     - `link-reset mends <link-reset.rst>`_: gated words cost 141 um2 in place of 231
+   * - bench-lr3
+     - bench, release 1.2's RTL with the two new reset tests
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `link-reset mends <link-reset.rst>`_: reset_link fails (11 of 60 and 4 of 30 clean completions after a cut, 18 of 24 STATUS reads with LINK_RESET 0)
+   * - bench-lr4
+     - bench, mended RTL with the two new reset tests
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `link-reset mends <link-reset.rst>`_: 17 of 17 runs pass
+   * - mut-lr1
+     - bench, coverage and mutants (wait of four cycles)
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `link-reset mends <link-reset.rst>`_: 99.6% / 98.8%, 30 of 30 and 19 of 20, the room count's reset survives
+   * - mut-lr2
+     - bench, coverage and mutants (final patch)
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `link-reset mends <link-reset.rst>`_: 99.6% / 98.8%, 30 of 30 and 20 of 20
+   * - ci-22
+     - placement (CI on a clean clone of 43b647a)
+     - 32
+     - 51,905 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``.ci/run`` passes in 19 minutes, the flow on the patched design

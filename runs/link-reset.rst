@@ -98,9 +98,17 @@ synth-lr compares the synthesized netlists (ORFS synthesis with the flow's setti
      - 9,339.5
      - 11,762
      - 185
+   * - final patch, wait of five cycles (freeze-11)
+     - 51,905
+     - 9,327.6
+     - 11,802
+     - 186
 
 Plain words are a flop with an enable multiplexer each, clocked in every cycle, and 16 of them
 cost 231 um2 over release 1.1, which would have left release 1.1's area goal (8,830 um2 of
 standard cells, 8,594.1 on release 1.1) about 10 um2 of room. With a clock gate per word the
 multiplexers go, the cost is 141 um2, and the words draw clock power only when written. The
+first three rows were synthesized with a wait of four cycles; the fifth stage adds 39 flops, and
+the final patch's netlist, synthesized in the flow of freeze-11 on 12 threads, is 129 um2 over
+release 1.1. The
 flow's run of this RTL is freeze-11 (``runs/freeze11.rst``).
