@@ -240,27 +240,25 @@ targets met (hold cells, standard-cell power and area); the integration notes (`
 tracks (`scripts/pin_map.py`); release 1.2's DRAIN as an ECO on release 1.1's database, with its
 patch to the RTL, bench and models, seven faults in the new logic that the patched bench catches
 (sign-off `faults`), the Murphi check that DRAIN alone empties the bridge, the review of the
-changed plan (R8-1 to R8-10), its own sign-off configuration, and one `make signoff` that signs
-off both designs (run freeze-9).
+changed plan (R8-1 to R8-10) and its own sign-off configuration; release 1.3's link-reset mends
+in the patch, with a bench test for each that fails on release 1.2's RTL (run bench-lr3), a test
+that kills the one mutant that survived them (run mut-lr2), the review of the changed plan (R9-1 to
+R9-8), and the M7 check that guards the reserved band.
 
 Open or weak:
-- Release 1.2 is not signed off on routing and the deck. The ECO routes the changed nets and
-  those over the new cells with every other net held as fixed metal (45 nets), and the router
-  keeps its plain spacing to the held metal but not the 20 nm corner spacing. Sign-off's routing
-  check finds 37 such corners and the deck 2 (`signoff/pending`). A second pass over the
-  neighbours, the whole block routed again, the held metal drawn wider and the faulted nets routed
-  again all failed or moved the faults (runs eco-3, freeze-9, eco-4 and eco-5,
-  `runs/eco-drain.rst`). The cells, their places, the clock tree and the power grid are release
-  1.1's, as sign-off's frozen check shows.
+- Release 1.2 was never signed off: its ECO's routing kept 37 corners under the 20 nm corner
+  spacing against the metal it held (`runs/eco-drain.rst`). Release 1.3 carries the same function
+  from the whole flow.
+- The fifth stage of the completion wait is for a synchronizer that settles a cycle late, which
+  no simulation here shows. The bench's reset tests pass with the fall swept through the flits,
+  and the fifth stage rests on the timing argument in the plan (R9-1).
+- fences/completion_fifo_full holds the design to the FIFO's 16 words, a depth that the plan gives
+  and the interface specification does not, and it checks fenced full lines only.
 - The bridge shows no link credit count, so IDLE can read 1 while the link adapter still holds
   flits, and the emptying sequence asks software to wait for the adapter too (R8-4). A status bit
-  would need a new crossing from `clk_link`, which this ECO does not add.
-- The interface specification says that a clearing write to an event counter wins over an event in
-  the same cycle, while `wcb_regs` counts that event (the counter reads 1). No bench test hits that
-  cycle, so neither release catches it. It was found by reading the RTL for release 1.2 and is not
-  changed by the ECO.
+  would need a new crossing from `clk_link`, which the link-reset mends do not add.
 - There are no spare cells, so a change after tape-out would have nothing to use in a metal-only
-  fix. Release 1.2 is a placement ECO for that reason.
+  fix.
 - Chain 11 holds 782 flops against 766 to 769 for the other `clk_fab` chains, so one load takes
   781 cycles where 768 would do. Balancing the chains is a change to the base flow for a later
   release.
