@@ -35,6 +35,11 @@ from = ["u_fence_completion.rd_gray", "u_fence_completion.wr_gray", "u_flush_que
 reason = "Gray-coded pointers of the three asynchronous FIFOs, each bit into a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_fence_completion.rd_pointer[4]"]
+reason = "top bit of the fence-completion FIFO's Gray read pointer, which equals the binary pointer's top bit, so synthesis keeps one flop for both"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_fab_n", "rst_link_n"]
 reason = "asynchronous resets, asserted and released in each domain through a two-flop synchronizer"
