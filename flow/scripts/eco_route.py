@@ -1,4 +1,4 @@
-# Detailed routing of the ECO: the changed nets are routed, every other net keeps its wires
+# Detailed routing of an ECO: the changed nets are routed, every other net keeps its wires
 
 # The router takes every net that has guides, and on a routed block it routes them all again.
 # So each net that must keep its wires is held for the run as a special net, with its shapes as
@@ -6,8 +6,8 @@
 # wires are detached meanwhile, since the router rewrites the wires of every net. Signal nets
 # with metal on M1 or M2 over a new cell are routed again too, so that the router can reach the new
 # pins. The held nets get back their own wires afterwards. The router keeps its plain spacing to the
-# held metal but not the 20 nm corner spacing, and sign-off finds a few such corners along the new
-# wires (signoff/pending, runs/eco-drain.rst).
+# held metal but not the 20 nm corner spacing, which sign-off's routing check judges
+# (runs/eco-drain.rst).
 
 import os
 import sys
