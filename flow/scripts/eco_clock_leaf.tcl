@@ -42,7 +42,8 @@ foreach net [$block getNets] {
       incr buffers
     }
   }
-  if {$buffers > 0 && [regexp {^clkbuf_\d+_\d+__f_} [[[$net getFirstOutput] getInst] getName]]} {
+  set driver [$net getFirstOutput]
+  if {$buffers > 0 && $driver ne "NULL" && [regexp {^clkbuf_\d+_\d+__f_} [[$driver getInst] getName]]} {
     foreach iterm $registers {
       lappend lone [list $net $iterm]
     }
