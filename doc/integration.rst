@@ -10,24 +10,16 @@ scan and test pins are on the west edge. Signals use M1 to M7, M8 and M9
 carry only the supplies, and a third of the M7 tracks is left free for the
 top-level link bundle that passes over the block.
 
-Every figure below names the run that made it. The database of release 1.2
-is run freeze-10's: release 1.1's database with the DRAIN ECO (the design
-plan's section Release 1.2). The ECO keeps release 1.1's pins, outline,
-cell places, clock tree and power grid, so every figure of those below
-holds for both releases. Release 1.2 is not signed off: sign-off finds 37
-corners under the 20 nm corner spacing between wires that the ECO routed and
-older ones, which stand open in the pending list. Everything else passed in
-run freeze-10, and its hand-off views were read back (run views-f10). The database of release 1.1
-is run freeze-8's, built by one ``make signoff`` from an empty ``build/`` at
-commit 72f3abd in a checkout beside the locked copies, so sign-off's lock
-check ran as well (*Release 1.1 run from an empty build (run freeze-8)*).
-Sign-off passed 28 checks on it and the other six (frozen, antenna,
-rebuilt, levels, faults and record) did not apply, the release run
-(``signoff run --release``) passed 29 with five not applicable, and every
-one of the project's checks passes. Figures that release 1.1 leaves
-unchanged keep the name of the run that made them.
+Every figure below names the run that made it. The database of release 1.3
+is run freeze-11's, built by the whole flow from the patched RTL (DRAIN and
+the link-reset mends) and finished by the clock-leaf ECO (*Release 1.3 run
+(run freeze-11)*). RELEASE13_VERDICT Release 1.3 keeps release 1.1's outline,
+pin places, floorplan and power grid, so the figures of those below that name
+release 1.1's run freeze-8 or earlier runs hold for it too. The timing views'
+figures name the run of the views they were read from.
 The two generated tables are written from a run's final database with
-``python3 scripts/pin_map.py build/flow/results/asap7/wcb/base/6_final.odb --run NAME``.
+``python3 scripts/pin_map.py build/flow/results/asap7/wcb/base/6_final.odb --run NAME``
+(freeze-11's final stage, whose pins and M7 metal the clock-leaf ECO leaves as they are).
 
 Outline and placement
 =====================
@@ -173,8 +165,10 @@ the width. The floorplan's grid script places it at x = 56.864 to 123.136 um
 (1,035 tracks), with six narrow strap pairs inside and, at its west end, the
 0.544 um VDD strap of the nearest wide pair (run freeze-8).
 
-In freeze-8's routed database the band holds no signal metal, and 956 of its
-1,035 tracks are free (*Free M7 tracks of wcb*). Of these, 937 lie in runs
+In freeze-11's routed database the band holds no signal, clock or pin shape,
+and 956 of its 1,035 tracks are free against the 938 needed (the project's
+M7 check, which finds the band from the database's M7 routing blockage, and
+*Free M7 tracks of wcb*). Of these, 937 lie in runs
 between the straps: 144 tracks west of the first narrow pair, 154 between
 neighbouring pairs and 23 from the last pair to the east end of the band. The
 other 19 lie in groups of 3 or 4 in the gap between the two straps of a pair.
@@ -487,7 +481,7 @@ Registers
 
 The AHB-Lite slave answers word transfers in the bridge's 4 KB window. The
 interface specification, section Registers, gives every field and its
-rules. In release 1.2 CTRL has the DRAIN bit.
+rules. From release 1.2 CTRL has the DRAIN bit.
 
 .. list-table::
    :header-rows: 1
@@ -601,15 +595,14 @@ is held off, so shifting leaves the macros unchanged. Sign-off covers the
 functional and shift modes only, and capture with ``test_mode`` at 1 and
 ``scan_en`` at 0 is timed by the flow alone.
 
-The 16 chains of release 1.2 (run freeze-10) hold 12,053 flops, each chain
-within one clock domain, with its falling-edge flops first. They were ordered
-again after the clock tree in release 1.1, so their lengths differ from
-release 1.0's, and release 1.2's ECO put the DRAIN flop
-(``u_regs.drain``) into chain 1 right after ``u_regs.enable``, so chain 1
-has one flop more than in release 1.1 and its output is now inverted. The shift
+The 16 chains of release 1.3 (run freeze-11) hold 12,566 flops, each chain
+within one clock domain, with its falling-edge flops first. The chains are
+split so that the longest is as short as it can be, which with release
+1.3's 2,580 ``clk_link`` flops gives that domain four chains and
+``clk_fab`` twelve. The shift
 count is the number of ``scan_clk`` cycles from a bit entering ``scan_in`` to
 it leaving ``scan_out``, which is one less than the length when the chain
-starts with a falling-edge flop. In freeze-8 every flop holds the value of
+starts with a falling-edge flop. Every flop holds the value of
 its register, and the inverter that restores the polarity sits after QN, off
 the chain. Each chain step still runs from QN to the next SI, so the bit is
 inverted once per flop, and a chain of odd length gives out the inverse of
@@ -624,54 +617,64 @@ clock tree and the project's scan shift simulation of the final netlist.
      - Flops
      - Shift cycles
      - Output inverted
+   * - 10
+     - ``clk_fab``
+     - 838
+     - 837
+     - no
+   * - 2
+     - ``clk_fab``
+     - 837
+     - 836
+     - yes
    * - 11
      - ``clk_fab``
-     - 782
-     - 781
+     - 835
+     - 835
+     - yes
+   * - 0, 3, 5, 8, 9
+     - ``clk_fab``
+     - 831
+     - 830
+     - yes
+   * - 6
+     - ``clk_fab``
+     - 831
+     - 831
+     - yes
+   * - 1, 4
+     - ``clk_fab``
+     - 830
+     - 829
      - no
-   * - 1
+   * - 7
      - ``clk_fab``
-     - 769
-     - 768
-     - yes
-   * - 12
-     - ``clk_fab``
-     - 767
-     - 767
-     - yes
-   * - 3, 5, 7, 9
-     - ``clk_fab``
-     - 767
-     - 766
-     - yes
-   * - 0, 2
-     - ``clk_fab``
-     - 766
-     - 766
-     - no
-   * - 4, 6, 8, 10
-     - ``clk_fab``
-     - 766
-     - 765
-     - no
-   * - 14
-     - ``clk_link``
-     - 695
-     - 694
-     - yes
-   * - 15
-     - ``clk_link``
-     - 690
-     - 689
+     - 830
+     - 830
      - no
    * - 13
      - ``clk_link``
-     - 686
-     - 685
+     - 651
+     - 650
+     - yes
+   * - 14
+     - ``clk_link``
+     - 648
+     - 647
+     - no
+   * - 12
+     - ``clk_link``
+     - 641
+     - 641
+     - yes
+   * - 15
+     - ``clk_link``
+     - 640
+     - 639
      - no
 
-The longest chain, 11, sets the load time. One full load takes 781 cycles,
-7.81 us at 100 MHz.
+The longest chain, 10, sets the load time. One full load takes 837 cycles,
+8.37 us at 100 MHz.
 
 Link format for partial lines
 =============================

@@ -3,8 +3,10 @@
 # The tree builder can leave a lone register on a trunk net, far from the trunk's driver, where
 # the clock-pin slew breaks the 60 ps limit (freeze-11: u_egress.data_pending at 130 ps on
 # clknet_1_0__leaf_link_clock_regs). Each register clocked straight from a net that also drives
-# tree buffers gets a BUFx6f leaf buffer of its own beside it, and only the nets that change are
-# routed again.
+# tree buffers gets a BUFx6f leaf buffer of its own, and only the nets that change are routed again.
+# The buffer sits beside the trunk's driver, where the trunk's slew is still low: placed beside the
+# register it took the slow slew of the trunk's far end, and the register's clock came 83.8 ps
+# after the earliest clk_link sink against the 80 ps skew limit.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -68,7 +70,7 @@ foreach pair $lone {
   $clock_pin disconnect
   $clock_pin connect $leaf
   [$buffer findITerm Y] connect $leaf
-  lassign [$register getLocation] x y
+  lassign [[[$trunk getFirstOutput] getInst] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   utl::report "[$register getName] moved from [$trunk getName] to its own leaf clkbuf_eco_leaf_$index"
