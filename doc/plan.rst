@@ -341,6 +341,14 @@ hold corners on every combining macro, which is the main clocking risk the
 requirements name, and the falling-edge launch at F2.5 and L0.5 is our
 answer to it.
 
+The tree builder can leave a lone register on a trunk net, whose far end
+has the trunk's slow slew. In release 1.3 two registers hang on trunk nets
+with 130 ps of clock-pin slew at TT (run freeze-11). Each needs a BUFx6f
+leaf buffer of its own beside the trunk's driver, given in the tree stage
+before routing. An ECO that added them on the routed database
+(``eco/eco_clock_leaf.tcl``) left corner-spacing faults, as release 1.2's
+did.
+
 Resets
 ======
 

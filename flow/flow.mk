@@ -89,24 +89,5 @@ final: route
 
 gds: final
 
-# Clock-leaf ECO
-# A register that the tree left on a trunk net gets a leaf buffer of its own on the routed
-# database, and only the changed nets are routed again. Its results are the release's database.
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/wcb/eco
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
-
-.PHONY: eco
-eco: final $(ECO_RESULTS)/6_final.gds
-
-$(ECO_RESULTS)/6_final.gds: flow/scripts/eco_clock_leaf.tcl flow/scripts/eco_route.py $(FLOW_RESULTS)/6_final.odb | final
-	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/wcb/eco
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock_leaf.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  WCB_ECO_START=$(FLOW_RESULTS)/6_final.odb WCB_ECO_SDC=$(FLOW_RESULTS)/6_final.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.py RUN_LOG_NAME_STEM=6_0_eco_route
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	cp $(FLOW_RESULTS)/4_scan_chains.json $(ECO_RESULTS)/4_scan_chains.json
-	$(ECO_ORFS) do-6_report do-gds
-
 flow-ci: place
 include flow/back.mk

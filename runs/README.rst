@@ -887,3 +887,15 @@ stage did not report it.
      - \-
      - \-
      - ``.ci/run`` passes in 19 minutes, the flow on the patched design
+   * - ci-23
+     - placement (CI on a clean clone of dc3c4b6)
+     - 32
+     - 51,905 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``.ci/run`` passes in 26 minutes beside the release run's clock-leaf ECO and sign-off

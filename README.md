@@ -177,7 +177,7 @@ has a gate of its own. The bench, coverage and mutants pass as before (run tb7),
 
 Releases 1.2 and 1.3 change the RTL through `eco/drain.patch` only, for DRAIN (reviewed as R8-1 to
 R8-10) and for the link-reset mends (R9-1 to R9-8), so release 1.1's RTL stays as frozen.
-Synthesis of the patched RTL gives SYNTH13_CELLS cells against release 1.1's 51,608 (run synth-lr).
+Synthesis of the patched RTL gives 51,905 cells against release 1.1's 51,608 (Yosys counts, runs synth-lr and freeze-11).
 
 ## The Verilator fault behind gatesim
 
