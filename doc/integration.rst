@@ -13,7 +13,11 @@ top-level link bundle that passes over the block.
 Every figure below names the run that made it. The database of release 1.3
 is run freeze-11's, built by the whole flow from the patched RTL (DRAIN and
 the link-reset mends) and finished by the clock-leaf ECO (*Release 1.3 run
-(run freeze-11)*). RELEASE13_VERDICT Release 1.3 keeps release 1.1's outline,
+(run freeze-11)*). Sign-off passed 28
+checks on it and left one open, the clock-pin slew of two registers that hang
+on trunk nets of the tree (130.3 ps at TT against 60 ps), so release 1.3 is
+not signed off, and the release run (``signoff run --release``) failed on
+that check alone. Every one of the project's checks passes. Release 1.3 keeps release 1.1's outline,
 pin places, floorplan and power grid, so the figures of those below that name
 release 1.1's run freeze-8 or earlier runs hold for it too. The timing views'
 figures name the run of the views they were read from.

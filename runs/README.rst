@@ -887,6 +887,66 @@ stage did not report it.
      - \-
      - \-
      - ``.ci/run`` passes in 19 minutes, the flow on the patched design
+   * - freeze-11
+     - final (whole flow, patched design)
+     - 32
+     - 58,600
+     - +5.3 (worst, ``clk_fab``)
+     - 0
+     - +19.4 / +0.3
+     - 0
+     - 0
+     - 8,829.6
+     - 2.79%
+     - `release 1.3 run <freeze11.rst>`_: clocks open on 2 clock pins at 130.3 ps of slew, everything else passes
+   * - eco-clk1
+     - clock-leaf ECO, leaf buffers beside the registers
+     - 32
+     - 58,602
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - \-
+     - `release 1.3 run <freeze11.rst>`_: ``clk_link`` skew 83.8 ps against 80 (own check)
+   * - eco-clk2
+     - clock-leaf ECO, leaf buffers beside the trunks' drivers
+     - 32
+     - 58,602
+     - \-
+     - \-
+     - \-
+     - 0
+     - 12 corner spacing (sign-off routing), 2 (deck)
+     - \-
+     - \-
+     - `release 1.3 run <freeze11.rst>`_: slew mended, routing faults, not used
+   * - views-f11
+     - hand-off views of freeze-11
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``make views`` on a copy of the build: ``check_views`` PASS, 7 views read
+   * - release-f11
+     - sign-off with ``--release`` on freeze-11
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `release 1.3 run <freeze11.rst>`_: SIGNOFF FAIL, 29 checks pass, clocks fail (2 clock pins at 130.3 ps)
    * - ci-23
      - placement (CI on a clean clone of dc3c4b6)
      - 32

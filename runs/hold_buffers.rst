@@ -194,6 +194,20 @@ extracted parasitics, 5% OCV and 8 ps of hold uncertainty.
      - +23.5
      - +13.6
      - +1.1
+   * - freeze-11
+     - sign-off
+     - 3,453 (527 of them from the scan-input pass)
+     - 246.6
+     - 2.79% of 8,829.6 um2
+     - 2,926 from the resizer (2,733 at the tree, 193 at global route); HB1xp67 417, HB2xp67 64,
+       HB3xp67 25, HB4xp67 21 (RVT)
+     - +6.01 (estimated, after global route); +0.22 extracted with the flow's SDC
+     - +19.4
+     - +10.6
+     - +0.3
+     - +19.5
+     - +10.7
+     - +0.3
 
 Dashes mark figures that the runs did not record (the area and cell types of the hold buffers
 before freeze-3, except the area of full-1 and freeze-2, the count of cts-3, and every hold
@@ -254,3 +268,6 @@ repair margin: 8% of freeze-3's standard-cell area is 699 um2, against 469 um2 u
 - freeze-10: the same script on the ECO's ``6_final.odb`` in release 1.2's ``make signoff``
   (*Release 1.2 run with the DRAIN ECO (run freeze-10)*). The ECO added no hold cell, and its
   final stage swapped none, so the figures are freeze-8's.
+- freeze-11: the same script on release 1.3's ``6_final.odb`` in its first ``make signoff``
+  (*Release 1.3 run (run freeze-11)*), with sign-off's hold items. The patched design has 514
+  more flops than release 1.1, and the resizer's hold buffers rose from 2,288 to 2,926.
