@@ -959,3 +959,15 @@ stage did not report it.
      - \-
      - \-
      - ``.ci/run`` passes in 26 minutes beside the release run's clock-leaf ECO and sign-off
+   * - ci-24
+     - placement (CI on a clean clone of fbd885f)
+     - 32
+     - 51,905 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``.ci/run`` passes in 23 minutes on release 1.3's commit
