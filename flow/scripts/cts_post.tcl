@@ -93,6 +93,68 @@ foreach entry $::macro_clock_pins {
   utl::report [format "%s/%s beside %s, %.1f um from the pin" $inst_name $pin_name [$leaf_buffer getName] \
     [expr {$best_distance / double($dbu)}]]
 }
+
+# Registers on trunk nets
+# The tree builder can leave a lone register on a net that also drives the tree's buffers, far
+# from the trunk buffer that drives it, where the clock-pin slew breaks the 60 ps limit at TT
+# (run freeze-11: u_egress.data_pending and u_ingress.req_line[22] at 130 ps on BUFx16f trunks).
+# Each such register gets a BUFx6f leaf of its own, placed beside the trunk's driver, where the
+# trunk's slew is still low: placed beside the register, the leaf took the slow slew of the
+# trunk's far end, and clk_link's skew came to 83.8 ps against 80 (run eco-clk1). This runs after
+# the macro pins have found their leaves, so their choice is the same as without it.
+proc ::trunk_registers {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        incr buffers
+      } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC_DFF)} $master]} {
+        lappend registers $iterm
+      }
+    }
+    if {$buffers > 0} {
+      foreach iterm $registers {
+        lappend found [list $net $iterm]
+      }
+    }
+  }
+  return $found
+}
+
+set index 0
+foreach pair [::trunk_registers $block] {
+  lassign $pair trunk clock_pin
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_trunk_leaf_$index]
+  set leaf [odb::dbNet_create $block clknet_trunk_leaf_$index]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $trunk
+  $clock_pin disconnect
+  $clock_pin connect $leaf
+  [$buffer findITerm Y] connect $leaf
+  set driver [$trunk getFirstOutput]
+  lassign [$driver getAvgXY] ok x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lassign [$clock_pin getAvgXY] ok pin_x pin_y
+  utl::report [format "%s moved from trunk %s to leaf clkbuf_trunk_leaf_%d beside %s, %.1f um from the register" \
+    [[$clock_pin getInst] getName] [$trunk getName] $index [[$driver getInst] getName] \
+    [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+  incr index
+}
+set left [llength [::trunk_registers $block]]
+if {$left > 0} {
+  utl::error FLW 991 "$left registers are still clocked from trunk nets."
+}
+utl::report "Registers moved off trunk nets: $index"
 global_connect
 detailed_placement
 
