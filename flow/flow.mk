@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/scripts/scan_swap.tcl flow/scripts/floorp
 PLACE_INPUTS = flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/clock_mux.tcl \
 	flow/scripts/post_place.tcl
 CTS_INPUTS = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/repair_split.tcl \
-	flow/scripts/scan_hold.tcl flow/scripts/scan_order.tcl
+	flow/scripts/scan_hold.tcl flow/scripts/scan_order.tcl flow/scripts/route_global_pre.tcl
 ROUTE_INPUTS = flow/scripts/route_global_pre.tcl flow/scripts/route_detail_pre.tcl flow/scripts/repair_split.tcl
 FINAL_INPUTS = flow/scripts/final_pre.tcl flow/scripts/final_post.tcl flow/scripts/route_global_pre.tcl \
 	flow/scripts/repair_split.tcl

@@ -159,11 +159,26 @@ global_connect
 detailed_placement
 
 # Constraints against the built tree
-# Port budgets count from the registers' mean clock arrival, which exists only now. The flow's
-# SDC is passed as WCB_SDC because ORFS unsets SDC_FILE after synthesis.
+# Port budgets count from the register nearest each clock's mean arrival, which exists only now,
+# and the written SDC keeps that register for the rest of the flow. It is chosen on global-route
+# parasitics, which follow the routed tree more closely than placement's. Chosen on placement's,
+# the scan_clk register (u_buffer_write.data_f2[52], 1.7 ps before the mean there) was 11.3 ps
+# before the mean at global route, where every shift-mode input then looked 11 ps shorter and
+# the repair added 820 hold buffers, against 193 in freeze-11, whose register was 1.1 ps after
+# the mean (run cts-f12a). The flow's SDC is passed as WCB_SDC because ORFS unsets SDC_FILE after
+# synthesis. The layers and their adjustments are global route's own.
+source [file join [file dirname [info script]] route_global_pre.tcl]
+pin_access
+global_route -congestion_iterations 30
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 source $::env(WCB_SDC)
 set_propagated_clock [all_clocks]
+foreach clock {clk_fab clk_link scan_clk} {
+  utl::report [format "Mean arrival of %s on global-route parasitics at SS: %.1f ps" $clock \
+    [mean_clock_arrival $clock slow]]
+}
 estimate_parasitics -placement
 
 utl::report "Timing after the tree, before repair"
@@ -185,10 +200,12 @@ source [file join [file dirname [info script]] scan_hold.tcl]
 ::orfs_repair_timing_helper -setup
 
 # Power recovery downsizes cells on paths that keep the setup margin. On release 1.0's tree, 10%
-# of the paths with slack took 263 s and gave back 18 um2 in 551 cells. All of them had given back
-# about 58 um2 after 25 minutes and had not finished, so the flow takes the 10%. The resizer
-# leaves the clock nets alone.
-repair_timing -recover_power 10 -setup_margin $::env(SETUP_SLACK_MARGIN)
+# of the paths with slack took 263 s and gave back 18 um2 in 551 cells, and all of them had not
+# finished after 25 minutes. On freeze-11's placement, 20% resized 357 cells against 180 for 10%,
+# gave back 29.1 um2 more (8,784.2 against 8,813.4 um2 after the tree) and took no longer (the
+# tree's script 654 s against 651 s, runs cts-f12a and cts-f12b), which the area goal needs: it
+# left 0.4 um2 after freeze-11. The resizer leaves the clock nets alone.
+repair_timing -recover_power 20 -setup_margin $::env(SETUP_SLACK_MARGIN)
 
 ::wcb_scan_hold_buffers $::env(WCB_SCAN_HOLD_MARGIN) 4
 detailed_placement
