@@ -11,19 +11,21 @@ carry only the supplies, and a third of the M7 tracks is left free for the
 top-level link bundle that passes over the block.
 
 Every figure below names the run that made it. The database of release 1.3
-is run freeze-11's, built by the whole flow from the patched RTL (DRAIN and
-the link-reset mends) and finished by the clock-leaf ECO (*Release 1.3 run
-(run freeze-11)*). Sign-off passed 28
-checks on it and left one open, the clock-pin slew of two registers that hang
-on trunk nets of the tree (130.3 ps at TT against 60 ps), so release 1.3 is
-not signed off, and the release run (``signoff run --release``) failed on
-that check alone. Every one of the project's checks passes. Release 1.3 keeps release 1.1's outline,
+is run freeze-12's: the whole flow's synthesis and placement of the patched
+RTL (DRAIN and the link-reset mends, run freeze-11), then the clock tree,
+routing and final stage run again (*Release 1.3 run, tree to GDS (run
+freeze-12)*). Sign-off passed 28 checks on it, the clock-pin slew among
+them, and failed one: the slew at 15 loads of one net, ``net6830``, 0.372 ns
+against 0.32 ns, so release 1.3 is not signed off, and the release run
+(``signoff run --release``) failed on that check alone. Every one of the
+project's checks passes. Release 1.3 keeps release 1.1's outline,
 pin places, floorplan and power grid, so the figures of those below that name
 release 1.1's run freeze-8 or earlier runs hold for it too. The timing views'
-figures name the run of the views they were read from.
+figures name the run of the views they were read from; no views were written
+from freeze-12's database.
 The two generated tables are written from a run's final database with
 ``python3 scripts/pin_map.py build/flow/results/asap7/wcb/base/6_final.odb --run NAME``
-(freeze-11's final stage, whose pins and M7 metal the clock-leaf ECO leaves as they are).
+(freeze-12's final stage).
 
 Outline and placement
 =====================
@@ -169,7 +171,7 @@ the width. The floorplan's grid script places it at x = 56.864 to 123.136 um
 (1,035 tracks), with six narrow strap pairs inside and, at its west end, the
 0.544 um VDD strap of the nearest wide pair (run freeze-8).
 
-In freeze-11's routed database the band holds no signal, clock or pin shape,
+In freeze-12's routed database the band holds no signal, clock or pin shape,
 and 956 of its 1,035 tracks are free against the 938 needed (the project's
 M7 check, which finds the band from the database's M7 routing blockage, and
 *Free M7 tracks of wcb*). Of these, 937 lie in runs
@@ -599,7 +601,7 @@ is held off, so shifting leaves the macros unchanged. Sign-off covers the
 functional and shift modes only, and capture with ``test_mode`` at 1 and
 ``scan_en`` at 0 is timed by the flow alone.
 
-The 16 chains of release 1.3 (run freeze-11) hold 12,566 flops, each chain
+The 16 chains of release 1.3 (runs freeze-11 and freeze-12) hold 12,566 flops, each chain
 within one clock domain, with its falling-edge flops first. The chains are
 split so that the longest is as short as it can be, which with release
 1.3's 2,580 ``clk_link`` flops gives that domain four chains and

@@ -342,12 +342,20 @@ requirements name, and the falling-edge launch at F2.5 and L0.5 is our
 answer to it.
 
 The tree builder can leave a lone register on a trunk net, whose far end
-has the trunk's slow slew. In release 1.3 two registers hang on trunk nets
-with 130 ps of clock-pin slew at TT (run freeze-11). Each needs a BUFx6f
-leaf buffer of its own beside the trunk's driver, given in the tree stage
-before routing. An ECO that added them on the routed database
-(``eco/eco_clock_leaf.tcl``) left corner-spacing faults, as release 1.2's
-did.
+has the trunk's slow slew: in release 1.3's first build two registers hung
+on trunk nets with 130 ps of clock-pin slew at TT (run freeze-11). The tree
+stage therefore gives every flop or latch that it finds on a net that also
+drives tree buffers a BUFx6f leaf of its own beside the trunk's driver,
+before repair and routing, and stops if one is left. Beside the register,
+such a leaf took the trunk's far-end slew and made ``clk_link``'s skew
+83.8 ps (run eco-clk1).
+
+The port budgets count from a register near each clock's mean arrival,
+which the constraints pick once, after the tree, and the flow keeps to the
+end. The tree stage picks it on global-route parasitics: picked on
+placement's, the ``scan_clk`` register was 11.3 ps before the mean at global
+route, which then repaired every shift-mode input against it (run
+cts-f12a, 820 hold buffers against 193).
 
 Resets
 ======

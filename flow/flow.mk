@@ -89,28 +89,5 @@ final: route
 
 gds: final
 
-# Slew ECO
-# Sign-off judges slew on extracted parasitics, which the flow's estimates can miss by half on a
-# long net (freeze-12: net6830, 204 ps on global-route parasitics and 372 ps extracted). On the
-# final database with its extracted parasitics, each net with a load over its slew limit gets a
-# buffer beside those loads, and the block is routed again from its own wires. Its results are the
-# release's database.
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/wcb/eco
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
-
-.PHONY: eco
-eco: final $(ECO_RESULTS)/6_final.gds
-
-$(ECO_RESULTS)/6_final.gds: flow/scripts/eco_slew.tcl $(FLOW_RESULTS)/6_final.odb | final
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/wcb/eco
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew \
-	  WCB_ECO_START=$(FLOW_RESULTS)/6_final.odb WCB_ECO_SDC=$(FLOW_RESULTS)/6_final.sdc \
-	  WCB_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	cp $(FLOW_RESULTS)/4_scan_chains.json $(ECO_RESULTS)/4_scan_chains.json
-	$(ECO_ORFS) do-6_report do-gds
-
 flow-ci: place
 include flow/back.mk

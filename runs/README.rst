@@ -971,3 +971,87 @@ stage did not report it.
      - \-
      - \-
      - ``.ci/run`` passes in 23 minutes on release 1.3's commit
+   * - cts-f12a
+     - tree and global route (trunk registers on leaves)
+     - 32
+     - \-
+     - +25 (estimated)
+     - \-
+     - +6.0 (estimated)
+     - 0
+     - \-
+     - 8,876.0
+     - \-
+     - `release 1.3 run, tree to GDS <freeze12.rst>`_: 820 hold buffers at global route, area 46 um2 over the goal
+   * - cts-f12b
+     - tree and global route (and recovery on 20%)
+     - 32
+     - \-
+     - +25 (estimated)
+     - \-
+     - +6.0 (estimated)
+     - 0
+     - \-
+     - 8,845.2
+     - \-
+     - `release 1.3 run, tree to GDS <freeze12.rst>`_: 795 hold buffers at global route, 15 um2 over
+   * - cts-f12c
+     - tree and global route (and reference registers on global-route parasitics)
+     - 32
+     - \-
+     - +25.2 (estimated)
+     - \-
+     - +6.01 (estimated)
+     - 0
+     - \-
+     - 8,803.7
+     - \-
+     - `release 1.3 run, tree to GDS <freeze12.rst>`_: 193 hold buffers at global route, taken for freeze-12
+   * - cts-f12d
+     - tree and global route (b with recovery on 50%)
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 8,818.6
+     - \-
+     - `release 1.3 run, tree to GDS <freeze12.rst>`_: 825 hold buffers at global route
+   * - freeze-12
+     - final (tree to GDS on freeze-11's placement)
+     - 32
+     - 58,645
+     - +3.9 (worst, ``clk_fab``)
+     - 0
+     - +23.4 / +1.8
+     - 0
+     - 0
+     - 8,803.7
+     - 2.84%
+     - `release 1.3 run, tree to GDS <freeze12.rst>`_: clocks pass; electrical fails on 15 loads of ``net6830`` at 0.372 ns against 0.32
+   * - release-f12
+     - sign-off with ``--release`` on freeze-12
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `release 1.3 run, tree to GDS <freeze12.rst>`_: SIGNOFF FAIL, 29 checks pass, electrical fails
+   * - eco-slew1
+     - slew ECO on freeze-12 (buffer beside the far loads, block routed again)
+     - 32
+     - 58,646
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,173 router violations after the second pass
+     - \-
+     - \-
+     - `release 1.3 run, tree to GDS <freeze12.rst>`_: routing not converged when the release was recorded

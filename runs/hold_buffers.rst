@@ -208,6 +208,20 @@ extracted parasitics, 5% OCV and 8 ps of hold uncertainty.
      - +19.5
      - +10.7
      - +0.3
+   * - freeze-12
+     - sign-off
+     - 3,495 (528 of them from the scan-input pass)
+     - 249.7
+     - 2.84% of 8,803.7 um2
+     - 2,967 from the resizer (2,774 at the tree, 193 at global route); HB1xp67 418, HB2xp67 65,
+       HB3xp67 24, HB4xp67 21 (RVT)
+     - +6.01 (estimated, after global route); +1.61 extracted with the flow's SDC
+     - +23.4
+     - +12.0
+     - +1.8
+     - +23.4
+     - +12.0
+     - +1.8
 
 Dashes mark figures that the runs did not record (the area and cell types of the hold buffers
 before freeze-3, except the area of full-1 and freeze-2, the count of cts-3, and every hold
@@ -271,3 +285,7 @@ repair margin: 8% of freeze-3's standard-cell area is 699 um2, against 469 um2 u
 - freeze-11: the same script on release 1.3's ``6_final.odb`` in its first ``make signoff``
   (*Release 1.3 run (run freeze-11)*), with sign-off's hold items. The patched design has 514
   more flops than release 1.1, and the resizer's hold buffers rose from 2,288 to 2,926.
+- freeze-12: the same script on release 1.3's ``6_final.odb`` in its ``make signoff`` (*Release
+  1.3 run, tree to GDS (run freeze-12)*), with sign-off's hold items. The tree now picks the
+  port budgets' reference registers on global-route parasitics, and with them placed 11 ps early
+  global route would have added 820 hold buffers in place of 193 (run cts-f12a).

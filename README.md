@@ -8,10 +8,10 @@ credit flow control and ordering fences. A tenth macro holds the per-stream orde
 is a 32-bit AHB-Lite slave. The specification is in `doc/` (`plan.rst`, `interface.rst`,
 `design_review.rst`).
 
-![Routed standard cells of release 1.3 (run freeze-11) by clock domain, clk_link north and clk_fab south, with the ten macros, the free M7 tracks and the pins on the die edge](doc/images/layout.png)
+![Routed standard cells of release 1.3 (run freeze-12) by clock domain, clk_link north and clk_fab south, with the ten macros, the free M7 tracks and the pins on the die edge](doc/images/layout.png)
 
 Routed standard cells of release 1.3 coloured by the clock domain of the flops they feed, the ten
-macros, the free M7 tracks and the pins by interface, drawn from run freeze-11's final database.
+macros, the free M7 tracks and the pins by interface, drawn from run freeze-12's final database.
 The power grid, unchanged since release 1.0, is drawn apart in `doc/images/power_grid.png` (run
 freeze-6). Both by `scripts/layout_picture.py`.
 
@@ -34,21 +34,39 @@ mends and their tests, which `make` applies to a copy in `build/drain`. The flow
 and `signoff/wcb_drain.toml` signs it off with release 1.1's limits and goals and the seven faults
 in the DRAIN logic that the patched bench must catch.
 
-Release 1.3 is run freeze-11 (`runs/freeze11.rst`): the whole flow on 12 threads from an empty
-`build/`, in a checkout beside the locked copies, from synthesis at commit 913ed56 and from the
-clock tree at 60553bb, whose reorder takes repair's buffers on an old scan hop (the first clock
-tree stopped on one). No flow input changed after that, so `make signoff` at the release commit
-rebuilds the same database. Routing came out clean, and sign-off on the final database gave
-**SIGNOFF OPEN wcb_drain (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, record**, with `SIGNOFF_ARGS=--record` renewing its figures in `runs/signoff.csv`, and `signoff run --release` gave **SIGNOFF FAIL wcb_drain (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels** (run release-f11), since the release bars take no pending row.
-Every one of the project's ten checks passed on it (freeze-11's first `make signoff`), the M7
-check included: 956 of the band's 1,035 tracks are free against 938, with no signal, clock or pin
-shape in it. The hand-off views of the database were built and read back (run views-f11,
-`check_views` PASS, 7 views read).
+Release 1.3 is run freeze-12 (`runs/freeze12.rst`), the second build of the same RTL and patch.
+The first, run freeze-11 (`runs/freeze11.rst`), was clean except for two registers that the tree
+builder had left straight on trunk nets of the clock tree, with 130.3 ps of clock-pin slew at TT
+against 60 ps. freeze-12 keeps freeze-11's synthesis and placement (commit 913ed56; no input of
+those stages has changed since) and runs the flow again from the clock tree on, on 12 threads, at
+commit 357127f, with three changes to the tree stage:
 
-**Release 1.3 is not signed off**: two registers hang straight on trunk nets of the clock tree,
-with 130.3 ps of clock-pin slew at TT against 60 ps (`signoff/pending`). Everything else passes,
-release 1.1's power and area goals included (24.45 mW against 25.1 and 8,829.6 um2 against
-8,830).
+- every flop or latch that the tree builder leaves on a net that also drives tree buffers gets a
+  `BUFx6f` leaf of its own beside the trunk's driver, before repair and routing, and the stage
+  stops if one is left (here `u_egress.data_pending` and `u_ingress.req_line[22]`);
+- the port budgets' reference registers are chosen on global-route parasitics, since the
+  `scan_clk` register chosen on placement parasitics was 11.3 ps before the mean at global route,
+  whose repair then added 820 hold buffers (run cts-f12a) where it now adds 193;
+- power recovery takes 20% of the paths in place of 10%, which gave back 29.1 um2 in the same run
+  time, room that the area goal needed (freeze-11 left 0.4 um2 of it).
+
+Release 1.3 is the final stage's database of freeze-12. The clock-pin slew now passes (sign-off
+`clocks`, 13 of 13 items), and so does every other check but one. `make signoff
+SIGNOFF_ARGS=--record` at commit eb73cae gave **SIGNOFF FAIL wcb_drain (not signed off): 28 passed;
+failed: electrical; not applicable: frozen, antenna, rebuilt, levels, record**, and `signoff run
+--release` gave **SIGNOFF FAIL wcb_drain (not signed off): 29 passed; failed: electrical; not
+applicable: frozen, antenna, rebuilt, levels** (run release-f12). Every one of the project's ten
+checks passed on the same database, the M7 check included (956 of the band's 1,035 tracks free,
+no signal, clock or pin shape in it).
+
+**Release 1.3 is not signed off**: one net, `net6830`, has 15 loads at up to 0.372 ns of slew
+against the Liberty limit of 0.32 ns on extracted parasitics, where global-route parasitics gave
+0.204 ns. It stands in `signoff/pending` (six rows, both modes at each corner). A slew ECO that
+buffers such loads on the routed database (`eco/eco_slew.tcl`, `make eco` at commit 5872159) was
+still routing when this release was recorded (`runs/freeze12.rst`), so it is outside the build.
+Release 1.1's power and area goals are met (24.46 mW against 25.1 and 8,803.7 um2 against 8,830).
+The hand-off views of this database were not built again; those of freeze-11 (run views-f11) are
+of the previous database.
 
 To rebuild release 1.3, check out its commit beside the locked copies, point `build/` at an empty
 folder and run `make signoff` (about three hours on 12 threads).
@@ -137,39 +155,39 @@ flow, and read back (run views-f7, `runs/views-f7.rst`). The integration notes a
 ## Targets against results
 
 Runs are described in `runs/`, whose table names every run. The timing figures are sign-off's, on
-freeze-7 for release 1.0, on freeze-8 for release 1.1 and on freeze-11 for release 1.3, with
+freeze-7 for release 1.0, on freeze-8 for release 1.1 and on freeze-12 for release 1.3, with
 extracted parasitics, 5% OCV and the specification's uncertainties. The project's own checks ran in
 a `make signoff` on the same database as each. Release 1.2 (run freeze-10, the ECO) was never
 signed off, and its figures are in `runs/freeze10.rst`.
 
-| target | limit | release 1.0 (freeze-7) | release 1.1 (freeze-8) | release 1.3 (freeze-11) | state |
+| target | limit | release 1.0 (freeze-7) | release 1.1 (freeze-8) | release 1.3 (freeze-12) | state |
 |---|---|---|---|---|---|
-| size: placed instances (estimate) | about 50,000 | 64,732 placed cells after the trees, repair and routing (8,987 hold cells, taps and macros included); 48,757 logic cells by sign-off's count | 57,786 placed cells (2,826 hold cells); 48,757 logic cells by sign-off's count | 58,600 placed cells (3,453 hold cells); 49,035 logic cells by sign-off's count | 16% (release 1.1) and 17% (release 1.3) over the estimate at `OPEN_LINES` 32, the lowest allowed; sign-off size passes |
+| size: placed instances (estimate) | about 50,000 | 64,732 placed cells after the trees, repair and routing (8,987 hold cells, taps and macros included); 48,757 logic cells by sign-off's count | 57,786 placed cells (2,826 hold cells); 48,757 logic cells by sign-off's count | 58,645 placed cells (3,495 hold cells); 49,035 logic cells by sign-off's count | 16% (release 1.1) and 17% (release 1.3) over the estimate at `OPEN_LINES` 32, the lowest allowed; sign-off size passes |
 | synthesized cells (sign-off ceiling 1.5 x 100,000) | 150,000 | 51,598 by sign-off's count (51,608 by Yosys) | 51,598 by sign-off's count | 51,895 by sign-off's count (51,905 by Yosys) | met |
 | fabric acceptance, sustained workload | 100% | 100% over 20,480 `clk_fab` cycles | 100% over 20,480 `clk_fab` cycles | 100% over 20,480 `clk_fab` cycles | met |
 | partial-line acceptance (link-bound, a figure only) | none | 70.6% | 70.6% | 70.6% | reported |
 | coverage, lines and branches | 90% | 99.6%, 98.8% | 99.6%, 98.8% | 99.6%, 98.8% (patched bench) | met |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched bench) | met |
-| starting utilization | 48% | 48.9% at the floorplan, 55.6% final (180 x 120 um) | 48.9% at the floorplan, 52.7% final (180 x 120 um) | 49.6% at the floorplan, 53.8% final (180 x 120 um) | 1.6 points over at the floorplan in release 1.3, whose mends add 0.5k flops; the outline is unchanged |
-| setup, SS/TT/FF, func | 0 | +4.7 / +172.1 / +227.4 ps | +9.7 / +179.0 / +227.6 ps | +5.3 / +182.2 / +239.1 ps | met |
-| setup, SS/TT/FF, shift | 0 | +754.3 / +804.2 / +833.2 ps | +812.1 / +851.4 / +873.0 ps | +764.5 / +807.0 / +833.8 ps | met |
-| hold, SS/TT/FF, func | 0 | +25.2 / +15.3 / +6.6 ps | +23.5 / +14.3 / +1.5 ps | +19.4 / +10.6 / +0.3 ps | met; nearer zero at FF by the chosen 6 ps margin |
-| hold, SS/TT/FF, shift | 0 | +25.2 / +15.3 / +6.1 ps | +23.5 / +13.6 / +1.1 ps | +19.5 / +10.7 / +0.3 ps | met; nearer zero at FF by the chosen 6 ps margin |
-| slew, capacitance | Liberty | 0.2575 ns against 0.32 ns, 17.7 fF against 23.0 fF | 0.2655 ns against 0.32 ns, 17.5 fF against 23.0 fF | 0.304 ns against 0.32 ns, 17.3 fF against 23.0 fF | met |
-| insertion per domain, SS/TT/FF, both modes | 350 ps | `clk_fab` 334.5 ps in shift and 328.8 ps in func at SS, `clk_link` 257.7 and 243.1 ps; routed, with the final SPEF | `clk_fab` 311.5 ps in shift and 296.4 ps in func at SS, `clk_link` 271.7 and 245.2 ps; routed, with the final SPEF | 331.7 ps at the latest (`clk_fab`, shift, SS; own check with the final SPEF) | met |
-| skew per domain, macro clock pins included | 80 ps | 62.2 ps (`clk_fab`, SS) | 62.1 ps (`clk_link`, shift, SS) | 73.7 ps (`clk_fab`, SS) | met |
-| port registers from the mean arrival | 44 / 62 ps | 36.2 ps off their group's mean (own check); sign-off clocks 32.1 ps on `clk_fab`, 9.3 ps on `clk_link` | 35.9 ps off their group's mean (own check, `ahb` at SS); the `fab` group spreads over 30.7 ps at SS against 61.8 ps; sign-off clocks 35.9 ps on `clk_fab`, 18.0 ps on `clk_link` | 34.1 ps off their group's mean (own check, `fab` at FF); sign-off clocks 32.6 ps on `clk_fab`, 27.5 ps on `clk_link` (SS) | met |
-| clock-pin slew at TT | 60 ps | 52.2 ps (sign-off clocks) | 44.8 ps (sign-off clocks) | 130.3 ps on 2 of 12,566 clock pins, registers that the tree left on trunk nets (sign-off clocks) | met in releases 1.0 to 1.2; open in release 1.3 (`signoff/pending`) |
-| routing on M1 to M7 with a third of the M7 tracks free | clean, 938 of 2,813 tracks | sign-off routing, DRC and LVS pass; 2,416 M7 tracks free, and the band x = 56.864 to 123.136 um keeps 956 of its 1,035 tracks free (pin map of freeze-6, the same database) | sign-off routing, DRC and LVS pass; 2,371 M7 tracks free (own check), and the band keeps 956 of its 1,035 tracks free (pin map of freeze-8) | sign-off routing, DRC and LVS pass; 2,305 M7 tracks free, and the band keeps 956 of its 1,035 tracks free with no signal, clock or pin shape in it (own check) | met |
-| static IR drop per rail, 1.5 mW per macro | 3% | 1.72% (VDD) and 2.31% (VSS), sign-off's; the own analysis gives 1.69% and 2.31% | 1.72% (VDD) and 2.29% (VSS), sign-off's; the own analysis gives 1.66% and 2.25% | 1.72% (VDD) and 2.28% (VSS), sign-off's; the own analysis gives 1.67% and 2.24% | met |
-| hold buffers, routed | 8% | 6.88% (8,987 cells, 632.8 um2 of 9,198.7 um2) | 2.34% (2,826 cells, 200.8 um2 of 8,594.1 um2) | 2.79% (3,453 cells, 246.6 um2 of 8,829.6 um2) | met |
-| SLVT share | 32% | 7.8% of 64,732 cells | 8.3% of 57,786 cells | 8.5% of 58,600 cells | met |
+| starting utilization | 48% | 48.9% at the floorplan, 55.6% final (180 x 120 um) | 48.9% at the floorplan, 52.7% final (180 x 120 um) | 49.6% at the floorplan, 53.7% final (180 x 120 um) | 1.6 points over at the floorplan in release 1.3, whose mends add 0.5k flops; the outline is unchanged |
+| setup, SS/TT/FF, func | 0 | +4.7 / +172.1 / +227.4 ps | +9.7 / +179.0 / +227.6 ps | +3.9 / +192.4 / +239.5 ps | met |
+| setup, SS/TT/FF, shift | 0 | +754.3 / +804.2 / +833.2 ps | +812.1 / +851.4 / +873.0 ps | +763.8 / +808.3 / +834.5 ps | met |
+| hold, SS/TT/FF, func | 0 | +25.2 / +15.3 / +6.6 ps | +23.5 / +14.3 / +1.5 ps | +23.4 / +12.0 / +1.8 ps | met; nearer zero at FF by the chosen 6 ps margin |
+| hold, SS/TT/FF, shift | 0 | +25.2 / +15.3 / +6.1 ps | +23.5 / +13.6 / +1.1 ps | +23.4 / +12.0 / +1.8 ps | met; nearer zero at FF by the chosen 6 ps margin |
+| slew, capacitance | Liberty | 0.2575 ns against 0.32 ns, 17.7 fF against 23.0 fF | 0.2655 ns against 0.32 ns, 17.5 fF against 23.0 fF | 0.372 ns against 0.32 ns on 15 loads of `net6830` (sign-off electrical), 17.2 fF against 23.0 fF | open in release 1.3 (`signoff/pending`); met in releases 1.0 to 1.2 |
+| insertion per domain, SS/TT/FF, both modes | 350 ps | `clk_fab` 334.5 ps in shift and 328.8 ps in func at SS, `clk_link` 257.7 and 243.1 ps; routed, with the final SPEF | `clk_fab` 311.5 ps in shift and 296.4 ps in func at SS, `clk_link` 271.7 and 245.2 ps; routed, with the final SPEF | 341.9 ps at the latest (`clk_fab`, shift, SS; own check with the final SPEF) | met |
+| skew per domain, macro clock pins included | 80 ps | 62.2 ps (`clk_fab`, SS) | 62.1 ps (`clk_link`, shift, SS) | 69.3 ps (`clk_fab`, SS) | met |
+| port registers from the mean arrival | 44 / 62 ps | 36.2 ps off their group's mean (own check); sign-off clocks 32.1 ps on `clk_fab`, 9.3 ps on `clk_link` | 35.9 ps off their group's mean (own check, `ahb` at SS); the `fab` group spreads over 30.7 ps at SS against 61.8 ps; sign-off clocks 35.9 ps on `clk_fab`, 18.0 ps on `clk_link` | 31.2 ps off their group's mean (own check); sign-off clocks 29.6 ps on `clk_fab`, 26.1 ps on `clk_link` (SS) | met |
+| clock-pin slew at TT | 60 ps | 52.2 ps (sign-off clocks) | 44.8 ps (sign-off clocks) | 46.4 ps (sign-off clocks; 130.3 ps in freeze-11, whose tree left 2 registers on trunk nets) | met |
+| routing on M1 to M7 with a third of the M7 tracks free | clean, 938 of 2,813 tracks | sign-off routing, DRC and LVS pass; 2,416 M7 tracks free, and the band x = 56.864 to 123.136 um keeps 956 of its 1,035 tracks free (pin map of freeze-6, the same database) | sign-off routing, DRC and LVS pass; 2,371 M7 tracks free (own check), and the band keeps 956 of its 1,035 tracks free (pin map of freeze-8) | sign-off routing, DRC and LVS pass; 2,297 M7 tracks free, and the band keeps 956 of its 1,035 tracks free with no signal, clock or pin shape in it (own check) | met |
+| static IR drop per rail, 1.5 mW per macro | 3% | 1.72% (VDD) and 2.31% (VSS), sign-off's; the own analysis gives 1.69% and 2.31% | 1.72% (VDD) and 2.29% (VSS), sign-off's; the own analysis gives 1.66% and 2.25% | 1.72% (VDD) and 2.28% (VSS), sign-off's; the own analysis gives 1.67% and 2.25% | met |
+| hold buffers, routed | 8% | 6.88% (8,987 cells, 632.8 um2 of 9,198.7 um2) | 2.34% (2,826 cells, 200.8 um2 of 8,594.1 um2) | 2.84% (3,495 cells, 249.7 um2 of 8,803.7 um2) | met |
+| SLVT share | 32% | 7.8% of 64,732 cells | 8.3% of 57,786 cells | 8.5% of 58,645 cells | met |
 | scan shift and four-state simulations of the final netlist | pass | pass (16 chains, 12,052 flops, every bit out as shifted in; no control output unknown 3 cycles after reset) | pass (16 chains of 686 to 782 flops, 12,052 in all, every bit out as shifted in; no control output unknown 3 cycles after reset) | pass (16 chains of 640 to 838 flops, 12,566 in all, every bit out as shifted in; no control output unknown 3 cycles after reset) | met |
 | bench on the final netlist | pass | 48 of 48 runs (12 runs from the all-ones and three random starts), Verilator with its DFG pass off | 48 of 48 runs (12 runs from the all-ones and three random starts), Verilator with its DFG pass off | 48 of 48 runs (patched bench), Verilator with its DFG pass off | met |
 | gate-level bench (sign-off gatesim) | pass | 24 of 24 items | 24 of 24 items | 24 of 24 items | met |
 | comparison with the RTL (sign-off rtl) | pass | 6 of 6 items | 6 of 6 items | 6 of 6 items | met |
 | Murphi models | pass | 12 of 12 checks (murphi-1) | 12 of 12 checks (run murphi-1, RTL unchanged) | not run: rumur is not installed on this machine; the models are release 1.2's, which passed 13 of 13 checks | met for releases 1.0 to 1.2; not run for release 1.3 |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` from an empty `build/` (27 checks pass) and SIGNOFF PASS (28 checks pass) with `--release` (freeze-7, release-f7) | SIGNOFF PASS in `make signoff` from an empty `build/` beside the locked copies (28 checks pass, lock included) and SIGNOFF PASS (29 checks pass) with `--release` | SIGNOFF OPEN (28 checks pass, clocks open) and SIGNOFF FAIL (29 pass, clocks fail) with `--release` (freeze-11, release-f11) | met for releases 1.0 and 1.1; open for release 1.3 on the clock-pin slew of two registers |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` from an empty `build/` (27 checks pass) and SIGNOFF PASS (28 checks pass) with `--release` (freeze-7, release-f7) | SIGNOFF PASS in `make signoff` from an empty `build/` beside the locked copies (28 checks pass, lock included) and SIGNOFF PASS (29 checks pass) with `--release` | SIGNOFF FAIL (28 checks pass, electrical fails on 15 loads of one net; clocks pass) in `make signoff` with `signoff/pending` empty, and SIGNOFF FAIL (29 pass) with `--release` (freeze-12, release-f12) | met for releases 1.0 and 1.1; open for release 1.3 on the slew of one net |
 
 Flat timing across a hierarchy does not apply: the block is flat.
 
@@ -227,12 +245,12 @@ Verilog, KLayout, Python 3 with pytest, and rumur for the Murphi models.
 | `make bench`, `make bench-drain`, `make model-test-drain`, `make model-drain` | sign-off's lock, design, bench, coverage and mutant checks on release 1.1's RTL and on the patched design, the patched reference model's tests, and its Murphi checks |
 | `make views` | the hand-off views in `build/views`: database, GDS, LEF abstract with the free M7 tracks open, a late and an early Liberty view at SS, TT and FF (func) with the block's on-chip variation, netlist, SPEF and both modes' SDC, then `scripts/check_views.py` reads them back against the database (`runs/views-f7.rst` for release 1.0; run views-f8 in `runs/freeze8.rst` for release 1.1) |
 
-On 12 threads, release 1.3's flow takes 16 minutes from synthesis to placement, 10 for the clock
-tree, 8 for global routing, 102 for detailed routing (26.8 GB at the peak) and 6 for the final
-stage (run freeze-11). Sign-off takes about 20 minutes on 8 threads and the project's own checks
-about 26 beside it. `make views` takes 14 minutes on 3 threads (run views-f8). CI (`.ci/run`) runs
-the bench checks and the flow through placement side by side, in 19 minutes on a clean clone (run
-ci-22) and 26 beside a sign-off run (run ci-23). `build/`
+On 12 threads, release 1.3's flow takes 16 minutes from synthesis to placement (run freeze-11),
+12 for the clock tree, 9 for global routing, 92 for detailed routing (27.0 GB at the peak) and 8
+for the final stage (run freeze-12). Sign-off takes about 22 minutes on 8 threads and the project's
+own checks about 26 beside it. `make views` takes 14 minutes on 3 threads (run views-f8). CI
+(`.ci/run`) runs the bench checks and the flow through placement side by side, in 19 minutes on a
+clean clone (run ci-22) and 26 beside a sign-off run (run ci-23). `build/`
 holds every result and is not committed.
 
 ## What is closed and what is open
@@ -244,8 +262,8 @@ R5-1 to R5-7 in `doc/design_review.rst`; R6 and R7 are reviews of the changed pl
 `shift` modes, with the crossings listed by scheme; the floorplan at the frozen outline, the
 power grid with M7 straps across the reserved band, scan insertion (16 chains, stitched by
 location, negative-edge flops first, long steps buffered, ordered again after the tree) and
-placement; both clock trees with the macro clock pins hung on the register trees, BUFx6f leaves
-and no dummy loads; hold repair with a pass of RVT hold cells on the scan inputs ahead of the
+placement; both clock trees with the macro clock pins hung on the register trees, BUFx6f leaves,
+no dummy loads and no register left on a trunk net; hold repair with a pass of RVT hold cells on the scan inputs ahead of the
 resizer, with margins from the measured step between estimate and extraction; routing to a final database and GDS; the swap ECO in the final
 stage; the project's own scripts, each seen to fail on a bad input in `tests/`; the hold-buffer
 report per run (`runs/hold_buffers.rst`); the hand-off views with early and late timing views and
@@ -261,13 +279,16 @@ that kills the one mutant that survived them (run mut-lr2), the review of the ch
 R9-8), and the M7 check that guards the reserved band.
 
 Open or weak:
-- Release 1.3 is not signed off on clock-pin slew: two registers, `u_egress.data_pending` and
-  `u_ingress.req_line[22]`, hang straight on trunk nets of the clock tree, 130.3 ps at TT against
-  60 ps (`signoff/pending`, `runs/freeze11.rst`). A leaf buffer for each, added by an ECO on the
-  routed database (`eco/eco_clock_leaf.tcl`, `make eco` at commit dc3c4b6), mended the slew but
-  left 12 corner-spacing faults, as release 1.2's ECO did, so it is not in the release. The
-  buffers belong in the tree stage, and the next run of the flow from the tree on (about two
-  hours) should add them there.
+- Release 1.3 is not signed off on slew: 15 loads of `net6830` read up to 0.372 ns against the
+  Liberty limit of 0.32 ns on extracted parasitics, where global-route parasitics gave 0.204 ns
+  (`signoff/pending`, `runs/freeze12.rst`). The net's driver, a `BUFx5` that placement's repair
+  put 55 to 66 um from those loads, is unchanged since freeze-11, where the same net routed
+  differently and passed. A slew ECO on the routed database (`eco/eco_slew.tcl`, `make eco` at
+  commit 5872159) buffers such loads with the extracted parasitics in hand and routes the block
+  again from its own wires; its routing had not converged when the release was recorded (1,221
+  violations after the first pass and 1,173 after the second), so it is not in the release. The
+  clock-leaf ECO (`eco/eco_clock_leaf.tcl`, `make eco` at commit dc3c4b6) is no longer needed,
+  since the tree stage now gives trunk registers their own leaves.
 - Release 1.2 was never signed off: its ECO's routing kept 37 corners under the 20 nm corner
   spacing against the metal it held (`runs/eco-drain.rst`). Release 1.3 carries the same function
   from the whole flow.
