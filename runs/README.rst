@@ -1046,7 +1046,7 @@ stage did not report it.
    * - eco-slew1
      - slew ECO on freeze-12 (buffer beside the far loads, block routed again)
      - 32
-     - 58,646
+     - \-
      - \-
      - \-
      - \-
@@ -1054,4 +1054,16 @@ stage did not report it.
      - 1,173 router violations after the second pass
      - \-
      - \-
-     - `release 1.3 run, tree to GDS <freeze12.rst>`_: routing not converged when the release was recorded
+     - `release 1.3 run, tree to GDS <freeze12.rst>`_: router stopped in the third pass on DRT-1231 (an untouched net's pin)
+   * - elec-f12
+     - sign-off electrical alone on freeze-12, with the pending rows
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `release 1.3 run, tree to GDS <freeze12.rst>`_: OPEN electrical, 7 of 13 items pass (the six slew items open)

@@ -162,10 +162,15 @@ The first try stopped at the placement check, since ``insert_buffer`` appends a 
 buffer's name and the script held the new buffer with the others; the script now finds it as the
 loads' new driver. On the second, the detailed router rewrote every net, as in release 1.2's first
 ECO (``runs/eco-drain.rst``, eco-1), and left 1,221 violations after its first pass and 1,173 after
-its second, about 12 minutes each on 12 threads beside CI. It had not converged when the release
-was recorded, so the ECO is outside the build and the slew stands in ``signoff/pending``.
+its second, about 12 minutes each on 12 threads beside CI. At 90% of the third pass (1,164) it
+stopped on a net that the ECO had not touched, 71 minutes after the start::
 
-What is left to try: a route of the block from its guides alone, with every signal wire removed
+    [ERROR DRT-1231] Pin u_slot_return.storage\[29\]\[1\]$_DFFE_PP_/SI does not have access point
+
+So the ECO is outside the build and the slew stands in ``signoff/pending``.
+
+What is left to try: the same ECO with the wires of the nets that the router names in DRT-1231
+removed as well, or a route of the block from its guides alone, with every signal wire removed
 first (the sign-off tool's notes, *closing*, section asap7 at 20,000 cells and more, give about 20
 minutes for a 40-buffer ECO so), or buffering far clusters of loads by their geometry before
 routing, in the tree stage (62 nets of the final database have 12 loads or more whose centre lies
@@ -175,4 +180,7 @@ Sign-off with the pending rows
 ------------------------------
 
 With the six electrical rows in ``signoff/pending``, ``signoff run signoff/wcb_drain.toml --only
-electrical`` on the same database reads the check as open (run elec-f12).
+electrical`` on the same database reads the check as open (run elec-f12)::
+
+    OPEN  electrical   7 of 13 items passed, 423 s
+    SIGNOFF PARTIAL wcb_drain (not signed off): 0 passed; open: electrical; not run: ...

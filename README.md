@@ -62,8 +62,8 @@ no signal, clock or pin shape in it).
 **Release 1.3 is not signed off**: one net, `net6830`, has 15 loads at up to 0.372 ns of slew
 against the Liberty limit of 0.32 ns on extracted parasitics, where global-route parasitics gave
 0.204 ns. It stands in `signoff/pending` (six rows, both modes at each corner). A slew ECO that
-buffers such loads on the routed database (`eco/eco_slew.tcl`, `make eco` at commit 5872159) was
-still routing when this release was recorded (`runs/freeze12.rst`), so it is outside the build.
+buffers such loads on the routed database (`eco/eco_slew.tcl`, `make eco` at commit 5872159) did
+not route clean (`runs/freeze12.rst`), so it is outside the build.
 Release 1.1's power and area goals are met (24.46 mW against 25.1 and 8,803.7 um2 against 8,830).
 The hand-off views of this database were not built again; those of freeze-11 (run views-f11) are
 of the previous database.
@@ -285,8 +285,9 @@ Open or weak:
   put 55 to 66 um from those loads, is unchanged since freeze-11, where the same net routed
   differently and passed. A slew ECO on the routed database (`eco/eco_slew.tcl`, `make eco` at
   commit 5872159) buffers such loads with the extracted parasitics in hand and routes the block
-  again from its own wires; its routing had not converged when the release was recorded (1,221
-  violations after the first pass and 1,173 after the second), so it is not in the release. The
+  again from its own wires; its router left 1,221 violations after the first pass and 1,173 after
+  the second, and stopped in the third on a pin of an untouched net without an access point
+  (DRT-1231), so it is not in the release. The
   clock-leaf ECO (`eco/eco_clock_leaf.tcl`, `make eco` at commit dc3c4b6) is no longer needed,
   since the tree stage now gives trunk registers their own leaves.
 - Release 1.2 was never signed off: its ECO's routing kept 37 corners under the 20 nm corner
