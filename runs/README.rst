@@ -1067,3 +1067,15 @@ stage did not report it.
      - \-
      - \-
      - `release 1.3 run, tree to GDS <freeze12.rst>`_: OPEN electrical, 7 of 13 items pass (the six slew items open)
+   * - ci-26
+     - placement (CI on a clean clone of 59a9ece)
+     - 32
+     - 51,905 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``.ci/run`` passes in 22 minutes on release 1.3's recorded commit, beside the slew ECO and sign-off

@@ -17,8 +17,9 @@ In freeze-11 the tree builder left two registers straight on trunk nets:
 ``clknet_1_0__leaf_link_clock_regs`` (13 tree buffers on the net) and ``u_ingress.req_line[22]``
 44.0 um from the one that drives ``clknet_4_4__leaf_fab_clock_regs`` (7 tree buffers). A trunk's
 far end has 98 to 130 ps of slew at TT, and sign-off's clocks check failed on those two clock pins
-at 130.3 ps against 60. No other register and no clock gate hangs on a net that drives tree
-buffers; the clock gates that share a net with one buffer sit on leaves and delay nets.
+at 130.3 ps against 60. No other flop or latch hangs on a net that drives tree buffers. Clock
+gates share 22 leaf and delay nets with one buffer each, and their clock pins pass the slew limit;
+the stage leaves them where they are.
 
 The tree stage (``flow/scripts/cts_post.tcl``, section Registers on trunk nets) now finds every
 flop or latch clocked from a net that also drives a clock buffer or inverter, gives each a

@@ -63,7 +63,9 @@ no signal, clock or pin shape in it).
 against the Liberty limit of 0.32 ns on extracted parasitics, where global-route parasitics gave
 0.204 ns. It stands in `signoff/pending` (six rows, both modes at each corner). A slew ECO that
 buffers such loads on the routed database (`eco/eco_slew.tcl`, `make eco` at commit 5872159) did
-not route clean (`runs/freeze12.rst`), so it is outside the build.
+not route clean (`runs/freeze12.rst`), so it is outside the build. With the six rows, the
+electrical check reads OPEN (run elec-f12), so `make signoff` at the release commit ends in SIGNOFF
+OPEN; the release bars of `--release` take no pending row.
 Release 1.1's power and area goals are met (24.46 mW against 25.1 and 8,803.7 um2 against 8,830).
 The hand-off views of this database were not built again; those of freeze-11 (run views-f11) are
 of the previous database.
