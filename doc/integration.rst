@@ -21,8 +21,8 @@ against 0.32 ns, so release 1.3 is not signed off, and the release run
 project's checks passes. Release 1.3 keeps release 1.1's outline,
 pin places, floorplan and power grid, so the figures of those below that name
 release 1.1's run freeze-8 or earlier runs hold for it too. The timing views'
-figures name the run of the views they were read from; no views were written
-from freeze-12's database.
+figures name the run of the views they were read from; freeze-12's views
+were written and read back in run views-f12.
 The two generated tables are written from a run's final database with
 ``python3 scripts/pin_map.py build/flow/results/asap7/wcb/base/6_final.odb --run NAME``
 (freeze-12's final stage).

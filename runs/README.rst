@@ -1079,3 +1079,15 @@ stage did not report it.
      - \-
      - \-
      - ``.ci/run`` passes in 22 minutes on release 1.3's recorded commit, beside the slew ECO and sign-off
+   * - views-f12
+     - hand-off views of freeze-12
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``make views`` with 3 threads: ``check_views`` PASS, 7 views read (func at SS: setup +3.2 ps, hold +23.4 ps on the views)

@@ -185,3 +185,10 @@ electrical`` on the same database reads the check as open (run elec-f12)::
 
     OPEN  electrical   7 of 13 items passed, 423 s
     SIGNOFF PARTIAL wcb_drain (not signed off): 0 passed; open: electrical; not run: ...
+
+Views
+-----
+
+``make views`` on freeze-12's final database with 3 threads (run views-f12): ``check_views`` PASS,
+the views agree with the database (7 read); on the views' netlist and SPEF, func at SS reads
++3.2 ps of setup and +23.4 ps of hold, and shift +753.7 ps and +23.6 ps.

@@ -67,8 +67,8 @@ not route clean (`runs/freeze12.rst`), so it is outside the build. With the six 
 electrical check reads OPEN (run elec-f12), so `make signoff` at the release commit ends in SIGNOFF
 OPEN; the release bars of `--release` take no pending row.
 Release 1.1's power and area goals are met (24.46 mW against 25.1 and 8,803.7 um2 against 8,830).
-The hand-off views of this database were not built again; those of freeze-11 (run views-f11) are
-of the previous database.
+The hand-off views of this database were built and read back (run views-f12: `make views` with 3
+threads, `check_views` PASS with 7 views read).
 
 To rebuild release 1.3, check out its commit beside the locked copies, point `build/` at an empty
 folder and run `make signoff` (about three hours on 12 threads).
