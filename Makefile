@@ -40,9 +40,9 @@ SIGNOFF_STATUS = build/signoff/status
 
 .PHONY: signoff-all signoff-run
 
-signoff: final
+signoff: eco
 	rm -rf $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory -o final -k -j2 signoff-all; status=$$?; \
+	$(MAKE) --no-print-directory -o final -o eco -k -j2 signoff-all; status=$$?; \
 	test "$$(cat $(SIGNOFF_STATUS)/wcb_drain 2>/dev/null)" = 0 || status=1; \
 	exit $$status
 

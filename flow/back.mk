@@ -12,8 +12,9 @@ VIEWS = $(CURDIR)/build/views
 # write_timing_model gives the nominal latest delay for every arc. A second session a corner
 # measures the ports' slack with and without the mode's on-chip variation, and view_ocv.py
 # writes from both a late view (wcb_CORNER.lib) and an early view (wcb_CORNER_min.lib).
-VIEW_VARIANT = base
-VIEW_RESULTS = $(FLOW_RESULTS)
+# The views come from the slew ECO's results, the release's database.
+VIEW_VARIANT = eco
+VIEW_RESULTS = $(ECO_RESULTS)
 VIEW_RUN = $(ORFS) FLOW_VARIANT=$(VIEW_VARIANT) run
 VIEW_SDC = $(CURDIR)/constraints/func.sdc
 VIEW_MODELS = $(CURDIR)/build/views_models
@@ -33,7 +34,7 @@ define view_liberty
 	  --late $(VIEWS)/wcb_$(1).lib --early $(VIEWS)/wcb_$(1)_min.lib
 endef
 
-views: final
+views: eco
 	mkdir -p $(VIEWS) $(VIEW_MODELS)
 	$(VIEW_RUN) VIEWS_DIR=$(VIEWS) RUN_SCRIPT=$(BACK_SCRIPTS)/final_view_lef.tcl RUN_LOG_NAME_STEM=7_view_lef
 	$(call view_liberty,ss,CORNERS=slow)
@@ -57,8 +58,8 @@ views: final
 # The project's own checks of what signoff does not measure
 # Every check runs and keeps its log. A miss that stands in signoff/pending is reported as open,
 # like signoff's own verdict, and any other miss fails the target at the end.
-CHECK_ODB = $(FLOW_RESULTS)/6_final.odb
-CHECK_NETLIST = $(FLOW_RESULTS)/6_final.v
+CHECK_ODB = $(ECO_RESULTS)/6_final.odb
+CHECK_NETLIST = $(ECO_RESULTS)/6_final.v
 OWN_CHECKS = $(CURDIR)/build/signoff/own
 
 define own_check
@@ -77,7 +78,7 @@ POWER_LIBRARIES = '$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 POWER_RUN = $(ORFS) run RUN_SCRIPT=$(BACK_SCRIPTS)/power_ir.tcl RUN_LOG_NAME_STEM=7_power_ir \
 	CORNERS=typical TYPICAL_LIB_FILES=$(POWER_LIBRARIES) WCB_POWER_SDC=$(CURDIR)/constraints/func.sdc \
 	WCB_SAIF=$(WORKLOAD_SAIF) WCB_SAIF_SCOPE=wcb_tb/dut
-POWER_FINAL = WCB_IR_ODB=$(FLOW_RESULTS)/6_final.odb WCB_IR_SPEF=$(FLOW_RESULTS)/6_final.spef
+POWER_FINAL = WCB_IR_ODB=$(ECO_RESULTS)/6_final.odb WCB_IR_SPEF=$(ECO_RESULTS)/6_final.spef
 
 # The grid judged before routing: the tree's database with placement parasitics, and the activity
 # of a workload run on an earlier final netlist (IR_SAIF), whose register and net names mostly
@@ -92,15 +93,15 @@ ir-place: cts
 # supply (0.63 V and 0.77 V, the Liberty's nominal voltages). It needs the workload's activity
 # from signoff-scripts' bench_netlist. Not part of sign-off: the limit is judged at TT.
 .PHONY: ir-corners
-ir-corners: final
+ir-corners: eco
 	$(POWER_RUN) $(POWER_FINAL) RUN_LOG_NAME_STEM=7_power_ir_ss CORNERS=slow WCB_SUPPLY=0.63
 	$(PYTHON) scripts/ir_report.py $(FLOW_WORK)/logs/asap7/wcb/base/7_power_ir_ss.log
 	$(POWER_RUN) $(POWER_FINAL) RUN_LOG_NAME_STEM=7_power_ir_ff CORNERS=fast WCB_SUPPLY=0.77
 	$(PYTHON) scripts/ir_report.py $(FLOW_WORK)/logs/asap7/wcb/base/7_power_ir_ff.log
 
-signoff-scripts: final
+signoff-scripts: eco
 	@rm -rf $(OWN_CHECKS)
-	$(call own_check,clock_tree,$(PYTHON) scripts/clock_tree.py $(CHECK_ODB) --spef $(FLOW_RESULTS)/6_final.spef \
+	$(call own_check,clock_tree,$(PYTHON) scripts/clock_tree.py $(CHECK_ODB) --spef $(ECO_RESULTS)/6_final.spef \
 	  --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc)
 	$(call own_check,clock_tree_estimate,$(PYTHON) scripts/clock_tree.py $(FLOW_RESULTS)/4_cts.odb \
 	  --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc --out $(CURDIR)/build/figures/clock_tree_estimate)

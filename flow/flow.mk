@@ -89,5 +89,33 @@ final: route
 
 gds: final
 
+# Slew ECO
+# Sign-off judges slew on extracted parasitics, which the flow's estimates can miss by more than
+# half on a long net (freeze-12: net6830, 204 ps on global-route parasitics and 372 ps extracted).
+# On the final database with its extracted parasitics, each net with a load over its slew limit
+# gets a buffer beside those loads, the block is routed again as the route stage routes it, and
+# the final stage runs on the result. Its results are the release's database. Like the stages
+# above, it is redone when its scripts or the final database change in content.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/wcb/eco
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+ECO_INPUTS = flow/scripts/eco_slew.tcl flow/scripts/route_global_pre.tcl flow/scripts/route_detail_pre.tcl \
+	flow/scripts/repair_split.tcl $(FINAL_INPUTS) flow/config.mk $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: eco
+eco: final
+	@mkdir -p $(STAMPS); sum=$$(cat $(ECO_INPUTS) | sha1sum | cut -c1-40); \
+	if [ -e $(ECO_RESULTS)/6_final.gds ] && [ "$$sum" = "$$(cat $(STAMPS)/eco 2>/dev/null)" ]; then \
+	  echo "slew ECO: inputs unchanged"; exit 0; fi; \
+	set -e; rm -rf $(ECO_RESULTS) $(STAMPS)/eco; \
+	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/wcb/eco; \
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew \
+	  WCB_ECO_START=$(FLOW_RESULTS)/6_final.odb WCB_ECO_SDC=$(FLOW_RESULTS)/6_final.sdc \
+	  WCB_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef; \
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc; \
+	cp $(FLOW_RESULTS)/4_scan_chains.json $(ECO_RESULTS)/4_scan_chains.json; \
+	$(ECO_ORFS) do-6_report do-gds; \
+	echo $$sum > $(STAMPS)/eco
+
 flow-ci: place
 include flow/back.mk

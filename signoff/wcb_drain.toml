@@ -7,8 +7,8 @@ patience = 8
 
 [files]
 synth = "build/flow/results/asap7/wcb/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/wcb/base/6_final.odb"
-gds = "build/flow/results/asap7/wcb/base/6_final.gds"
+odb = "build/flow/results/asap7/wcb/eco/6_final.odb"
+gds = "build/flow/results/asap7/wcb/eco/6_final.gds"
 
 # Faults in the new logic, each caught by the patched bench
 [[fault]]

@@ -1,13 +1,23 @@
 # Slew ECO on the routed database
 
 # The flow repairs slew on estimated parasitics, and sign-off judges it on extracted ones. On a long
-# net the two can differ by half: in freeze-12, net6830 (a BUFx5 driving 20 loads 55 to 66 um
-# away) read 204 ps at its far loads on global-route parasitics and 372 ps extracted, against the
-# Liberty limit of 320 ps. Here the final database is read with its extracted parasitics, and each
-# net with a load over its limit at any corner gets a buffer beside those loads, which then drives
-# them. The new cells are legalized with every other cell held, the changed nets are routed
-# globally, and the detailed router routes the block again from its own wires.
+# net the two can differ by more than half: in freeze-12, net6830 (a BUFx5 driving 20 loads 55 to
+# 66 um away) read 204 ps at its far loads on global-route parasitics and 372 ps extracted, against
+# the Liberty limit of 320 ps. Its routed path carried 145 um of wire and 235 vias, 7.1 kohm in all,
+# where global routing had counted a few vias. Across the block, extracted slew was within 26% of
+# the global-route figure at 95% of the loads over 150 ps, and 1.7 to 1.9 times it on that net
+# and its neighbours alone.
+#
+# Here the final database is read with its extracted parasitics, and each net with a load over its
+# limit at any corner gets a buffer beside those loads, which then drives them. The new cells are
+# legalized with every other cell held. The block is then routed again as the route stage routes
+# it: every wire is removed, global routing runs with the stage's settings, the rows are filled,
+# and the detailed router routes from the new guides. Routing again from the old wires did not
+# converge (eco-slew1: over 1,100 violations at each pass and then DRT-1231, a pin of a net the ECO
+# had not touched without an access point, after 71 minutes). The final stage's swaps for timing
+# then run on the new extraction.
 
+set script_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set_thread_count $::env(NUM_CORES)
@@ -55,12 +65,7 @@ dict for {pin figures} $violations {
   utl::report "  $pin on $net: [lindex $figures 1] ps (limit [lindex $figures 0])"
 }
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
 remove_fillers
-global_route -start_incremental
 
 set added {}
 set index 0
@@ -103,28 +108,48 @@ foreach inst $added {
   utl::report [format "%s placed at %.1f %.1f um" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# Routing: the nets of the new buffers are routed globally, then the detailed router runs on the
-# block
+# Before routing: setup and hold through the new buffers, with their nets unextracted
 foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  report_checks -through [get_pins [$inst getName]/Y] -path_delay max
+  report_checks -through [get_pins [$inst getName]/Y] -path_delay min
+}
+
+# Routing: every wire goes, and the block is routed as the route stage routes it
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
   }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-filler_placement $::env(FILL_CELLS)
-global_connect
+utl::report "Wires removed from $removed nets"
 
 # The router stopped with a crash while writing its access points over an earlier routing's
-# (release 1.2's ECO), so the old ones are cleared first.
+# (release 1.2's ECO), so the old ones are cleared before pin access runs again.
 foreach iterm [$block getITerms] {
   $iterm clearPrefAccessPoints
 }
 foreach point [$block getAccessPoints] {
   odb::dbAccessPoint_destroy $point
 }
+
+source $script_dir/route_global_pre.tcl
+set access_args ""
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
+set route_global_args "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose"
+if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
+  set route_global_args $::env(GLOBAL_ROUTE_ARGS)
+}
+global_route {*}$route_global_args -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+source $script_dir/route_detail_pre.tcl
+global_connect
 
 set route_args ""
 append_env_var route_args dbProcessNode -db_process_node 1
