@@ -108,10 +108,12 @@ foreach inst $added {
   utl::report [format "%s placed at %.1f %.1f um" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# Before routing: setup and hold through the new buffers, with their nets unextracted
+# Before routing: the worst setup and hold slack through the new buffers, with their nets
+# unextracted (a path report through the pin ran over eight minutes here without ending)
 foreach inst $added {
-  report_checks -through [get_pins [$inst getName]/Y] -path_delay max
-  report_checks -through [get_pins [$inst getName]/Y] -path_delay min
+  set pin [get_pins [$inst getName]/Y]
+  utl::report [format "%s: slack through it, setup %.1f ps, hold %.1f ps" [$inst getName] \
+    [get_property $pin slack_max] [get_property $pin slack_min]]
 }
 
 # Routing: every wire goes, and the block is routed as the route stage routes it
