@@ -50,7 +50,10 @@ proc ::slew_violations {} {
 set violations [::slew_violations]
 utl::report "Loads over their slew limit on extracted parasitics: [dict size $violations]"
 if {[dict size $violations] == 0} {
-  utl::error FLW 992 "No load is over its slew limit, so the ECO has nothing to do."
+  # Nothing to mend: the final database goes on as it is, and the final stage runs on it again
+  utl::report "No load is over its slew limit; the database is written unchanged."
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
 }
 
 # The violating loads of each net
