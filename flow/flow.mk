@@ -101,21 +101,32 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 ECO_INPUTS = flow/scripts/eco_slew.tcl flow/scripts/route_global_pre.tcl flow/scripts/route_detail_pre.tcl \
 	flow/scripts/repair_split.tcl $(FINAL_INPUTS) flow/config.mk $(FLOW_RESULTS)/6_final.odb
 
+# The ECO's final stage runs the final stage's swaps and then slows a launching flop where a hold
+# miss is left on a path with no logic cell (flow/scripts/eco_final_pre.tcl). It has a stamp of
+# its own, so a change to it reruns only the final stage.
+ECO_FINAL_INPUTS = flow/scripts/eco_final_pre.tcl $(FINAL_INPUTS) flow/config.mk $(ECO_RESULTS)/6_1_fill.odb
+
 .PHONY: eco
 eco: final
 	@mkdir -p $(STAMPS); sum=$$(cat $(ECO_INPUTS) | sha1sum | cut -c1-40); \
-	if [ -e $(ECO_RESULTS)/6_final.gds ] && [ "$$sum" = "$$(cat $(STAMPS)/eco 2>/dev/null)" ]; then \
+	if [ -e $(ECO_RESULTS)/6_1_fill.odb ] && [ "$$sum" = "$$(cat $(STAMPS)/eco 2>/dev/null)" ]; then \
 	  echo "slew ECO: inputs unchanged"; exit 0; fi; \
-	set -e; rm -rf $(ECO_RESULTS) $(STAMPS)/eco; \
+	set -e; rm -rf $(ECO_RESULTS) $(STAMPS)/eco $(STAMPS)/eco_final; \
 	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/wcb/eco; \
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew \
 	  WCB_ECO_START=$(FLOW_RESULTS)/6_final.odb WCB_ECO_SDC=$(FLOW_RESULTS)/6_final.sdc \
 	  WCB_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef; \
+	echo $$sum > $(STAMPS)/eco
+	@sum=$$(cat $(ECO_FINAL_INPUTS) | sha1sum | cut -c1-40); \
+	if [ -e $(ECO_RESULTS)/6_final.gds ] && [ "$$sum" = "$$(cat $(STAMPS)/eco_final 2>/dev/null)" ]; then \
+	  echo "slew ECO final stage: inputs unchanged"; exit 0; fi; \
+	set -e; rm -f $(STAMPS)/eco_final $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds \
+	  $(FLOW_WORK)/logs/asap7/wcb/eco/6_report.*; \
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc; \
 	cp $(FLOW_RESULTS)/4_scan_chains.json $(ECO_RESULTS)/4_scan_chains.json; \
-	$(ECO_ORFS) do-6_report do-gds; \
-	echo $$sum > $(STAMPS)/eco
+	$(ECO_ORFS) do-6_report do-gds PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/eco_final_pre.tcl; \
+	echo $$sum > $(STAMPS)/eco_final
 
 flow-ci: place
 include flow/back.mk
