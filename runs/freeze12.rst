@@ -149,7 +149,7 @@ have singled out this net, so the last violation is mended on the routed databas
 Slew ECO (eco-slew1)
 --------------------
 
-``flow/scripts/eco_slew.tcl`` (``make eco`` at 5872159, now ``eco/eco_slew.tcl``) reads the final
+``flow/scripts/eco_slew.tcl`` as it stood at 5872159 (``make eco``) reads the final
 database with its extracted parasitics at both corners, takes the loads over their slew limit from
 the timer's own report, and gives each such net a ``BUFx4f`` beside those loads, which then drives
 them. The new buffer is legalized with every other cell held, its nets are routed globally, the
@@ -168,7 +168,9 @@ stopped on a net that the ECO had not touched, 71 minutes after the start::
 
     [ERROR DRT-1231] Pin u_slot_return.storage\[29\]\[1\]$_DFFE_PP_/SI does not have access point
 
-So the ECO is outside the build and the slew stands in ``signoff/pending``.
+So the ECO was taken out of the build and the slew stood in ``signoff/pending``. The next ECO,
+which routes the block again from new guides, is in *Release 1.3 slew ECO (runs slew-ratio and
+eco-slew2)*.
 
 What is left to try: the same ECO with the wires of the nets that the router names in DRT-1231
 removed as well, or a route of the block from its guides alone, with every signal wire removed

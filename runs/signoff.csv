@@ -27,17 +27,17 @@ wcb_drain,bench_partial_accept_pct,70.6
 wcb_drain,bench_two_writes_accept_pct,100
 wcb_drain,bench_workload_end_ns,25693
 wcb_drain,bench_workload_start_ns,90
-wcb_drain,cell_area_um2,8803.71
-wcb_drain,cell_power_mw,24.4628
+wcb_drain,cell_area_um2,8803.83
+wcb_drain,cell_power_mw,24.4592
 wcb_drain,core_area_um2,20933.2
 wcb_drain,die_area_um2,21600
 wcb_drain,excepted_endpoints,1422
 wcb_drain,exceptions,16
-wcb_drain,hold_slack_ns,0.001821
+wcb_drain,hold_slack_ns,-5.1e-05
 wcb_drain,max_delays_ns,10.8889
 wcb_drain,period_ns,0.8889
-wcb_drain,power_mw,93.5444
-wcb_drain,setup_slack_ns,0.003895
+wcb_drain,power_mw,93.5406
+wcb_drain,setup_slack_ns,0.002057
 wcb_drain,synth_cells,51895
 wcb_drain,timed_endpoints,54600
-wcb_drain,wire_length_um,401641
+wcb_drain,wire_length_um,401502

@@ -10,10 +10,15 @@
 source [file join [file dirname [info script]] final_pre.tcl]
 
 proc ::flop_hold_round {} {
-  set picks {}
+  # Path objects go stale once the timer runs again, as a slack query makes it, so the
+  # startpoints are read first
+  set starts {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0] {
-    set start [get_property $path startpoint]
-    if {[catch {get_cells -of_objects $start} cell] || [llength $cell] != 1} {
+    lappend starts [get_full_name [get_property $path startpoint]]
+  }
+  set picks {}
+  foreach start [lsort -unique $starts] {
+    if {[catch {get_cells -of_objects [get_pins $start]} cell] || [llength $cell] != 1} {
       continue
     }
     set inst [sta::sta_to_db_inst $cell]
