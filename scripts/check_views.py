@@ -29,7 +29,6 @@ LIBRARY_STEMS = ["asap7sc7p5t_AO_{vt}_{corner}_nldm_211120.lib.gz",
                  "asap7sc7p5t_OA_{vt}_{corner}_nldm_211120.lib.gz",
                  "asap7sc7p5t_SIMPLE_{vt}_{corner}_nldm_211120.lib.gz",
                  "asap7sc7p5t_SEQ_{vt}_{corner}_nldm_220123.lib"]
-DRIVER_STEM = "asap7sc7p5t_INVBUF_RVT_{corner}_nldm_220122.lib.gz"
 # One port of each interface and direction, reported from every timing view
 REPORTED_PORTS = ["fab_valid", "fab_ready", "ahb_hsel", "ahb_hrdata[0]", "link_credit", "link_valid"]
 SHOWN = 10
@@ -485,9 +484,10 @@ def library_name(path):
 
 def check_constraints(block, netlist, spef, sdc, work):
     faults = []
-    libraries = [PLATFORM / "lib/NLDM" / stem.format(vt=vt, corner="SS") for vt in ("LVT", "SLVT")
+    # The final stage's swaps can give any cell, flops among them, any of the three flavours
+    libraries = [PLATFORM / "lib/NLDM" / stem.format(vt=vt, corner="SS") for vt in ("LVT", "SLVT", "RVT")
                  for stem in LIBRARY_STEMS]
-    libraries += [PLATFORM / "lib/NLDM" / DRIVER_STEM.format(corner="SS"), PLATFORM / "lib/NLDM/fakeregfile_64x64.lib"]
+    libraries += [PLATFORM / "lib/NLDM/fakeregfile_64x64.lib"]
     # With scan_en held high OpenSTA passes no clock edge through the clock gates, so the registers
     # behind them look unconstrained in shift. Sign-off times them, and they are not counted here.
     endpoints = int("shift" not in sdc.stem)
