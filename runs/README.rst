@@ -1091,3 +1091,51 @@ stage did not report it.
      - \-
      - \-
      - ``make views`` with 3 threads: ``check_views`` PASS, 7 views read (func at SS: setup +3.2 ps, hold +23.4 ps on the views)
+   * - slew-ratio
+     - probe on freeze-12 (global-route against extracted slew; wider slew margin at global route)
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - +28.7 with the margin
+     - \-
+     - `release 1.3 slew ECO <eco-slew2.rst>`_: extracted slew within 26% of the estimate at 95% of loads, 1.8 times on ``net6830``; a margin that catches it buffers 131 nets
+   * - eco-slew2
+     - slew ECO on freeze-12 (one buffer, the whole block routed again from new guides, final stage)
+     - 32
+     - 58,646
+     - +1.44 (flow's SDC, after the swaps)
+     - 0
+     - -0.15 then +0.34 (flow's SDC, FF)
+     - 0
+     - 0
+     - 8,803.8
+     - 2.84%
+     - `release 1.3 slew ECO <eco-slew2.rst>`_: router clean in 1 h 44 min; 11 cells swapped, then one flop made RVT for hold
+   * - signoff-e2a
+     - sign-off on eco-slew2's first final stage
+     - 32
+     - \-
+     - +2.1 (worst)
+     - 0
+     - \- / -0.05
+     - \-
+     - 0
+     - 8,803.8
+     - 2.84%
+     - `release 1.3 slew ECO <eco-slew2.rst>`_: SIGNOFF FAIL, 28 pass; electrical passes, hold at FF 0.05 ps short on one scan hop
+   * - signoff-e2b
+     - ``make signoff`` with ``--record`` on eco-slew2 (release 1.3)
+     - 32
+     - 58,646
+     - +2.1 (worst)
+     - 0
+     - +22.5 / +0.6
+     - \-
+     - 0
+     - 8,803.8
+     - 2.84%
+     - `release 1.3 slew ECO <eco-slew2.rst>`_: SIGNOFF PASS, 29 checks pass; all ten own checks pass

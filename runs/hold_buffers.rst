@@ -223,6 +223,21 @@ extracted parasitics, 5% OCV and 8 ps of hold uncertainty.
      - +12.0
      - +1.8
 
+   * - eco-slew2
+     - sign-off
+     - 3,495 (528 of them from the scan-input pass)
+     - 249.7
+     - 2.84% of 8,803.8 um2
+     - freeze-12's: the ECO added one buffer for slew and no hold cell
+     - -1.31 extracted with the flow's SDC after the second routing; -0.15 after the final stage's
+       swaps, +0.34 after one flop was made RVT
+     - +22.5
+     - +10.6
+     - +0.6
+     - +22.5
+     - +10.6
+     - +0.6
+
 Dashes mark figures that the runs did not record (the area and cell types of the hold buffers
 before freeze-3, except the area of full-1 and freeze-2, the count of cts-3, and every hold
 slack per corner and mode before freeze-3 apart from the two failures that signoff-f2 lists),
@@ -289,3 +304,7 @@ repair margin: 8% of freeze-3's standard-cell area is 699 um2, against 469 um2 u
   1.3 run, tree to GDS (run freeze-12)*), with sign-off's hold items. The tree now picks the
   port budgets' reference registers on global-route parasitics, and with them placed 11 ps early
   global route would have added 820 hold buffers in place of 193 (run cts-f12a).
+- eco-slew2: the same script on the slew ECO's ``6_final.odb`` in release 1.3's ``make signoff``
+  (run signoff-e2b, *Release 1.3 slew ECO (runs slew-ratio and eco-slew2)*), with sign-off's hold
+  items. The ECO routed the whole block again, which moved hold at FF from +1.8 to -0.05 ps on one
+  scan hop before its final stage slowed that hop's launching flop.

@@ -28,15 +28,15 @@ wcb_drain,bench_two_writes_accept_pct,100
 wcb_drain,bench_workload_end_ns,25693
 wcb_drain,bench_workload_start_ns,90
 wcb_drain,cell_area_um2,8803.83
-wcb_drain,cell_power_mw,24.4592
+wcb_drain,cell_power_mw,24.4591
 wcb_drain,core_area_um2,20933.2
 wcb_drain,die_area_um2,21600
 wcb_drain,excepted_endpoints,1422
 wcb_drain,exceptions,16
-wcb_drain,hold_slack_ns,-5.1e-05
+wcb_drain,hold_slack_ns,0.000557
 wcb_drain,max_delays_ns,10.8889
 wcb_drain,period_ns,0.8889
-wcb_drain,power_mw,93.5406
+wcb_drain,power_mw,93.5405
 wcb_drain,setup_slack_ns,0.002057
 wcb_drain,synth_cells,51895
 wcb_drain,timed_endpoints,54600
