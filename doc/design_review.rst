@@ -23,7 +23,10 @@ adds CTRL.DRAIN by an ECO on release 1.1's routed database. The changed plan and
 interface specification were reviewed in the same way, from the requirements and those two
 documents only, which gave R8-1 to R8-10. Release 1.3 mends two faults of the link reset in the fence
 completion path and STATUS.LINK_RESET, and the changed plan was reviewed in the same way, from the
-requirements and the plan only, which gave R9-1 to R9-8.
+requirements and the plan only, which gave R9-1 to R9-8. Release 1.3's database then took a slew
+ECO with a second routing of the whole block and a final stage that can slow a flop, and the
+changed plan was reviewed in the same way, from the requirements and the plan only, which gave
+R10-1 to R10-15.
 
 Bench tests are named as run/test. The Murphi models are ``wcb_messages``
 and ``wcb_order_pipeline``, and flow runs are named by stage. Every bench
@@ -608,6 +611,81 @@ them.
        and at most 47 fences of a stream between the merge stage and the pins, under the count's
        64.
      - plan, Queues and Merge and close
+   * - R10-1
+     - major
+     - The repair stops 10% inside the slew limit, while estimate and extraction differ by up to 26% at 95% of the loads, so an ordinary share of the loads could end over the limit and the ECO would have no bound.
+     - Measured, not a fault of the runs: in freeze-12 one net (15 loads) was over the limit once extracted, and after the ECO none (worst 0.3047 ns against 0.32). The ECO logs how many loads and nets it takes, and each run record gives the count.
+     - run slew-ratio, eco-slew2 log; sign-off ``electrical``
+   * - R10-2
+     - minor
+     - A buffer beside the loads keeps the resistive route ahead of its own input, which is a load too and can stay over the limit.
+     - The buffer input is a load like any other and sign-off judges it. In eco-slew2 it passed, and the worst load of the block is ``place7694/A`` (0.3047 ns), which is neither the new buffer's input nor on its net.
+     - sign-off ``electrical`` (run signoff-e2b)
+   * - R10-3
+     - major
+     - The buffers are chosen on the first routing's extraction and the whole block is routed again, so other nets can end over the limit, and the next step was not stated.
+     - Stated in the plan: the ECO makes one pass, and a load still over the limit fails sign-off's electrical check and stays open until a further run. None was over after eco-slew2.
+     - sign-off ``electrical`` on the ECO's database
+   * - R10-4
+     - minor
+     - Routing the clock nets again moves insertion, skew, the port registers' window and the clock-pin slew, and the clock layers must hold in the second routing.
+     - The second routing uses the route stage's settings, clock nets on M4 to M7 among them, and the tree is judged again on the ECO's database. eco-slew2: insertion 331.3 ps, skew 65.4 ps, port registers 27.9 and 25.4 ps from the mean, clock-pin slew 51.8 ps.
+     - own check ``clock_tree``; sign-off ``clocks`` (run signoff-e2b)
+   * - R10-5
+     - minor
+     - Nothing keeps the ECO off a clock net, where a buffer would add a level under part of a leaf.
+     - Open. The ECO takes every load over the data slew limit and does not refuse a clock net. A clock pin over 0.32 ns would already fail sign-off's clock-pin limit of 60 ps, and the tree stage's leaves keep clock pins far below it, so the case has not arisen.
+     - sign-off ``clocks``; not tested in the ECO
+   * - R10-6
+     - minor
+     - The ECO's final stage seemed to slow cells only, so setup lost to the buffer or the new wires would go unmended.
+     - The final stage's swaps make cells faster on failing setup paths too (eco-slew2: 9 cells made SLVT, setup from -13.1 to +1.4 ps with the flow's SDC), and the plan now says so. The worst slack through the new buffer is logged before routing (+399.6 ps).
+     - sign-off ``slack`` (run signoff-e2b)
+   * - R10-7
+     - major
+     - The flop swap belonged to the ECO's final stage only, so a build with no load over the limit had no remedy for a step straight from QN to SI, which conflicts with the margin text above it.
+     - With no load over the limit the database goes on unchanged into the ECO's final stage, so every build runs the flop swap. The margin text now names it.
+     - plan, hold repair; eco-slew2 final stage log
+   * - R10-8
+     - minor
+     - A slower flop also changes hold at its own D and SI pins, its clock pin load and, for a port register, the port budget.
+     - Sign-off times every endpoint and the port windows on the database after the swap, and the flow's own hold figure after the swap is global (+0.34 ps with the flow's SDC).
+     - sign-off ``slack`` and ``clocks`` (run signoff-e2b)
+   * - R10-9
+     - minor
+     - The second routing must keep the M7 band, the layer range, fill and antenna repair.
+     - The band is a routing blockage stored in the database, and the route stage's layer settings are sourced again. Rows are filled again before detailed routing. The kit has no antenna rules, so sign-off's antenna check does not apply.
+     - own check ``m7_reservation`` (956 tracks free); sign-off ``routing``, ``drc``, ``lvs``
+   * - R10-10
+     - minor
+     - The corners, the limit and whether loads far apart share one buffer were not stated.
+     - Stated: the slow and fast corners, the Liberty limit, and one buffer for each net at the centre of its loads over the limit.
+     - plan; ECO log
+   * - R10-11
+     - minor
+     - The claim that a wider margin costs more area than the goal leaves had no figure.
+     - Given: 252 buffers on 131 nets and 28.7 um2 at global route, against 26.3 um2 of room under the 8,830 um2 goal.
+     - run slew-ratio
+   * - R10-12
+     - minor
+     - It was unclear whether the ECO is a stage of the flow and which releases gain it.
+     - Stated: a stage of the flow with no sign-off configuration of its own. Earlier releases rebuild at their own commits.
+     - plan; README
+   * - R10-13
+     - minor
+     - Hold after the second routing rests on flavour swaps alone, and one case does not bound the misses.
+     - Open. No cell is added for hold after the second routing, so a larger miss fails sign-off. eco-slew2 read -1.31 ps with the flow's SDC before the swaps and +0.6 ps at FF in sign-off after them.
+     - sign-off ``slack``; run records give hold before and after the swaps
+   * - R10-14
+     - minor
+     - Scan, equivalence and the hold-cell count could be touched, and the buffer's flavour and name were not given.
+     - No fault. The buffer is an LVT ``BUFx4f`` named ``eco_slew_buf_<N>``, which the hold-cell count does not take. Chains are unchanged.
+     - sign-off ``equiv``; own checks ``scan_shift``, ``hold_buffers``, ``slvt_share``
+   * - R10-15
+     - minor
+     - The path with no load over the limit, repeatability and run time.
+     - No fault. A run record states whether the ECO took any net and the time of both routings (eco-slew2: 92 minutes and 1 h 44 min).
+     - run records
 
 Every counterexample that the Murphi models find becomes a test case in
 tests/cases and is replayed by the bench's cases run.

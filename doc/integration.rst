@@ -11,21 +11,21 @@ carry only the supplies, and a third of the M7 tracks is left free for the
 top-level link bundle that passes over the block.
 
 Every figure below names the run that made it. The database of release 1.3
-is run freeze-12's: the whole flow's synthesis and placement of the patched
-RTL (DRAIN and the link-reset mends, run freeze-11), then the clock tree,
-routing and final stage run again (*Release 1.3 run, tree to GDS (run
-freeze-12)*). Sign-off passed 28 checks on it, the clock-pin slew among
-them, and failed one: the slew at 15 loads of one net, ``net6830``, 0.372 ns
-against 0.32 ns, so release 1.3 is not signed off, and the release run
-(``signoff run --release``) failed on that check alone. Every one of the
-project's checks passes. Release 1.3 keeps release 1.1's outline,
-pin places, floorplan and power grid, so the figures of those below that name
-release 1.1's run freeze-8 or earlier runs hold for it too. The timing views'
-figures name the run of the views they were read from; freeze-12's views
-were written and read back in run views-f12.
+is run eco-slew2's: the whole flow's synthesis and placement of the patched
+RTL (DRAIN and the link-reset mends, run freeze-11), the clock tree, routing
+and final stage run again (*Release 1.3 run, tree to GDS (run freeze-12)*),
+and then the slew ECO, which put one buffer beside the far loads of a net
+whose extracted slew was over its limit, routed the whole block again and
+ran the final stage on it (*Release 1.3 slew ECO (runs slew-ratio and
+eco-slew2)*). Sign-off passes every check on it in both modes at every
+corner (run signoff-e2b), and so do the project's checks. Release 1.3 keeps
+release 1.1's outline, pin places, floorplan and power grid, so the figures
+of those below that name release 1.1's run freeze-8 or earlier runs hold for
+it too. The timing views' figures name the run of the views they were read
+from; eco-slew2's views were written and read back in run views-e2.
 The two generated tables are written from a run's final database with
-``python3 scripts/pin_map.py build/flow/results/asap7/wcb/base/6_final.odb --run NAME``
-(freeze-12's final stage).
+``python3 scripts/pin_map.py build/flow/results/asap7/wcb/eco/6_final.odb --run NAME``
+(the slew ECO's final stage, run eco-slew2).
 
 Outline and placement
 =====================
@@ -171,7 +171,7 @@ the width. The floorplan's grid script places it at x = 56.864 to 123.136 um
 (1,035 tracks), with six narrow strap pairs inside and, at its west end, the
 0.544 um VDD strap of the nearest wide pair (run freeze-8).
 
-In freeze-12's routed database the band holds no signal, clock or pin shape,
+In eco-slew2's routed database the band holds no signal, clock or pin shape,
 and 956 of its 1,035 tracks are free against the 938 needed (the project's
 M7 check, which finds the band from the database's M7 routing blockage, and
 *Free M7 tracks of wcb*). Of these, 937 lie in runs

@@ -802,8 +802,9 @@ buffers are LVT. The hold repair aims 6 ps beyond zero and the setup repair
 1.0 measured for hold at FF on the endpoints behind hold buffers (95th
 percentile) and for setup at SS on the 200 worst endpoints (90th
 percentile, run correlation-r10). The scan inputs keep a 12 ps margin, the
-worst step measured, because a step straight from QN to SI has no cell that
-the final ECO could swap. RVT is
+worst step measured, because a step straight from QN to SI has no logic
+cell that the final ECO could swap (the slew ECO's final stage can slow its
+launching flop, described below). RVT is
 loaded but kept out of synthesis and repair. The final stage's ECO swaps
 cells on a failing hold path, hold buffers among them, from LVT to RVT where
 setup allows, which needs no new wiring. The RVT delay cells (HB1xp67 to
@@ -821,6 +822,39 @@ then mends the rest with LVT buffers. Capture paths between the two trees
 on ``scan_clk`` are repaired like any other, since a cut naming every scan
 flop's D pin made each repair step three times slower; sign-off does not
 time them, because the flop's D hold check holds only with SE low.
+
+Slew is repaired on estimates, 10% inside the Liberty limit (0.32 ns), and
+signed off on extraction at every corner. The two agree within 26% at 95%
+of the loads over 150 ps, and in freeze-12 only one net was over the limit
+once extracted. That net, ``net6830``, went through 235 vias and read 0.204
+ns estimated and 0.372 ns extracted (run slew-ratio). A repair margin wide
+enough for it, tried at global route, added 252 buffers on 131 nets and 28.7
+um2, more than the 26.3 um2 that the area goal (8,830 um2) left.
+
+So a slew ECO follows the final stage as a stage of the flow, with no
+sign-off configuration of its own. It reads the final extraction at the slow
+and fast corners and takes every load over its Liberty limit from the
+timer's report. Each such net gets one ``BUFx4f`` (LVT, named
+``eco_slew_buf_<N>``, not a hold cell) at the centre of those loads, which
+it then drives, and every other cell is held. The whole block, clock nets
+included, is then routed again from new guides with the route stage's
+settings, since routing from the old wires did not converge (run
+eco-slew1). The M7 band stays blocked, since its blockage is stored in the
+database. The ECO makes one pass. A load still over its limit after the
+second routing fails sign-off's electrical check and stays open until a
+further run.
+
+The ECO's final stage runs the final stage's swaps on the new extraction
+(faster flavours on failing setup paths, slower ones on failing hold paths)
+and then gives the launching flop of any hold miss left the next slower
+flavour, where setup through its outputs has 15 ps to spare. That covers a
+step straight from QN to SI, where no logic cell can be swapped (eco-slew2:
+0.05 ps short at FF after the second routing). With no load over its limit
+the final database goes on unchanged into this final stage, so every build
+gets the flop swap. No cell is added for hold after the second routing, so
+a miss larger than the swaps can mend stays open. Sign-off's slack, clocks,
+electrical and routing checks and the project's clock-tree and M7 checks run
+on the ECO's database.
 
 Each flop holds its register's value, as the RTL does. The kit's flops have
 only an inverted output, so synthesis puts an inverter after each one and
