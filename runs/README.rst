@@ -1139,3 +1139,39 @@ stage did not report it.
      - 8,803.8
      - 2.84%
      - `release 1.3 slew ECO <eco-slew2.rst>`_: SIGNOFF PASS, 29 checks pass; all ten own checks pass
+   * - release-e2
+     - sign-off with ``--release`` on eco-slew2
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `release 1.3 slew ECO <eco-slew2.rst>`_: SIGNOFF PASS, 30 checks pass
+   * - views-e2a
+     - hand-off views of eco-slew2
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `release 1.3 slew ECO <eco-slew2.rst>`_: ``check_views`` FAIL, the RVT flop read as a black box (the check read LVT and SLVT only)
+   * - views-e2
+     - hand-off views of eco-slew2, RVT read too
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `release 1.3 slew ECO <eco-slew2.rst>`_: ``check_views`` PASS, 7 views read (func at SS: setup +1.4 ps, hold +22.5 ps on the views)

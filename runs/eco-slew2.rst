@@ -220,3 +220,26 @@ project's checks passed in the same ``make signoff``: clock tree
 (both), hold cells 3,495 at 2.84%, SLVT 8.5% of 58,646 cells, the M7 band, floorplan and scan,
 scan shift (16 chains of 640 to 838 flops), xprop, the bench on the final netlist (48 of 48) and
 static drop (2.24% at the worst).
+
+Release bars and views
+----------------------
+
+``signoff run signoff/wcb_drain.toml --release`` on the same database, 10 threads, 21 minutes
+(run release-e2)::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS wcb_drain: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``make views`` with 3 threads first failed its read-back (run views-e2a), since ``check_views``
+read only the LVT and SLVT libraries and took the RVT flop as a black box::
+
+    check_views: FAIL, 3 faults, first: wcb_func.sdc: 1 warnings reading the netlist, first:
+        Warning 198: ... module SDFHx1_ASAP7_75t_R not found.
+
+With the RVT libraries read too, the views were built again and read back (run views-e2)::
+
+    wcb_func.sdc on wcb.v and wcb.spef: names all matched, worst slack at SS 1.4 ps setup and 22.5 ps hold
+    wcb_shift.sdc on wcb.v and wcb.spef: names all matched, worst slack at SS 750.4 ps setup and 25.5 ps hold
+    check_views: PASS, the views agree with wcb.odb (7 read)
+
+Not run: the Murphi models (rumur is not installed on this machine; the models are unchanged).

@@ -8,10 +8,10 @@ credit flow control and ordering fences. A tenth macro holds the per-stream orde
 is a 32-bit AHB-Lite slave. The specification is in `doc/` (`plan.rst`, `interface.rst`,
 `design_review.rst`).
 
-![Routed standard cells of release 1.3 (run freeze-12) by clock domain, clk_link north and clk_fab south, with the ten macros, the free M7 tracks and the pins on the die edge](doc/images/layout.png)
+![Routed standard cells of release 1.3 (run eco-slew2) by clock domain, clk_link north and clk_fab south, with the ten macros, the free M7 tracks and the pins on the die edge](doc/images/layout.png)
 
 Routed standard cells of release 1.3 coloured by the clock domain of the flops they feed, the ten
-macros, the free M7 tracks and the pins by interface, drawn from run freeze-12's final database.
+macros, the free M7 tracks and the pins by interface, drawn from run eco-slew2's final database.
 The power grid, unchanged since release 1.0, is drawn apart in `doc/images/power_grid.png` (run
 freeze-6). Both by `scripts/layout_picture.py`.
 
@@ -34,7 +34,8 @@ mends and their tests, which `make` applies to a copy in `build/drain`. The flow
 and `signoff/wcb_drain.toml` signs it off with release 1.1's limits and goals and the seven faults
 in the DRAIN logic that the patched bench must catch.
 
-Release 1.3 is run freeze-12 (`runs/freeze12.rst`), the second build of the same RTL and patch.
+Release 1.3 is the database of run eco-slew2 (`runs/eco-slew2.rst`), the slew ECO on the final
+database of run freeze-12 (`runs/freeze12.rst`), the second build of the same RTL and patch.
 The first, run freeze-11 (`runs/freeze11.rst`), was clean except for two registers that the tree
 builder had left straight on trunk nets of the clock tree, with 130.3 ps of clock-pin slew at TT
 against 60 ps. freeze-12 keeps freeze-11's synthesis and placement (commit 913ed56; no input of
@@ -50,28 +51,38 @@ commit 357127f, with three changes to the tree stage:
 - power recovery takes 20% of the paths in place of 10%, which gave back 29.1 um2 in the same run
   time, room that the area goal needed (freeze-11 left 0.4 um2 of it).
 
-Release 1.3 is the final stage's database of freeze-12. The clock-pin slew now passes (sign-off
-`clocks`, 13 of 13 items), and so does every other check but one. `make signoff
-SIGNOFF_ARGS=--record` at commit eb73cae gave **SIGNOFF FAIL wcb_drain (not signed off): 28 passed;
-failed: electrical; not applicable: frozen, antenna, rebuilt, levels, record**, and `signoff run
---release` gave **SIGNOFF FAIL wcb_drain (not signed off): 29 passed; failed: electrical; not
-applicable: frozen, antenna, rebuilt, levels** (run release-f12). Every one of the project's ten
-checks passed on the same database, the M7 check included (956 of the band's 1,035 tracks free,
-no signal, clock or pin shape in it).
+freeze-12's final database passed the clock-pin slew and every other check but one: 15 loads of
+`net6830` read up to 0.372 ns of slew against the Liberty limit of 0.32 ns on extracted
+parasitics, where global-route parasitics gave 0.204 ns. The detailed router had taken that net
+through 235 vias, more than half of its 7.1 kohm. Over the block, extracted slew was within 26%
+of the global-route figure at 95% of the loads over 150 ps, and a margin on the estimates wide
+enough to catch `net6830` buffered 131 nets for 28.7 um2, more than the area goal leaves (run
+slew-ratio). So the slew is mended where the extracted figures are known, on the routed
+database, by the slew ECO (`make eco`, `flow/scripts/eco_slew.tcl`): each net with a load over its
+limit on the final extraction gets a `BUFx4f` beside those loads, legalized with every other cell
+held; then every wire is removed, the block is routed again as the route stage routes it, and the
+final stage runs on the result. The ECO's final stage (`flow/scripts/eco_final_pre.tcl`) runs the
+final stage's flavour swaps and then slows the launching flop of any hold miss that no logic cell
+can mend. In eco-slew2 (12 threads; routing at commit 37f1497, final stage at 284e167) one buffer
+went in on `net6830`, the detailed router ended clean after 1 h 44 min, the swaps made 9 cells
+SLVT and 2 RVT, and the flop `u_ingress.skid_data[459]` became RVT: without it, its QN wired
+straight to the next scan input missed hold at FF by 0.05 ps (run signoff-e2a).
 
-**Release 1.3 is not signed off**: one net, `net6830`, has 15 loads at up to 0.372 ns of slew
-against the Liberty limit of 0.32 ns on extracted parasitics, where global-route parasitics gave
-0.204 ns. It stands in `signoff/pending` (six rows, both modes at each corner). A slew ECO that
-buffers such loads on the routed database (`eco/eco_slew.tcl`, `make eco` at commit 5872159) did
-not route clean (`runs/freeze12.rst`), so it is outside the build. With the six rows, the
-electrical check reads OPEN (run elec-f12), so `make signoff` at the release commit ends in SIGNOFF
-OPEN; the release bars of `--release` take no pending row.
-Release 1.1's power and area goals are met (24.46 mW against 25.1 and 8,803.7 um2 against 8,830).
-The hand-off views of this database were built and read back (run views-f12: `make views` with 3
-threads, `check_views` PASS with 7 views read).
+**Release 1.3 is signed off.** `make signoff THREADS=8 SIGNOFF_ARGS=--record` at commit 284e167,
+with `signoff/pending` empty, gave **SIGNOFF PASS wcb_drain: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, record** (run signoff-e2b), and `signoff run --release` gave
+**SIGNOFF PASS wcb_drain: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels** (run release-e2). Every one of the project's ten checks passed on the same
+database, the M7 check included (956 of the band's 1,035 tracks free, no signal, clock or pin
+shape in it). Release 1.1's power and area goals are met (24.46 mW against 25.1 and 8,803.8 um2
+against 8,830). The hand-off views of this database were built and read back (run views-e2:
+`make views` with 3 threads, `check_views` PASS with 7 views read). No input of the flow or the
+ECO has changed in the later commits, so `make signoff` at the release commit rebuilds the same
+database.
 
 To rebuild release 1.3, check out its commit beside the locked copies, point `build/` at an empty
-folder and run `make signoff` (about three hours on 12 threads).
+folder and run `make signoff` (about five hours on 12 threads: 2 h 20 min to the final stage,
+2 h for the slew ECO, then sign-off).
 
 ## Release 1.2
 
@@ -157,39 +168,39 @@ flow, and read back (run views-f7, `runs/views-f7.rst`). The integration notes a
 ## Targets against results
 
 Runs are described in `runs/`, whose table names every run. The timing figures are sign-off's, on
-freeze-7 for release 1.0, on freeze-8 for release 1.1 and on freeze-12 for release 1.3, with
+freeze-7 for release 1.0, on freeze-8 for release 1.1 and on eco-slew2 for release 1.3, with
 extracted parasitics, 5% OCV and the specification's uncertainties. The project's own checks ran in
 a `make signoff` on the same database as each. Release 1.2 (run freeze-10, the ECO) was never
 signed off, and its figures are in `runs/freeze10.rst`.
 
-| target | limit | release 1.0 (freeze-7) | release 1.1 (freeze-8) | release 1.3 (freeze-12) | state |
+| target | limit | release 1.0 (freeze-7) | release 1.1 (freeze-8) | release 1.3 (eco-slew2) | state |
 |---|---|---|---|---|---|
-| size: placed instances (estimate) | about 50,000 | 64,732 placed cells after the trees, repair and routing (8,987 hold cells, taps and macros included); 48,757 logic cells by sign-off's count | 57,786 placed cells (2,826 hold cells); 48,757 logic cells by sign-off's count | 58,645 placed cells (3,495 hold cells); 49,035 logic cells by sign-off's count | 16% (release 1.1) and 17% (release 1.3) over the estimate at `OPEN_LINES` 32, the lowest allowed; sign-off size passes |
+| size: placed instances (estimate) | about 50,000 | 64,732 placed cells after the trees, repair and routing (8,987 hold cells, taps and macros included); 48,757 logic cells by sign-off's count | 57,786 placed cells (2,826 hold cells); 48,757 logic cells by sign-off's count | 58,646 placed cells (3,495 hold cells); 49,035 logic cells by sign-off's count | 16% (release 1.1) and 17% (release 1.3) over the estimate at `OPEN_LINES` 32, the lowest allowed; sign-off size passes |
 | synthesized cells (sign-off ceiling 1.5 x 100,000) | 150,000 | 51,598 by sign-off's count (51,608 by Yosys) | 51,598 by sign-off's count | 51,895 by sign-off's count (51,905 by Yosys) | met |
 | fabric acceptance, sustained workload | 100% | 100% over 20,480 `clk_fab` cycles | 100% over 20,480 `clk_fab` cycles | 100% over 20,480 `clk_fab` cycles | met |
 | partial-line acceptance (link-bound, a figure only) | none | 70.6% | 70.6% | 70.6% | reported |
 | coverage, lines and branches | 90% | 99.6%, 98.8% | 99.6%, 98.8% | 99.6%, 98.8% (patched bench) | met |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched bench) | met |
 | starting utilization | 48% | 48.9% at the floorplan, 55.6% final (180 x 120 um) | 48.9% at the floorplan, 52.7% final (180 x 120 um) | 49.6% at the floorplan, 53.7% final (180 x 120 um) | 1.6 points over at the floorplan in release 1.3, whose mends add 0.5k flops; the outline is unchanged |
-| setup, SS/TT/FF, func | 0 | +4.7 / +172.1 / +227.4 ps | +9.7 / +179.0 / +227.6 ps | +3.9 / +192.4 / +239.5 ps | met |
-| setup, SS/TT/FF, shift | 0 | +754.3 / +804.2 / +833.2 ps | +812.1 / +851.4 / +873.0 ps | +763.8 / +808.3 / +834.5 ps | met |
-| hold, SS/TT/FF, func | 0 | +25.2 / +15.3 / +6.6 ps | +23.5 / +14.3 / +1.5 ps | +23.4 / +12.0 / +1.8 ps | met; nearer zero at FF by the chosen 6 ps margin |
-| hold, SS/TT/FF, shift | 0 | +25.2 / +15.3 / +6.1 ps | +23.5 / +13.6 / +1.1 ps | +23.4 / +12.0 / +1.8 ps | met; nearer zero at FF by the chosen 6 ps margin |
-| slew, capacitance | Liberty | 0.2575 ns against 0.32 ns, 17.7 fF against 23.0 fF | 0.2655 ns against 0.32 ns, 17.5 fF against 23.0 fF | 0.372 ns against 0.32 ns on 15 loads of `net6830` (sign-off electrical), 17.2 fF against 23.0 fF | open in release 1.3 (`signoff/pending`); met in releases 1.0 to 1.2 |
-| insertion per domain, SS/TT/FF, both modes | 350 ps | `clk_fab` 334.5 ps in shift and 328.8 ps in func at SS, `clk_link` 257.7 and 243.1 ps; routed, with the final SPEF | `clk_fab` 311.5 ps in shift and 296.4 ps in func at SS, `clk_link` 271.7 and 245.2 ps; routed, with the final SPEF | 341.9 ps at the latest (`clk_fab`, shift, SS; own check with the final SPEF) | met |
-| skew per domain, macro clock pins included | 80 ps | 62.2 ps (`clk_fab`, SS) | 62.1 ps (`clk_link`, shift, SS) | 69.3 ps (`clk_fab`, SS) | met |
-| port registers from the mean arrival | 44 / 62 ps | 36.2 ps off their group's mean (own check); sign-off clocks 32.1 ps on `clk_fab`, 9.3 ps on `clk_link` | 35.9 ps off their group's mean (own check, `ahb` at SS); the `fab` group spreads over 30.7 ps at SS against 61.8 ps; sign-off clocks 35.9 ps on `clk_fab`, 18.0 ps on `clk_link` | 31.2 ps off their group's mean (own check); sign-off clocks 29.6 ps on `clk_fab`, 26.1 ps on `clk_link` (SS) | met |
-| clock-pin slew at TT | 60 ps | 52.2 ps (sign-off clocks) | 44.8 ps (sign-off clocks) | 46.4 ps (sign-off clocks; 130.3 ps in freeze-11, whose tree left 2 registers on trunk nets) | met |
-| routing on M1 to M7 with a third of the M7 tracks free | clean, 938 of 2,813 tracks | sign-off routing, DRC and LVS pass; 2,416 M7 tracks free, and the band x = 56.864 to 123.136 um keeps 956 of its 1,035 tracks free (pin map of freeze-6, the same database) | sign-off routing, DRC and LVS pass; 2,371 M7 tracks free (own check), and the band keeps 956 of its 1,035 tracks free (pin map of freeze-8) | sign-off routing, DRC and LVS pass; 2,297 M7 tracks free, and the band keeps 956 of its 1,035 tracks free with no signal, clock or pin shape in it (own check) | met |
-| static IR drop per rail, 1.5 mW per macro | 3% | 1.72% (VDD) and 2.31% (VSS), sign-off's; the own analysis gives 1.69% and 2.31% | 1.72% (VDD) and 2.29% (VSS), sign-off's; the own analysis gives 1.66% and 2.25% | 1.72% (VDD) and 2.28% (VSS), sign-off's; the own analysis gives 1.67% and 2.25% | met |
-| hold buffers, routed | 8% | 6.88% (8,987 cells, 632.8 um2 of 9,198.7 um2) | 2.34% (2,826 cells, 200.8 um2 of 8,594.1 um2) | 2.84% (3,495 cells, 249.7 um2 of 8,803.7 um2) | met |
-| SLVT share | 32% | 7.8% of 64,732 cells | 8.3% of 57,786 cells | 8.5% of 58,645 cells | met |
+| setup, SS/TT/FF, func | 0 | +4.7 / +172.1 / +227.4 ps | +9.7 / +179.0 / +227.6 ps | +2.1 / +171.0 / +216.1 ps | met |
+| setup, SS/TT/FF, shift | 0 | +754.3 / +804.2 / +833.2 ps | +812.1 / +851.4 / +873.0 ps | +760.5 / +804.0 / +830.6 ps | met |
+| hold, SS/TT/FF, func | 0 | +25.2 / +15.3 / +6.6 ps | +23.5 / +14.3 / +1.5 ps | +22.5 / +10.6 / +0.6 ps | met; nearer zero at FF by the chosen 6 ps margin, and in release 1.3 after a second routing of the whole block |
+| hold, SS/TT/FF, shift | 0 | +25.2 / +15.3 / +6.1 ps | +23.5 / +13.6 / +1.1 ps | +22.5 / +10.6 / +0.6 ps | met; nearer zero at FF by the chosen 6 ps margin, and in release 1.3 after a second routing of the whole block |
+| slew, capacitance | Liberty | 0.2575 ns against 0.32 ns, 17.7 fF against 23.0 fF | 0.2655 ns against 0.32 ns, 17.5 fF against 23.0 fF | 0.3047 ns against 0.32 ns, 17.1 fF against 23.0 fF (freeze-12 read 0.372 ns on 15 loads of `net6830`, which the slew ECO mended) | met |
+| insertion per domain, SS/TT/FF, both modes | 350 ps | `clk_fab` 334.5 ps in shift and 328.8 ps in func at SS, `clk_link` 257.7 and 243.1 ps; routed, with the final SPEF | `clk_fab` 311.5 ps in shift and 296.4 ps in func at SS, `clk_link` 271.7 and 245.2 ps; routed, with the final SPEF | 331.3 ps at the latest (`clk_fab`, shift, SS; own check with the final SPEF) | met |
+| skew per domain, macro clock pins included | 80 ps | 62.2 ps (`clk_fab`, SS) | 62.1 ps (`clk_link`, shift, SS) | 65.4 ps (`clk_fab`, SS) | met |
+| port registers from the mean arrival | 44 / 62 ps | 36.2 ps off their group's mean (own check); sign-off clocks 32.1 ps on `clk_fab`, 9.3 ps on `clk_link` | 35.9 ps off their group's mean (own check, `ahb` at SS); the `fab` group spreads over 30.7 ps at SS against 61.8 ps; sign-off clocks 35.9 ps on `clk_fab`, 18.0 ps on `clk_link` | 29.5 ps off their group's mean (own check); sign-off clocks 27.9 ps on `clk_fab`, 25.4 ps on `clk_link` (SS) | met |
+| clock-pin slew at TT | 60 ps | 52.2 ps (sign-off clocks) | 44.8 ps (sign-off clocks) | 51.8 ps (sign-off clocks; 130.3 ps in freeze-11, whose tree left 2 registers on trunk nets) | met |
+| routing on M1 to M7 with a third of the M7 tracks free | clean, 938 of 2,813 tracks | sign-off routing, DRC and LVS pass; 2,416 M7 tracks free, and the band x = 56.864 to 123.136 um keeps 956 of its 1,035 tracks free (pin map of freeze-6, the same database) | sign-off routing, DRC and LVS pass; 2,371 M7 tracks free (own check), and the band keeps 956 of its 1,035 tracks free (pin map of freeze-8) | sign-off routing, DRC and LVS pass; 2,321 M7 tracks free, and the band keeps 956 of its 1,035 tracks free with no signal, clock or pin shape in it (own check) | met |
+| static IR drop per rail, 1.5 mW per macro | 3% | 1.72% (VDD) and 2.31% (VSS), sign-off's; the own analysis gives 1.69% and 2.31% | 1.72% (VDD) and 2.29% (VSS), sign-off's; the own analysis gives 1.66% and 2.25% | 1.72% (VDD) and 2.28% (VSS), sign-off's; the own analysis gives 1.67% and 2.24% | met |
+| hold buffers, routed | 8% | 6.88% (8,987 cells, 632.8 um2 of 9,198.7 um2) | 2.34% (2,826 cells, 200.8 um2 of 8,594.1 um2) | 2.84% (3,495 cells, 249.7 um2 of 8,803.8 um2) | met |
+| SLVT share | 32% | 7.8% of 64,732 cells | 8.3% of 57,786 cells | 8.5% of 58,646 cells | met |
 | scan shift and four-state simulations of the final netlist | pass | pass (16 chains, 12,052 flops, every bit out as shifted in; no control output unknown 3 cycles after reset) | pass (16 chains of 686 to 782 flops, 12,052 in all, every bit out as shifted in; no control output unknown 3 cycles after reset) | pass (16 chains of 640 to 838 flops, 12,566 in all, every bit out as shifted in; no control output unknown 3 cycles after reset) | met |
 | bench on the final netlist | pass | 48 of 48 runs (12 runs from the all-ones and three random starts), Verilator with its DFG pass off | 48 of 48 runs (12 runs from the all-ones and three random starts), Verilator with its DFG pass off | 48 of 48 runs (patched bench), Verilator with its DFG pass off | met |
 | gate-level bench (sign-off gatesim) | pass | 24 of 24 items | 24 of 24 items | 24 of 24 items | met |
 | comparison with the RTL (sign-off rtl) | pass | 6 of 6 items | 6 of 6 items | 6 of 6 items | met |
 | Murphi models | pass | 12 of 12 checks (murphi-1) | 12 of 12 checks (run murphi-1, RTL unchanged) | not run: rumur is not installed on this machine; the models are release 1.2's, which passed 13 of 13 checks | met for releases 1.0 to 1.2; not run for release 1.3 |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` from an empty `build/` (27 checks pass) and SIGNOFF PASS (28 checks pass) with `--release` (freeze-7, release-f7) | SIGNOFF PASS in `make signoff` from an empty `build/` beside the locked copies (28 checks pass, lock included) and SIGNOFF PASS (29 checks pass) with `--release` | SIGNOFF FAIL (28 checks pass, electrical fails on 15 loads of one net; clocks pass) in `make signoff` with `signoff/pending` empty, and SIGNOFF FAIL (29 pass) with `--release` (freeze-12, release-f12) | met for releases 1.0 and 1.1; open for release 1.3 on the slew of one net |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` from an empty `build/` (27 checks pass) and SIGNOFF PASS (28 checks pass) with `--release` (freeze-7, release-f7) | SIGNOFF PASS in `make signoff` from an empty `build/` beside the locked copies (28 checks pass, lock included) and SIGNOFF PASS (29 checks pass) with `--release` | SIGNOFF PASS (29 checks pass) in `make signoff` with `signoff/pending` empty (signoff-e2b), and SIGNOFF PASS (30 checks pass) with `--release` (release-e2) | met for releases 1.0, 1.1 and 1.3 |
 
 Flat timing across a hierarchy does not apply: the block is flat.
 
@@ -239,8 +250,9 @@ Verilog, KLayout, Python 3 with pytest, and rumur for the Murphi models.
 | `make test` | the CI test command: model and script tests, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its constraint, legality and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make model` | the Murphi models (about six minutes, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages to the final database and GDS; a stage is cleaned first when the content of its hook scripts, settings or constraints changes (ORFS itself follows the RTL and its settings file by date) |
-| `make signoff` | builds the patched design to GDS, then runs the whole `signoff run` in both modes at every corner (`signoff/wcb_drain.toml`) and, beside it, the project's own checks: clock tree routed and on the tree's estimates (insertion, skew, port-register windows, slew), hold cells against the 8% limit and release 1.1's target, SLVT share and utilization, the M7 band (no signal, clock or pin shape in it, and a third of all M7 tracks free there), the floorplan and scan check on the final database, scan shift simulation, four-state simulation, the bench on the final netlist, and power with static drop. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make signoff-scripts` | the project's own checks alone, on the final database; a miss that stands in `signoff/pending` is reported as open |
+| `make eco` | the slew ECO on the final database: a buffer beside the loads of each net over its slew limit on the extracted parasitics, the whole block routed again, and the final stage with its swaps for timing, in `build/flow/results/asap7/wcb/eco`, the release's database; each half is redone when the content of its scripts or input database changes |
+| `make signoff` | builds the patched design to GDS and through the slew ECO, then runs the whole `signoff run` in both modes at every corner (`signoff/wcb_drain.toml`) and, beside it, the project's own checks: clock tree routed and on the tree's estimates (insertion, skew, port-register windows, slew), hold cells against the 8% limit and release 1.1's target, SLVT share and utilization, the M7 band (no signal, clock or pin shape in it, and a third of all M7 tracks free there), the floorplan and scan check on the final database, scan shift simulation, four-state simulation, the bench on the final netlist, and power with static drop. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff-scripts` | the project's own checks alone, on the slew ECO's database; a miss that stands in `signoff/pending` is reported as open |
 | `make ir-place` | the static drop on the database after the clock tree, with placement parasitics and the activity of an earlier final netlist's workload (`IR_SAIF`), to judge the grid before routing |
 | `make ir-corners` | the own static-drop analysis at SS and FF on the final database, with the workload's activity from `make signoff-scripts` (`runs/ir-corners-f7.rst`, release 1.0) |
 | `make drain-copy` | `eco/drain.patch` applied to a copy of the RTL, bench and models in `build/drain`, which the flow builds; files whose text is unchanged keep their dates |
@@ -249,8 +261,9 @@ Verilog, KLayout, Python 3 with pytest, and rumur for the Murphi models.
 
 On 12 threads, release 1.3's flow takes 16 minutes from synthesis to placement (run freeze-11),
 12 for the clock tree, 9 for global routing, 92 for detailed routing (27.0 GB at the peak) and 8
-for the final stage (run freeze-12). Sign-off takes about 22 minutes on 8 threads and the project's
-own checks about 26 beside it. `make views` takes 14 minutes on 3 threads (run views-f8). CI
+for the final stage (run freeze-12); the slew ECO takes two hours, 1 h 44 min of it in detailed
+routing (32.6 GB at the peak), and its final stage 8 minutes (run eco-slew2).
+Sign-off takes about 25 minutes on 8 threads and the project's own checks about 26 beside it. `make views` takes 14 minutes on 3 threads (run views-f8). CI
 (`.ci/run`) runs the bench checks and the flow through placement side by side, in 19 minutes on a
 clean clone (run ci-22) and 26 beside a sign-off run (run ci-23). `build/`
 holds every result and is not committed.
@@ -278,20 +291,23 @@ patch to the RTL, bench and models, seven faults in the new logic that the patch
 changed plan (R8-1 to R8-10) and its own sign-off configuration; release 1.3's link-reset mends
 in the patch, with a bench test for each that fails on release 1.2's RTL (run bench-lr3), a test
 that kills the one mutant that survived them (run mut-lr2), the review of the changed plan (R9-1 to
-R9-8), and the M7 check that guards the reserved band.
+R9-8), and the M7 check that guards the reserved band; release 1.3's slew ECO on the routed
+database, with its own final stage, signed off in both modes at every corner (run signoff-e2b).
 
 Open or weak:
-- Release 1.3 is not signed off on slew: 15 loads of `net6830` read up to 0.372 ns against the
-  Liberty limit of 0.32 ns on extracted parasitics, where global-route parasitics gave 0.204 ns
-  (`signoff/pending`, `runs/freeze12.rst`). The net's driver, a `BUFx5` that placement's repair
-  put 55 to 66 um from those loads, is unchanged since freeze-11, where the same net routed
-  differently and passed. A slew ECO on the routed database (`eco/eco_slew.tcl`, `make eco` at
-  commit 5872159) buffers such loads with the extracted parasitics in hand and routes the block
-  again from its own wires; its router left 1,221 violations after the first pass and 1,173 after
-  the second, and stopped in the third on a pin of an untouched net without an access point
-  (DRT-1231), so it is not in the release. The
-  clock-leaf ECO (`eco/eco_clock_leaf.tcl`, `make eco` at commit dc3c4b6) is no longer needed,
-  since the tree stage now gives trunk registers their own leaves.
+- The flow's estimates can miss the extracted slew of a net that the detailed router takes
+  through many vias (`net6830` in freeze-12: 0.204 ns on global-route parasitics, 0.372 ns
+  extracted, against 0.32). The slew ECO mends such nets after routing, at the cost of a second
+  detailed routing of the whole block (two hours on 12 threads); routing again from the old wires
+  did not converge (run eco-slew1), and a margin before routing wide enough to catch that net
+  costs more area than the goal leaves (run slew-ratio). After the second routing the worst load
+  reads 0.3047 ns at SS, 15 ps under the limit.
+- Hold at FF is +0.6 ps in both modes (release 1.1: +1.5 and +1.1 ps). The second routing moved
+  the worst paths by a few ps, and the ECO's final stage mended the last miss (0.05 ps) by a flop
+  of slower flavour; the margin that the flow keeps for hold is 6 ps at estimate, not at
+  extraction.
+- The clock-leaf ECO (`eco/eco_clock_leaf.tcl`, `make eco` at commit dc3c4b6) is no longer
+  needed, since the tree stage now gives trunk registers their own leaves.
 - Release 1.2 was never signed off: its ECO's routing kept 37 corners under the 20 nm corner
   spacing against the metal it held (`runs/eco-drain.rst`). Release 1.3 carries the same function
   from the whole flow.
