@@ -1175,3 +1175,15 @@ stage did not report it.
      - \-
      - \-
      - `release 1.3 slew ECO <eco-slew2.rst>`_: ``check_views`` PASS, 7 views read (func at SS: setup +1.4 ps, hold +22.5 ps on the views)
+   * - ci-27
+     - placement (CI on a clean clone of 3dd9862)
+     - 32
+     - 51,905 synthesized
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``.ci/run`` passes in 25 minutes with an empty HOME, beside the views of eco-slew2
